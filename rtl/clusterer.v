@@ -1,13 +1,16 @@
-// The clusterer of one layer takes a slice's 128 fibers in four chunks of 32,
-// and chunk c gives word c of the 256-position map (positions 64c to 64c + 63).
-// A fiber starts a cluster when it is hit and the run of hits below it has a
-// length divisible by four, so long runs are cut into fours from their lowest
-// fiber. We carry that length modulo 4 from chunk to chunk.
+// The clusterer of one layer turns a slice's 128 fibers into four 64-position
+// map words, one for each 32-fiber chunk. It holds one chunk's 34-fiber window
+// in a register, gives that chunk's word, and loads the next window at each
+// step. The top chunk is set aside with chunk 2, so the fiber buffer is free
+// after three loads. A fiber starts a cluster when it is hit and the run of
+// hits below it has a length divisible by four, so we carry that length
+// modulo 4 from chunk to chunk.
 module clusterer #(
     parameter ODD = 0
 ) (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         test_enable,
     input  wire [127:0] fibers,
     input  wire [1:0]   chunk,
     input  wire         step,
@@ -18,15 +21,65 @@ module clusterer #(
     integer prefix_group;
     integer bit_index;
 
-    // chunk window from fiber 32c
+    // window register
+    // The window of chunk c starts at fiber 32c. chunk names the window held,
+    // and a step loads the one after it, so the wide fiber multiplexer ends
+    // here and not at the map registers. We count the loads in next_chunk,
+    // which is always chunk + 1, so that the select of that multiplexer comes
+    // from a register of its own and chunk stays light for the map register
+    // handshake. Every register that moves on a step is clocked through one
+    // gate, since step arrives late from that handshake.
     wire [129:0] padded = {2'b00, fibers};
-    wire [33:0]  window = padded[{1'b0, chunk, 5'd0} +: 34];
-    wire         first_chunk = (chunk == 2'd0);
+    wire         slice_start = (chunk == 2'd3);
+    wire         step_clk;
+    wire         top_clk;
+    reg  [1:0]   next_chunk;
+    reg  [33:0]  window;
+    reg  [31:0]  top_chunk;
+
+    clock_gate u_step_gate (
+        .clk         (clk),
+        .enable      (step),
+        .test_enable (test_enable),
+        .gclk        (step_clk)
+    );
+
+    always @(posedge step_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            next_chunk <= 2'd0;
+            window <= 34'd0;
+        end else begin
+            next_chunk <= next_chunk + 2'd1;
+            if (next_chunk == 2'd3) begin
+                window <= {2'b00, top_chunk};
+            end else begin
+                window <= padded[{1'b0, next_chunk, 5'd0} +: 34];
+            end
+        end
+    end
+
+    // The buffer does not change while chunk 2 waits for its step, so the
+    // top chunk loads in every such cycle and needs no step.
+    clock_gate u_top_gate (
+        .clk         (clk),
+        .enable      (next_chunk == 2'd2),
+        .test_enable (test_enable),
+        .gclk        (top_clk)
+    );
+
+    always @(posedge top_clk or negedge rst_n) begin
+        if (!rst_n) begin
+            top_chunk <= 32'd0;
+        end else begin
+            top_chunk <= fibers[127:96];
+        end
+    end
 
     // carried from the chunk below
+    // The carries are cleared by the step that loads chunk 0, so the map word
+    // itself needs no chunk index.
     reg        start_below;
     reg  [1:0] carry_phase;
-    wire [1:0] phase_in = first_chunk ? 2'd0 : carry_phase;
 
     // run length modulo 4 by group
     // A full group passes on the length it gets, and any other group sets it
@@ -70,16 +123,16 @@ module clusterer #(
     // cluster starts from fiber 32c - 1
     wire [7:0]  pass_below = {pass[30:24], 1'b1};
     wire [15:0] value_below = {value[61:48], 2'd0};
-    wire [1:0]  phase_out = pass[31] ? phase_in : value[63:62];
+    wire [1:0]  phase_out = pass[31] ? carry_phase : value[63:62];
     reg  [3:0]  hits;
     reg  [1:0]  phase;
     reg  [32:0] starts;
 
     always @* begin
-        starts[0] = start_below && !first_chunk;
+        starts[0] = start_below;
         for (group = 0; group < 8; group = group + 1) begin
             hits = window[4 * group +: 4];
-            phase = pass_below[group] ? phase_in : value_below[2 * group +: 2];
+            phase = pass_below[group] ? carry_phase : value_below[2 * group +: 2];
             starts[4 * group + 1] = hits[0] && (phase == 2'd0);
             starts[4 * group + 2] = hits[1] && (!hits[0] || phase == 2'd3);
             starts[4 * group + 3] = hits[2] && (!hits[1] || (hits[0] && phase == 2'd2));
@@ -103,13 +156,13 @@ module clusterer #(
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
             carry_phase <= 2'd0;
             start_below <= 1'b0;
-        end else if (step) begin
-            carry_phase <= phase_out;
-            start_below <= starts[32];
+        end else begin
+            carry_phase <= slice_start ? 2'd0 : phase_out;
+            start_below <= !slice_start && starts[32];
         end
     end
 
@@ -118,15 +171,15 @@ module clusterer #(
         if (ODD != 0) begin : g_odd
             reg top_below;
 
-            always @(posedge clk or negedge rst_n) begin
+            always @(posedge step_clk or negedge rst_n) begin
                 if (!rst_n) begin
                     top_below <= 1'b0;
-                end else if (step) begin
-                    top_below <= even_word[63];
+                end else begin
+                    top_below <= !slice_start && even_word[63];
                 end
             end
 
-            assign word = {even_word[62:0], top_below && !first_chunk};
+            assign word = {even_word[62:0], top_below};
         end else begin : g_even
             assign word = even_word;
         end

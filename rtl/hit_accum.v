@@ -1,8 +1,9 @@
 // The accumulator takes one hit a cycle from the input FIFO into the open
 // slice's four 128-bit fiber vectors. A slice closes when a hit's tag is 1 to
 // 63 ahead of it, or after idle_timeout cycles without a hit. We keep a closed
-// slice with every layer hit in its buffer until the clusterers have taken its
-// four chunks, and a hit that needs a free buffer waits at the FIFO head.
+// slice with every layer hit in its buffer until the clusterers have loaded
+// its chunks into their window registers, and a hit that needs a free buffer
+// waits at the FIFO head.
 module hit_accum (
     input  wire         clk,
     input  wire         rst_n,
@@ -31,45 +32,76 @@ module hit_accum (
     reg [6:0]  open_tag;
     reg        tag_known;
     reg [3:0]  layer_seen;
-    reg [11:0] idle_count;
+    reg [11:0] idle_cycles;
     reg        fill_select;
     reg        drain_select;
+    reg        draining;
     reg [1:0]  buffer_full;
-    reg [1:0]  chunk;
+    reg        held_valid;
+    reg [1:0]  held_chunk;
 
     // tag distance modulo 128
-    wire [6:0]  tag_distance = hit_tag - open_tag;
-    wire        same_tag = (tag_distance == 7'd0);
-    wire        closed_tag = tag_known && same_tag;
-    wire [12:0] idle_next = {1'b0, idle_count} + 13'd1;
+    wire behind = ((hit_tag - open_tag) >= 7'd64);
+    wire same_tag = (hit_tag == open_tag);
+    wire closed_tag = tag_known && same_tag;
 
     // hit classes
-    wire late = hit_avail && (open_valid ? tag_distance[6] : closed_tag);
+    wire late = hit_avail && (open_valid ? behind : closed_tag);
     wire add = hit_avail && open_valid && same_tag;
-    wire forward = hit_avail && open_valid && !tag_distance[6] && !same_tag;
+    wire forward = hit_avail && open_valid && !behind && !same_tag;
     wire fresh = hit_avail && !open_valid && !closed_tag;
-    wire timeout = open_valid && !hit_avail && (idle_timeout != 12'd0) && (idle_next >= {1'b0, idle_timeout});
+    wire timeout = open_valid && !hit_avail && (idle_timeout != 12'd0) && (idle_cycles >= idle_timeout);
+
+    // chunk loads
+    // held_chunk is the chunk in the clusterers' window registers, and a load
+    // takes the one after it. The clusterers set chunk 3 aside as they load
+    // chunk 2, so a buffer is done after three loads and chunk 3 comes from
+    // them. draining repeats buffer_full[drain_select] in a register of its
+    // own, away from the fanout of drain_select.
+    wire       top_waiting = (held_chunk == 2'd2);
+    wire       load = (draining || top_waiting) && (!held_valid || word_ready);
+    wire       drain_done = load && (held_chunk == 2'd1);
 
     // closing and opening
-    // A buffer counts as free in the cycle its last chunk is taken, so 4-hit
-    // slices can close every four cycles.
-    wire       drain_done = word_step && (chunk == 2'd3);
-    wire [1:0] buffer_free = ~buffer_full | {drain_done && drain_select, drain_done && !drain_select};
+    // A buffer is free from the cycle after its chunk 2 is loaded, so 4-hit
+    // slices can close every four cycles, and pop sees only registers here.
+    wire       other_free = !buffer_full[~fill_select];
+    wire       fill_free = !buffer_full[fill_select];
     wire       complete = &layer_seen;
     wire       keep = complete && !ring_full;
-    wire       forward_go = forward && (!keep || buffer_free[~fill_select]);
-    wire       fresh_go = fresh && buffer_free[fill_select];
+    wire       forward_go = forward && (!keep || other_free);
+    wire       fresh_go = fresh && fill_free;
     wire       close = forward_go || timeout;
     wire       opening = forward_go || fresh_go;
     wire       store = close && keep;
     wire       target = store ? ~fill_select : fill_select;
     wire       write_hit = opening || add;
 
-    assign pop = late || add || forward_go || fresh_go;
+    // Pop is late || add || forward_go || fresh_go, written with the tag
+    // compare last because pop is the longest path into hit_rx.
+    wire open_room = !keep || other_free;
+
+    assign pop = hit_avail && (open_valid ? (behind || same_tag || open_room) : (closed_tag || fill_free));
     assign slice_close = close && complete;
     assign slice_tag = open_tag;
-    assign sparse_slice = close && !complete;
-    assign late_hit = late;
+
+    // The two counter events are registered, because their counters sit with
+    // the TAP registers in the south band.
+    reg late_event;
+    reg sparse_event;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            late_event <= 1'b0;
+            sparse_event <= 1'b0;
+        end else begin
+            late_event <= late;
+            sparse_event <= close && !complete;
+        end
+    end
+
+    assign late_hit = late_event;
+    assign sparse_slice = sparse_event;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -89,65 +121,86 @@ module hit_accum (
         end
     end
 
+    // idle_cycles counts the current cycle too, so the timeout compare
+    // starts from a register. It stops at 4,095, the largest timeout.
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            idle_count <= 12'd0;
+            idle_cycles <= 12'd1;
         end else if (hit_avail || !open_valid) begin
-            idle_count <= 12'd0;
-        end else if (idle_count != 12'hfff) begin
-            idle_count <= idle_count + 12'd1;
+            idle_cycles <= 12'd1;
+        end else if (idle_cycles != 12'hfff) begin
+            idle_cycles <= idle_cycles + 12'd1;
         end
     end
+
+    // buffer states after this cycle
+    wire [1:0] full_next;
+    wire       drain_next = drain_select ^ drain_done;
+    wire       fill_next = fill_select ^ store;
+
+    assign full_next[0] = (store && !fill_select) || (buffer_full[0] && !(drain_done && !drain_select));
+    assign full_next[1] = (store && fill_select) || (buffer_full[1] && !(drain_done && drain_select));
 
     // buffer pair
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fill_select <= 1'b0;
             drain_select <= 1'b0;
+            draining <= 1'b0;
             buffer_full <= 2'b00;
-            chunk <= 2'd0;
+            held_valid <= 1'b0;
+            held_chunk <= 2'd3;
         end else begin
-            if (store) begin
-                fill_select <= ~fill_select;
-            end
-            if (drain_done) begin
-                drain_select <= ~drain_select;
-            end
-            buffer_full[0] <= (store && !fill_select) || (buffer_full[0] && !(drain_done && !drain_select));
-            buffer_full[1] <= (store && fill_select) || (buffer_full[1] && !(drain_done && drain_select));
-            if (word_step) begin
-                chunk <= chunk + 2'd1;
+            fill_select <= fill_next;
+            drain_select <= drain_next;
+            draining <= full_next[drain_next];
+            buffer_full <= full_next;
+            held_valid <= load || (held_valid && !word_ready);
+            if (load) begin
+                held_chunk <= held_chunk + 2'd1;
             end
         end
     end
 
     // We write each hit one cycle after its pop, from registers, to keep the
-    // tag decision off the 1,024 data inputs. A slice never closes in the
-    // cycle of its own last hit, so the clusterers never see a write pending.
-    reg [7:0] write_enable;
-    reg [1:0] write_clear;
-    reg [6:0] write_fiber;
-    reg [1:0] write_layer;
+    // tag decision off the 1,024 data inputs. The fiber is held decoded in
+    // two one-hot parts, so each data input is one AND away from them. A
+    // slice never closes in the cycle of its own last hit, so the clusterers
+    // never see a write pending.
+    reg [7:0]  write_enable;
+    reg [1:0]  write_clear;
+    reg [1:0]  write_layer;
+    reg [7:0]  write_low;
+    reg [15:0] write_high;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_enable <= 8'd0;
             write_clear <= 2'b00;
-            write_fiber <= 7'd0;
             write_layer <= 2'd0;
+            write_low <= 8'd0;
+            write_high <= 16'd0;
         end else begin
             write_enable[3:0] <= {4{opening && !target}} | ({4{write_hit && !target}} & (4'b0001 << hit_layer));
             write_enable[7:4] <= {4{opening && target}} | ({4{write_hit && target}} & (4'b0001 << hit_layer));
             write_clear[0] <= opening && !target;
             write_clear[1] <= opening && target;
-            write_fiber <= hit_fiber;
             write_layer <= hit_layer;
+            write_low <= 8'b00000001 << hit_fiber[2:0];
+            write_high <= 16'b0000000000000001 << hit_fiber[6:3];
         end
     end
 
     // fiber vectors
-    wire [127:0]  fiber_bit = 128'd1 << write_fiber;
+    reg  [127:0]  fiber_bit;
     wire [1023:0] buffer_bits;
+    integer       fiber;
+
+    always @* begin
+        for (fiber = 0; fiber < 128; fiber = fiber + 1) begin
+            fiber_bit[fiber] = write_high[fiber / 8] && write_low[fiber % 8];
+        end
+    end
 
     genvar buffer;
     genvar layer;
@@ -182,8 +235,8 @@ module hit_accum (
 
     // closed slice to the clusterers
     assign fibers = drain_select ? buffer_bits[1023:512] : buffer_bits[511:0];
-    assign word_valid = buffer_full[drain_select];
-    assign word_index = chunk;
-    assign word_step = word_valid && word_ready;
+    assign word_valid = held_valid;
+    assign word_index = held_chunk;
+    assign word_step = load;
 
 endmodule

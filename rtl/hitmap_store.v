@@ -35,11 +35,30 @@ module hitmap_store (
 );
 
     // slot allocation
+    // We decide on a closing slice with the occupancy of its closing cycle
+    // and carry the decision out one cycle later, which keeps the close logic
+    // off the 128 tag gates. Stored slices close at least four cycles apart,
+    // since each needs a hit in every layer, so no decision sees a stale
+    // occupancy.
+    reg        alloc;
+    reg        drop;
+    reg  [6:0] alloc_tag;
     reg  [6:0] alloc_slot;
-    wire       alloc = slice_close && !ring_full;
 
     assign ring_full = ring_occupancy[7];
-    assign ring_full_drop = slice_close && ring_full;
+    assign ring_full_drop = drop;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            alloc <= 1'b0;
+            drop <= 1'b0;
+            alloc_tag <= 7'd0;
+        end else begin
+            alloc <= slice_close && !ring_full;
+            drop <= slice_close && ring_full;
+            alloc_tag <= slice_tag;
+        end
+    end
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -79,7 +98,7 @@ module hitmap_store (
                 if (!rst_n) begin
                     tag <= 7'd0;
                 end else begin
-                    tag <= slice_tag;
+                    tag <= alloc_tag;
                 end
             end
 

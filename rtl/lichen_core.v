@@ -175,12 +175,13 @@ module lichen_core #(
             clusterer #(
                 .ODD (layer % 2)
             ) u_clusterer (
-                .clk    (clk_core),
-                .rst_n  (core_rst_n),
-                .fibers (fibers[128*layer +: 128]),
-                .chunk  (word_index),
-                .step   (word_step),
-                .word   (map_word[64*layer +: 64])
+                .clk         (clk_core),
+                .rst_n       (core_rst_n),
+                .test_enable (scan_enable),
+                .fibers      (fibers[128*layer +: 128]),
+                .chunk       (word_index),
+                .step        (word_step),
+                .word        (map_word[64*layer +: 64])
             );
         end
     endgenerate

@@ -2,8 +2,9 @@
 // elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and down r0. One
 // operation a cycle is issued from flops to the eight hit-map banks, which
 // share one set of BIST inputs, and to the output FIFO macro, which takes the
-// low 32 data bits. Read data are checked in the cycle after the read, and
-// every macro keeps its own fail bit.
+// low 32 data bits. Read data are reduced to all-ones and all-zeros flags in
+// the cycle after the read and checked against the background in the next,
+// and every macro keeps its own fail bit.
 module mbist (
     input  wire         clk,
     input  wire         rst_n,
@@ -43,7 +44,9 @@ module mbist (
     reg         check_data;
     reg         check_expect;
     reg         check_groups;
-    reg  [67:0] group_fail;
+    reg         group_expect;
+    reg  [35:0] group_ones;
+    reg  [35:0] group_zeros;
     reg  [8:0]  fail_seen;
     wire        pipeline_empty = !sequencing && !bist_read && !check_data && !check_groups;
 
@@ -112,16 +115,25 @@ module mbist (
 
     assign bist_din = {64{bist_data}};
 
-    // The macros' clock-to-output takes most of the cycle, so each 8-bit group
-    // is checked against the background and registered before the groups of
-    // a macro are combined in the next cycle.
-    wire [543:0] read_data = {segment_dout, hitmap_dout};
-    wire [67:0]  group_mismatch;
+    // The macros' clock-to-output takes most of the cycle, so each group of
+    // read data only registers whether it reads all ones or all zeros, two
+    // gate levels from the pins. The expected background is applied in the
+    // next cycle, which keeps its fanout of 544 off the macro outputs. The
+    // hit-map banks are checked in 16-bit groups, and the output FIFO macro,
+    // whose outputs come about 0.25 ns later from further away, in 8-bit
+    // groups.
+    wire [35:0] all_ones;
+    wire [35:0] all_zeros;
+    wire [35:0] group_fail = group_expect ? ~group_ones : ~group_zeros;
 
     generate
-        for (group = 0; group < 68; group = group + 1) begin : g_group
-            wire [7:0] group_data = read_data[8*group +: 8];
-            assign group_mismatch[group] = check_expect ? (group_data != 8'hFF) : (group_data != 8'h00);
+        for (group = 0; group < 32; group = group + 1) begin : g_bank_group
+            assign all_ones[group] = &hitmap_dout[16*group +: 16];
+            assign all_zeros[group] = ~|hitmap_dout[16*group +: 16];
+        end
+        for (group = 0; group < 4; group = group + 1) begin : g_segment_group
+            assign all_ones[32 + group] = &segment_dout[8*group +: 8];
+            assign all_zeros[32 + group] = ~|segment_dout[8*group +: 8];
         end
     endgenerate
 
@@ -130,12 +142,16 @@ module mbist (
             check_data <= 1'b0;
             check_expect <= 1'b0;
             check_groups <= 1'b0;
-            group_fail <= 68'd0;
+            group_expect <= 1'b0;
+            group_ones <= 36'd0;
+            group_zeros <= 36'd0;
         end else begin
             check_data <= bist_read;
             check_expect <= bist_data;
             check_groups <= check_data;
-            group_fail <= group_mismatch;
+            group_expect <= check_expect;
+            group_ones <= all_ones;
+            group_zeros <= all_zeros;
         end
     end
 
@@ -144,11 +160,11 @@ module mbist (
 
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
-            assign macro_mismatch[bank] = (group_fail[8*bank +: 8] != 8'd0);
+            assign macro_mismatch[bank] = (group_fail[4*bank +: 4] != 4'd0);
         end
     endgenerate
 
-    assign macro_mismatch[8] = (group_fail[67:64] != 4'd0);
+    assign macro_mismatch[8] = (group_fail[35:32] != 4'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

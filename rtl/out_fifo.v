@@ -62,10 +62,29 @@ module out_fifo #(
     wire [SLOTS-1:0]        slot_load;
     wire [2*SLOTS-1:0]      slot_row;
     wire [32*DEPTH-1:0]     stage_flat;
-    wire                    sram_full;
+    reg                     sram_full;
+
+    // Landing register. A pass comes straight from the duplicate arbitration,
+    // so we register it and write the entries in the next cycle. Its places
+    // count as occupied from the cycle it arrives, and while the entries are
+    // empty the drain takes its first segment from here. Occupancy and
+    // free_places therefore move exactly as they would without this register,
+    // which the search's reservations rely on.
+    reg [3:0]          landing_count;
+    reg [32*SLOTS-1:0] landing_data;
+
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            landing_count <= 4'd0;
+            landing_data <= {(32*SLOTS){1'b0}};
+        end else begin
+            landing_count <= wr_count;
+            landing_data <= wr_data;
+        end
+    end
 
     // rotate the pass so that segment 0 meets write_slot, one stage per bit
-    assign rotated[32*SLOTS-1:0] = wr_data;
+    assign rotated[32*SLOTS-1:0] = landing_data;
 
     generate
         for (step = 0; step < 4; step = step + 1) begin : g_rotate
@@ -86,7 +105,7 @@ module out_fifo #(
             wire [4:0] offset = wrapped
                 ? SLOT_INDEX + SLOT_COUNT - {1'b0, write_slot}
                 : SLOT_INDEX - {1'b0, write_slot};
-            assign slot_load[slot] = (offset < {1'b0, wr_count});
+            assign slot_load[slot] = (offset < {1'b0, landing_count});
             assign slot_row[2*slot +: 2] = wrapped ? write_row + 2'd1 : write_row;
         end
     endgenerate
@@ -121,7 +140,7 @@ module out_fifo #(
     endgenerate
 
     // write pointer
-    wire [4:0] slot_sum = {1'b0, write_slot} + {1'b0, wr_count};
+    wire [4:0] slot_sum = {1'b0, write_slot} + {1'b0, landing_count};
     wire       row_wrap = (slot_sum >= SLOT_COUNT);
     wire [3:0] slot_next = slot_sum[3:0] - (row_wrap ? SLOT_COUNT[3:0] : 4'd0);
 
@@ -164,11 +183,8 @@ module out_fifo #(
     reg         a_write;
     reg  [7:0]  a_addr;
     reg  [31:0] a_din;
-    reg  [8:0]  release_bin_core;
     wire [8:0]  release_gray_core;
     wire [8:0]  store_bin_next = store_bin + 9'd1;
-
-    assign sram_full = (store_bin[8] != release_bin_core[8]) && (store_bin[7:0] == release_bin_core[7:0]);
 
     sync_2ff #(
         .WIDTH (9)
@@ -179,27 +195,56 @@ module out_fifo #(
         .q     (release_gray_core)
     );
 
-    // The released pointer is converted in a register stage of its own, so
-    // the full test at the head of the drain path is a plain compare.
+    // Entries written and not yet drained number occupied - landing_count.
+    // Because occupied_next adds exactly the pass that lands next, the next
+    // number is occupied - drain, and stored_any keeps whether it is nonzero.
+    // A drain with no stored entry takes the landing pass's first segment.
+    reg stored_any;
+
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
-            release_bin_core <= 9'd0;
+            stored_any <= 1'b0;
         end else begin
-            release_bin_core <= gray_to_bin(release_gray_core);
+            stored_any <= drain ? (occupied != 6'd1) : (occupied != 6'd0);
+        end
+    end
+
+    // The full test is registered, from the store pointer after this cycle's
+    // drain and the converted release pointer, so that the drain decision
+    // starts at registers.
+    wire [8:0] release_bin_core = gray_to_bin(release_gray_core);
+    wire [8:0] store_bin_after = drain ? store_bin_next : store_bin;
+
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            sram_full <= 1'b0;
+        end else begin
+            sram_full <= (store_bin_after[8] != release_bin_core[8]) && (store_bin_after[7:0] == release_bin_core[7:0]);
         end
     end
 
     // The read pointer is one-hot, so the head is an AND-OR of the entries
-    // and no decoder drives a thousand select inputs.
-    reg     [31:0] head;
-    integer        entry_index;
+    // and no decoder drives a thousand select inputs. The OR is written as a
+    // balanced tree (node n has children 2n and 2n + 1), because a loop gave
+    // synthesis a chain of 32. A head still in the landing register is taken
+    // from there.
+    localparam TREE = (DEPTH > 32) ? 64 : 32;
 
-    always @(*) begin
-        head = 32'd0;
-        for (entry_index = 0; entry_index < DEPTH; entry_index = entry_index + 1) begin
-            head = head | ({32{read_select[entry_index]}} & stage_flat[32*entry_index +: 32]);
+    wire [64*TREE-1:32] head_tree;
+    wire [31:0]         head = stored_any ? head_tree[63:32] : landing_data[31:0];
+
+    generate
+        for (slot = 0; slot < TREE; slot = slot + 1) begin : g_head_leaf
+            if (slot < DEPTH) begin : g_entry
+                assign head_tree[32*(TREE + slot) +: 32] = {32{read_select[slot]}} & stage_flat[32*slot +: 32];
+            end else begin : g_empty
+                assign head_tree[32*(TREE + slot) +: 32] = 32'd0;
+            end
         end
-    end
+        for (slot = 1; slot < TREE; slot = slot + 1) begin : g_head_node
+            assign head_tree[32*slot +: 32] = head_tree[32*(2*slot) +: 32] | head_tree[32*(2*slot + 1) +: 32];
+        end
+    endgenerate
 
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
