@@ -143,7 +143,7 @@ $(BUILD)/grt.stamp: $(BUILD)/4_2_scan_hold.odb FORCE
 $(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
 	@echo "global route"
 	@$(call run,5_1_grt,$(OPENROAD) flow/global_route.tcl)
-	@grep "^antenna:\|^decap:\|^timing:\|Design area\|GRT-0096" $(LOGS)/5_1_grt.log
+	@grep "^antenna:\|^decap:\|^route:\|^timing:\|Design area" $(LOGS)/5_1_grt.log
 
 # Detailed route
 route: $(BUILD)/5_2_route.odb

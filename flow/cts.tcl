@@ -287,22 +287,60 @@ puts "cts: $delay_count delay cells ahead of clock branches"
 
 # Segment outputs
 # seg_clk leaves through a 30 mA pad and the data through 16 mA pads, so
-# at the fast corner the data change 0.13 ns before the forwarded edge.
-# A delay cell ahead of each data pad restores the hold margin and costs
-# setup nothing that matters, since the outputs have over 2 ns there. The
-# repairs below leave these outputs alone, because with two corners loaded
-# the forwarded clock's latency mixes them.
+# at the fast corner the data change 0.2 ns before the forwarded edge. Two
+# delay cells ahead of each data pad restore the hold margin, and the
+# outputs keep over 2 ns of setup at the slow corner. The cells are
+# dont_touch once their supplies are connected, since the setup repair
+# removed a single one as a needless buffer. They are placed at the cell
+# that drives the pad, since some pads lie beside the notch, far from any
+# row. The repairs leave these outputs alone, because with two corners
+# loaded the forwarded clock's latency mixes them.
 set segment_pads {}
+set segment_holds {}
 foreach port [concat [lsearch -all -inline -glob [lmap bterm [$block getBTerms] {$bterm getName}] {seg_data*}] seg_valid] {
     set pad [pad_of_port $port]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins "[$pad getName]/c2p"] \
-        -buffer_name "[$pad getName]_hold" -net_name "[$pad getName]_hold_net"
+    foreach stage {0 1} {
+        set name "segment_hold_[llength $segment_pads]_$stage"
+        set driver [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]
+        set location [lmap value [$driver getLocation] {expr {$value / double($dbu)}}]
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins [get_pins "[$pad getName]/c2p"] \
+            -buffer_name $name -net_name "${name}_net" -location $location
+        lappend segment_holds [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]
+    }
     lappend segment_pads $port
 }
-puts "cts: [llength $segment_pads] segment outputs with a delay cell"
+puts "cts: [llength $segment_pads] segment outputs with two delay cells"
+
+# Reset synchronizer inputs
+# The rst_n budget counts from the clock pin, and the balanced core tree
+# reaches the synchronizers some 4.5 ns after it, so removal there failed
+# by over 3 ns and the hold repair stopped short. Delay cells go ahead of
+# each synchronizer's reset pins until removal has 0.1 ns at both corners.
+# Recovery there has over 8 ns to give. The cells are dont_touch like the
+# segment ones.
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+set reset_delays 0
+foreach sync {u_core_reset_sync u_link_east_reset_sync u_link_west_reset_sync} {
+    foreach pin [get_pins -of_objects [get_cells "*.${sync}.stage*"] -filter "lib_pin_name == RESET_B"] {
+        for {set round 0} {$round < 12 && [get_property $pin slack_min] < 0.1} {incr round} {
+            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+                -buffer_name "reset_delay_$reset_delays" -net_name "reset_delay_${reset_delays}_net"
+            lappend segment_holds [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+            incr reset_delays
+            estimate_parasitics -placement
+        }
+        puts [format "cts: %s reset removal slack %.3f ns" [get_full_name $pin] [get_property $pin slack_min]]
+    }
+}
+puts "cts: $reset_delays delay cells ahead of the reset synchronizers"
 
 detailed_placement
 global_connect
+foreach inst $segment_holds {
+    $inst setDoNotTouch 1
+}
 
 # Propagated clocks, port budgets from the built tree
 set ::clock_tree_built 1

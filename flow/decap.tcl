@@ -28,7 +28,7 @@ proc tile_of {x y} {
 set rows [$block getRows]
 set row_height [[[lindex $rows 0] getBBox] dy]
 foreach row $rows {
-    set row_y([[$row getBBox] yMin]) $row
+    lappend row_y([[$row getBBox] yMin]) $row
 }
 set logic_total 0.0
 foreach inst [$block getInsts] {
@@ -54,32 +54,42 @@ foreach inst [$block getInsts] {
 # Decap in the gaps
 set decap_count 0
 set decap_total 0.0
+# Rows cut by a macro share their y, so each piece takes the spans that
+# lie within it.
 foreach y [lsort -integer [array names row_y]] {
-    set row $row_y($y)
-    set box [$row getBBox]
-    set orient [$row getOrient]
-    set cursor [$box xMin]
-    set occupied [expr {[info exists spans($y)] ? [lsort -integer -index 0 $spans($y)] : {}}]
-    lappend occupied [list [$box xMax] [$box xMax]]
-    foreach span $occupied {
-        lassign $span start end
-        set limit [expr {$cursor + int($decap_share * ($start - $cursor))}]
-        while {$limit - $cursor >= [$decap_small getWidth]} {
-            set key [tile_of $cursor $y]
-            if {![info exists tile_decap($key)]} {
-                set tile_decap($key) 0.0
+    foreach row $row_y($y) {
+        set box [$row getBBox]
+        set orient [$row getOrient]
+        set cursor [$box xMin]
+        set occupied {}
+        if {[info exists spans($y)]} {
+            foreach span [lsort -integer -index 0 $spans($y)] {
+                if {[lindex $span 1] > [$box xMin] && [lindex $span 0] < [$box xMax]} {
+                    lappend occupied $span
+                }
             }
-            set master [expr {$limit - $cursor >= [$decap_large getWidth] ? $decap_large : $decap_small}]
-            set inst [odb::dbInst_create $block $master "decap_$decap_count"]
-            $inst setOrient $orient
-            $inst setLocation $cursor $y
-            $inst setPlacementStatus FIRM
-            set tile_decap($key) [expr {$tile_decap($key) + [master_area $master]}]
-            set decap_total [expr {$decap_total + [master_area $master]}]
-            incr decap_count
-            incr cursor [$master getWidth]
         }
-        set cursor [expr {max($cursor, $end)}]
+        lappend occupied [list [$box xMax] [$box xMax]]
+        foreach span $occupied {
+            lassign $span start end
+            set limit [expr {$cursor + int($decap_share * ($start - $cursor))}]
+            while {$limit - $cursor >= [$decap_small getWidth]} {
+                set key [tile_of $cursor [expr {$y + $row_height / 2}]]
+                if {![info exists tile_decap($key)]} {
+                    set tile_decap($key) 0.0
+                }
+                set master [expr {$limit - $cursor >= [$decap_large getWidth] ? $decap_large : $decap_small}]
+                set inst [odb::dbInst_create $block $master "decap_$decap_count"]
+                $inst setOrient $orient
+                $inst setLocation $cursor $y
+                $inst setPlacementStatus FIRM
+                set tile_decap($key) [expr {$tile_decap($key) + [master_area $master]}]
+                set decap_total [expr {$decap_total + [master_area $master]}]
+                incr decap_count
+                incr cursor [$master getWidth]
+            }
+            set cursor [expr {max($cursor, $end)}]
+        }
     }
 }
 

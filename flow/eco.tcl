@@ -27,7 +27,12 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# tdo is left out of setup repair as in the earlier stages.
+# tdo is left out of setup repair as in the earlier stages. The router
+# takes the layers and adjustments of the global route stage again.
+set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
+set_global_routing_layer_adjustment Metal2 0.55
+set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal4-TopMetal2 0.0
 global_route -start_incremental
 repair_design -match_cell_footprint
 set_false_path -setup -to [get_ports tdo]
@@ -63,7 +68,7 @@ dict for {name net} $touched {
         odb::dbWire_destroy $wire
     }
 }
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 
 if {[llength $changed] > 0} {

@@ -60,15 +60,23 @@ every_outline.merge()
 macro_outline = outlines(macro_cells)
 macro_outline.merge()
 
-# Fill area: inside the seal ring, outside the analog block's reservation
-# and the strips between it and the pad ring, where the analog pins run
+# Fill area: inside the seal ring and outside the analog block's
+# reservation. Metal also keeps out of the strips between the reservation
+# and the pad ring, where the analog pins' wires run.
 seal = drawn(39, 0)
 inner = pya.Region([polygon for polygon in seal.merged().each()]).holes()
 die_side = float(settings["die_side"][0])
 notch_x0 = float(settings["notch_x0"][0])
 notch_y0 = float(settings["notch_y0"][0])
-reservation = pya.Region(pya.Box(um(notch_x0), um(notch_y0), um(die_side), um(die_side)))
+core_x1 = float(settings["core_x1"][0])
+core_y1 = float(settings["core_y1"][0])
+# The pad ring's inner edge lies 320 um in from the die edge (70 um of seal
+# ring space, the 70 um bond pad and the 180 um pad).
+pad_inner = die_side - 320.0
+reservation = pya.Region(pya.Box(um(notch_x0), um(notch_y0), um(core_x1), um(core_y1)))
+strips = pya.Region(pya.Box(um(notch_x0), um(notch_y0), um(pad_inner), um(pad_inner)))
 area = inner.sized(-um(3.0)) - reservation.sized(um(5.0))
+metal_area = area - strips.sized(um(5.0))
 
 
 def fill(name, region, patterns):
@@ -125,7 +133,7 @@ metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal
 for name, layer in metals:
     start = time.time()
     keep_out = every_outline if layer == 8 else macro_outline
-    region = area - keep_out.sized(um(1.0)) - drawn(layer, 0).sized(um(1.0))
+    region = metal_area - keep_out.sized(um(1.0)) - drawn(layer, 0).sized(um(1.0))
     added = fill(name, region, [
         {"pitch": (4.5, 4.5), "shapes": [((layer, 22), (0.0, 0.0, 3.0, 3.0))]},
         {"pitch": (2.5, 2.5), "shapes": [((layer, 22), (0.0, 0.0, 1.5, 1.5))]},
@@ -137,7 +145,7 @@ for name, layer in metals:
 # need the wider spacing.
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
     start = time.time()
-    region = area - macro_outline.sized(um(3.5)) - drawn(layer, 0).sized(um(3.5))
+    region = metal_area - macro_outline.sized(um(3.5)) - drawn(layer, 0).sized(um(3.5))
     added = fill(name, region, [
         {"pitch": (8.0, 8.0), "shapes": [((layer, 22), (0.0, 0.0, 4.5, 4.5))]},
     ])

@@ -23,6 +23,8 @@ config = options.lefdef_config
 config.map_file = map_path
 config.lef_files = lef_paths
 config.read_lef_with_def = False
+config.macro_resolution_mode = 1
+config.produce_lef_labels = True
 config.produce_cell_outlines = False
 config.produce_placement_blockages = False
 config.produce_regions = False
@@ -34,12 +36,13 @@ top = layout.cell(design)
 if top is None:
     sys.exit(f"gds: no cell {design} in {def_path}")
 
-# Pin shapes and labels of the analog block stay, since it has no layout of
-# its own yet. Everything else that the LEF views drew is replaced below.
+# Pin shapes, labels and outline of the analog block stay, since it has no
+# layout of its own yet. Its obstructions go, and everything else that the
+# LEF views drew is replaced below by the kit's layouts.
 keep_layers = set()
 for index in layout.layer_indexes():
     info = layout.get_info(index)
-    if info.datatype in (0, 2, 25):
+    if info.datatype in (0, 2, 25) or (info.layer, info.datatype) == (189, 4):
         keep_layers.add(index)
 
 for cell in layout.each_cell():
@@ -51,6 +54,31 @@ for cell in layout.each_cell():
                 cell.shapes(index).clear()
         continue
     cell.clear()
+
+# Pin labels of the analog block, read from its LEF, so that its ports are
+# named in the layout as in the netlist
+metal_layers = {"Metal1": 8, "Metal2": 10, "Metal3": 30, "Metal4": 50, "Metal5": 67,
+                "TopMetal1": 126, "TopMetal2": 134}
+analog = layout.cell(analog_cell)
+for path in lef_paths:
+    pin = None
+    layer = None
+    with open(path) as handle:
+        text = handle.read()
+    if f"MACRO {analog_cell}" not in text:
+        continue
+    for line in text.splitlines():
+        words = line.replace(";", " ").split()
+        if words[:1] == ["PIN"]:
+            pin = words[1]
+        elif words[:1] == ["END"] and pin is not None and words[1:2] == [pin]:
+            pin = None
+        elif words[:1] == ["LAYER"]:
+            layer = metal_layers.get(words[1])
+        elif words[:1] == ["RECT"] and pin is not None and layer is not None:
+            x0, y0, x1, y1 = (float(value) / layout.dbu for value in words[1:5])
+            label = pya.Text(pin, pya.Trans(int((x0 + x1) / 2), int((y0 + y1) / 2)))
+            analog.shapes(layout.layer(layer, 25)).insert(label)
 
 # Kit layouts
 for path in gds_paths:
@@ -102,6 +130,15 @@ print("gds: vias in the top cell " + ", ".join(f"{name} {count}" for name, count
 options = pya.SaveLayoutOptions()
 options.write_context_info = False
 merged.write(output_path, options)
+
+# The analog block's view alone, pins and outline only, for the sign-off
+# configuration's macro entry
+analog_index = merged.cell(analog_cell).cell_index()
+analog_layout = pya.Layout()
+analog_layout.dbu = merged.dbu
+analog_layout.create_cell(analog_cell).copy_tree(merged.cell(analog_index))
+analog_path = os.path.join(os.path.dirname(output_path), f"{analog_cell}.gds")
+analog_layout.write(analog_path, options)
 
 missing = [name for name in ("Via1", "Via2", "Via3", "Via4") if via_counts[name] == 0]
 if empty or orphans or missing:
