@@ -2,10 +2,13 @@
 include = "signoff/lichen_chip.limits.toml"
 design = "design.json"
 
-# Flow outputs. The placed database stands in for the routed one until the flow goes past placement.
+# The full run's tools take several times their default time on a 2.55 mm die.
+patience = 4
+
+# Flow outputs
 [files]
 synth = "build/flow/1_synth.v"
-odb = "build/flow/3_place.odb"
+odb = "build/flow/6_final.odb"
 gds = "build/flow/6_final.gds"
 
 # corners, with the pad ring's Liberty beside the kit's cells
