@@ -25,6 +25,11 @@ run_step() {
 }
 
 run_step function signoff run -j 4 "$config" --only lock,design,bench
+
+# Coverage and mutants each get their own folder, because a run empties its folder.
+run_step coverage signoff run -j 4 "$config" --only coverage --out build/ci/coverage
+run_step mutants signoff run -j 4 "$config" --only mutants --out build/ci/mutants
+
 run_step flow make --no-print-directory ci-flow
 run_step early signoff run -j 4 "$config" --early "$placed"
 run_step floorplan make --no-print-directory check-floorplan

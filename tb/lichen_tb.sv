@@ -20,6 +20,7 @@ module lichen_tb;
     localparam bit [3:0] IR_STATUS = 4'b1001;
     localparam bit [3:0] IR_MBIST = 4'b1010;
     localparam bit [3:0] IR_BYPASS = 4'b1111;
+    localparam int IDCODE_SPLITS [5] = '{0, 1, 13, 31, 32};
 
     // Pins
     logic        hit_clk_free;
@@ -444,6 +445,42 @@ module lichen_tb;
         @(posedge tck);
     endtask
 
+    // A scan that shifts split bits, rests in Pause, and shifts the rest. With split 0 it leaves
+    // Capture straight for Exit1, and with split equal to length it goes from Exit2 to Update.
+    task automatic tap_paused_scan(bit instruction, int length, int split, logic [127:0] data_in,
+                                   output logic [127:0] data_out);
+        bit out_bit;
+        bit ignored;
+        data_out = '0;
+        tap_step(1'b1, 1'b0, ignored);
+        if (instruction)
+            tap_step(1'b1, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+        if (split == 0)
+            tap_step(1'b1, 1'b0, ignored);
+        else
+            tap_step(1'b0, 1'b0, ignored);
+        for (int i = 0; i < split; i++) begin
+            tap_step(i == split - 1, data_in[i], out_bit);
+            data_out[i] = out_bit;
+        end
+        tap_step(1'b0, 1'b0, ignored);
+        tap_step(1'b0, 1'b0, ignored);
+        tap_step(1'b1, 1'b0, ignored);
+        if (split < length) begin
+            tap_step(1'b0, 1'b0, ignored);
+            for (int i = split; i < length; i++) begin
+                tap_step(i == length - 1, data_in[i], out_bit);
+                data_out[i] = out_bit;
+            end
+        end
+        tap_step(1'b1, 1'b0, ignored);
+        @(negedge tck);
+        -> tap_update;
+        tms = 1'b0;
+        @(posedge tck);
+    endtask
+
     task automatic tap_instruction(bit [3:0] code);
         logic [127:0] captured;
         tap_scan(1'b1, 4, {124'b0, code}, captured);
@@ -625,20 +662,21 @@ module lichen_tb;
             words.push_back(hit_word(DENSE_LAYER[i], DENSE_FIBER[i] + 8 * block, tag));
     endtask
 
-    // Seeds dropped from the top of the eight-seed block leave five to eight
+    // Seeds dropped from the top of the eight-seed block leave five to eight. In block 15 the
+    // clusters above fiber 127 fall off the module.
     task automatic add_seed_block(ref bit [15:0] words [$], input int tag, input int block, input int seeds);
         int dropped;
         dropped = 8 - seeds;
         for (int i = 0; i < EIGHT_HITS; i++) begin
             bit skip;
-            skip = 0;
+            skip = EIGHT_FIBER[i] + 8 * block > 127;
             if (EIGHT_LAYER[i] < 2) begin
                 int rank;
                 rank = 0;
                 for (int k = 0; k < EIGHT_HITS; k++)
                     if (EIGHT_LAYER[k] < 2 && (2 * EIGHT_FIBER[k] + EIGHT_LAYER[k]) > (2 * EIGHT_FIBER[i] + EIGHT_LAYER[i]))
                         rank++;
-                skip = rank < dropped;
+                skip = skip || rank < dropped;
             end
             if (!skip)
                 words.push_back(hit_word(EIGHT_LAYER[i], EIGHT_FIBER[i] + 8 * block, tag));
@@ -681,6 +719,51 @@ module lichen_tb;
         end
     endtask
 
+    // Layer-0 seeds below p = 16j + 14 put it in lane 0 to 3, and its partner at p + 1 follows it.
+    // It matches bin 8 + k1 and bin 15, whose layer-2 pair starts at the last window position of its
+    // parity. The partner seed finds the same two tracks in bins 7 + k1 and 14, as duplicates.
+    task automatic add_top_bin_block(ref bit [15:0] words [$], input int tag, input int block,
+                                     input int lower_seeds, input int k1);
+        int fiber;
+        fiber = 8 * block;
+        for (int seed = 0; seed < lower_seeds; seed++)
+            words.push_back(hit_word(0, fiber + 2 * seed, tag));
+        words.push_back(hit_word(0, fiber + 7, tag));
+        words.push_back(hit_word(1, fiber + 7, tag));
+        words.push_back(hit_word(2, fiber + 7 + k1, tag));
+        words.push_back(hit_word(3, fiber + 7 + k1, tag));
+        words.push_back(hit_word(2, fiber + 14, tag));
+        words.push_back(hit_word(3, fiber + 14, tag));
+    endtask
+
+    // Five seeds from seven hits, so the block takes two passes
+    task automatic add_five_seed_block(ref bit [15:0] words [$], input int tag, input int block);
+        int fiber;
+        fiber = 8 * block;
+        for (int seed = 0; seed < 4; seed++)
+            words.push_back(hit_word(0, fiber + 2 * seed, tag));
+        words.push_back(hit_word(1, fiber + 1, tag));
+        words.push_back(hit_word(2, fiber + 2, tag));
+        words.push_back(hit_word(3, fiber + 2, tag));
+    endtask
+
+    // Runs of 33 to 60 fibers, so whole 32-fiber chunks pass the run length on
+    task automatic add_long_run_slice(ref bit [15:0] words [$], input int tag);
+        bit [15:0] slice [$];
+        for (int fiber = 0; fiber < 40; fiber++)
+            slice.push_back(hit_word(0, fiber, tag));
+        for (int fiber = 60; fiber < 93; fiber++)
+            slice.push_back(hit_word(1, fiber, tag));
+        for (int fiber = 30; fiber < 90; fiber++)
+            slice.push_back(hit_word(2, fiber, tag));
+        for (int fiber = 90; fiber < 128; fiber++)
+            slice.push_back(hit_word(3, fiber, tag));
+        slice.push_back(hit_word(3, 10, tag));
+        shuffle_words(slice);
+        foreach (slice[i])
+            words.push_back(slice[i]);
+    endtask
+
     // The second seed of the pass (p = 16j + 6) matches bins 8 and 15, and the third (p + 1, layer 1)
     // finds the same two tracks in bins 7 and 14, which must be dropped as duplicates of the second.
     task automatic add_shared_key_block(ref bit [15:0] words [$], input int tag, input int block);
@@ -718,8 +801,8 @@ module lichen_tb;
 
     // Hits cannot outrun the output link, so a backlog is built in the ring from short slices
     // (a slice every 8 link cycles against 11.6 searched), about 110 slices with 330 segments
-    task automatic add_backlog(ref bit [15:0] words [$], inout int tag);
-        for (int group = 0; group < 120; group++) begin
+    task automatic add_backlog(ref bit [15:0] words [$], inout int tag, input int groups = 120);
+        for (int group = 0; group < groups; group++) begin
             add_track(words, tag, 10 + (group * 5) % 100, 0, 1, 0);
             tag = (tag + 1) % 128;
             add_quad_slice(words, tag, 20 + (group * 3) % 80);
@@ -810,6 +893,17 @@ module lichen_tb;
         end
         send_words(words);
         hold_output();
+        close_open_slice();
+        wait_drained(100_000.0);
+
+        // Dense slices at the end of a backlog fill the output while short slices still arrive, so
+        // passes wait for room and are replayed while the hit maps are written
+        phase = "output held while slices are stored";
+        words.delete();
+        add_backlog(words, tag);
+        add_busy_slices(words, tag, 12);
+        add_backlog(words, tag, 50);
+        send_words(words);
         close_open_slice();
         wait_drained(100_000.0);
 
@@ -930,9 +1024,14 @@ module lichen_tb;
         bit [15:0] words [$];
         int tag;
         tag = 40;
+
+        // Block 15 is searched while the next slice is still arriving, and its second pass must
+        // not be replayed.
         phase = "five to eight seeds";
         for (int seeds = 5; seeds <= 8; seeds++) begin
-            for (int block = 1; block < 15; block += 4) begin
+            for (int place = 0; place < 5; place++) begin
+                int block;
+                block = (place < 4) ? 1 + 4 * place : 15;
                 words.delete();
                 add_seed_block(words, tag, block, seeds);
                 add_track(words, tag, (block < 8) ? 122 : 4, 1, (block < 8) ? -2 : 2, 0);
@@ -949,6 +1048,8 @@ module lichen_tb;
         send_words(words);
         close_open_slice();
         wait_drained(50_000.0);
+        read_status();
+        check_status(1, 0, 0);
 
         // the two lowest bins of lane 2, and a duplicate of a lane-1 segment in bin 15
         phase = "lane bins and keys";
@@ -961,6 +1062,12 @@ module lichen_tb;
         add_bin_pair_block(words, tag, 5, -3, 6);
         add_bin_pair_block(words, tag, 9, 0, 4);
         add_bin_pair_block(words, tag, 13, -6, 1);
+        tag = (tag + 1) % 128;
+        add_top_bin_block(words, tag, 1, 2, 0);
+        add_top_bin_block(words, tag, 4, 0, -3);
+        add_top_bin_block(words, tag, 7, 1, 2);
+        add_top_bin_block(words, tag, 10, 3, 5);
+        add_top_bin_block(words, tag, 13, 2, -6);
         tag = (tag + 1) % 128;
         send_words(words);
         close_open_slice();
@@ -990,9 +1097,35 @@ module lichen_tb;
         end
         check_status(1, 0, 0);
 
-        // dense random slices, checked segment by segment against the model
+        // Slices with three runs of three two-pass blocks, among short slices that keep a backlog,
+        // so the hit maps are written while the search replays. The specification does not fix which
+        // block of such a run is replayed, so only the segments and the latency are exact here.
+        phase = "replays while slices are stored";
+        words.delete();
+        for (int group = 0; group < 15; group++) begin
+            for (int block = 3; block <= 13; block++)
+                if (block % 4 != 2)
+                    add_five_seed_block(words, tag, block);
+            tag = (tag + 1) % 128;
+            for (int slice = 0; slice < 8; slice++) begin
+                add_track(words, tag, 10 + (group * 13 + slice * 11) % 100, -(slice % 2), (slice % 7) - 3, 0);
+                tag = (tag + 1) % 128;
+            end
+        end
+        send_words(words);
+        close_open_slice();
+        wait_drained(50_000.0);
+        read_status();
+        check_status(0, 0, 0);
+        if (status.search_cycles < model.search_cycles)
+            fail($sformatf("search_cycles %0d below the %0d that the passes take", status.search_cycles,
+                           model.search_cycles));
+
+        // dense random slices and long runs of fibers, checked segment by segment against the model
         phase = "random dense slices";
         words.delete();
+        add_long_run_slice(words, tag);
+        tag = (tag + 1) % 128;
         for (int slice = 0; slice < 12; slice++) begin
             add_random_slice(words, tag, 20 + 3 * slice);
             tag = (tag + 1) % 128;
@@ -1076,6 +1209,7 @@ module lichen_tb;
         int fifo_full_drops;
         int fifo_drops;
         int noise;
+        int segments_before_quiet;
 
         // 20 hits of 5, 3 of 6, a late 5 and 10 more of 6
         phase = "late hit between two slices";
@@ -1127,6 +1261,27 @@ module lichen_tb;
         add_track(words, 8, 81, -1, -1, 0);
         send_words(words);
         close_open_slice();
+        wait_drained(20_000.0);
+        read_status();
+        check_status(1, 0, 0);
+        segments_before_quiet = segments_received;
+
+        // A timeout of 0 keeps the slice open through gaps longer than the largest timeout of 4,095
+        // cycles, and a timeout written afterwards applies to the idle count already running.
+        phase = "timeout off";
+        write_config(0);
+        words.delete();
+        add_track(words, 100, 50, 0, 2, 0);
+        rest.delete();
+        rest.push_back(words.pop_back());
+        rest.push_back(words.pop_back());
+        send_words(words);
+        link_quiet(int'(4_500 * core_period_ns / LINK_PERIOD_NS));
+        send_words(rest);
+        link_quiet(int'(4_500 * core_period_ns / LINK_PERIOD_NS));
+        if (segments_received != segments_before_quiet)
+            fail("a segment came out with the timeout off");
+        write_config(64);
         wait_drained(20_000.0);
         read_status();
         check_status(1, 0, 0);
@@ -1598,6 +1753,38 @@ module lichen_tb;
         receiving = 1;
         read_status();
         check_status(1, 0, 0);
+
+        // Pause-IR and Pause-DR, entered after each number of shifted bits
+        phase = "scans through Pause";
+        for (int split = 0; split <= 4; split++) begin
+            logic [127:0] captured;
+            tap_paused_scan(1'b1, 4, split, {124'b0, IR_IDCODE}, captured);
+            if (captured[3:0] !== 4'b0001)
+                fail($sformatf("instruction register captured %b with a pause after %0d bits", captured[3:0], split));
+            current_ir = IR_IDCODE;
+            tap_paused_scan(1'b0, 32, IDCODE_SPLITS[split], '0, captured);
+            if (captured[31:0] !== IDCODE_VALUE)
+                fail($sformatf("IDCODE read %h with a pause after %0d bits", captured[31:0], IDCODE_SPLITS[split]));
+        end
+
+        // An IR scan with no shift loads the captured 0001, SAMPLE/PRELOAD, whose register has 39 cells
+        begin
+            logic [127:0] captured;
+            tap_paused_scan(1'b1, 0, 0, '0, captured);
+            current_ir = 4'b0001;
+            tap_data(47, {120'b0, 8'hA5}, captured);
+            if (captured[46:39] !== 8'hA5)
+                fail($sformatf("SAMPLE/PRELOAD after an IR scan with no shift gave %h after 39 bits", captured[46:39]));
+        end
+
+        // A CONFIG scan with no shift writes back what it captured
+        write_config(300);
+        begin
+            logic [127:0] captured;
+            tap_paused_scan(1'b0, 0, 0, '0, captured);
+        end
+        check_config(300);
+        write_config(64);
         print_latency();
     endtask
 
