@@ -77,8 +77,11 @@ Design review document.
        eight seeds. Then 360 short slices arrive faster than they are
        searched, which leaves about 110 waiting in the ring, and the link
        clock is stopped for 16 us while this backlog is searched, so the
-       output FIFO and the write stage fill and passes wait for room. Blocks of eight seeds come last in the backlog.
-       No segment may be lost, the latency must stay within 10, and
+       output FIFO and the write stage fill and passes wait for room. Blocks of
+       eight seeds come last in the backlog. Last, a backlog that ends in 12
+       dense slices is searched while 150 short slices keep arriving, so hit
+       maps are stored while the output is held and the search waits for
+       room. No segment may be lost, the latency must stay within 10, and
        ``search_cycles`` must show that the search was held.
      - R1, S2
    * - ``burst``
@@ -92,7 +95,11 @@ Design review document.
    * - ``seeds``
      - Blocks with five, six, seven and eight seeds in four positions of the
        slice, and a slice with two such blocks. Every candidate must come
-       out, and each extra pass must cost exactly one cycle.
+       out, and each extra pass must cost exactly one cycle. Blocks of five to
+       eight seeds also sit in block 15, and seeds at offset 14 of lanes 0 to
+       3 match bins 8 and 15. Slices with runs of two-pass blocks arrive among
+       short slices, so hit maps are stored during replays, and a slice holds
+       fiber runs of 33 to 60.
      - R5, R3
    * - ``duplicates``
      - A track seen by both doublet layers within one block and across a
@@ -113,7 +120,9 @@ Design review document.
        still exact, and ``fifo_drops``, the STATUS overflow bit and the
        overflow pin must all show the loss. Last, 180 single-hit noise
        slices at the full link rate must be discarded as sparse, with any
-       hit lost at the input FIFO counted.
+       hit lost at the input FIFO counted. With the timeout set to 0 a
+       slice stays open through two gaps of 4,500 core cycles and closes
+       only on the next tag.
      - R7, S1, S4
    * - ``resets``
      - rst_n alone in mid-traffic while a TAP scan runs across it (the scan
@@ -146,6 +155,8 @@ Design review document.
        length, IR capture and length, every BYPASS code, IDCODE by its code,
        SAMPLE of all 20 inputs with the boundary length, and EXTEST with
        eight patterns driven on the 19 outputs and captured from the inputs.
+       The bench adds scans that rest in Pause-IR and Pause-DR at several
+       splits, and an IR and a CONFIG scan with no shift.
      -
 
 The timeout probe sends layers 0 and 1 of a track, waits 150 core cycles and
