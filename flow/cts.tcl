@@ -311,6 +311,37 @@ foreach port [concat [lsearch -all -inline -glob [lmap bterm [$block getBTerms] 
 }
 puts "cts: [llength $segment_pads] segment outputs with two delay cells"
 
+# A strong driver at the core's edge nearest each pad takes the long wire
+# to it, since two pads lie beside the notch, over 400 um from the delay
+# cells. A repeater that the routed repair put on that wire landed beside
+# the notch, where no row could take it. The wire to the pad is left alone.
+set core [$block getCoreArea]
+set notch ""
+foreach blockage [$block getBlockages] {
+    set box [$blockage getBBox]
+    if {[$box xMax] == [$core xMax] && [$box yMax] == [$core yMax]} {
+        set notch $box
+    }
+}
+set margin [expr {round(10 * $dbu)}]
+set segment_drives {}
+foreach port $segment_pads {
+    set pad [pad_of_port $port]
+    set box [[$pad findITerm c2p] getBBox]
+    set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin] + $margin), [$core xMax] - $margin)}]
+    set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin] + $margin), [$core yMax] - $margin)}]
+    if {$notch ne "" && $x > [$notch xMin] && $y > [$notch yMin]} {
+        set y [expr {[$notch yMin] - $margin}]
+    }
+    set name "segment_drive_[llength $segment_drives]"
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$pad getName]/c2p"] \
+        -buffer_name $name -net_name "${name}_net" -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    lappend segment_holds [[[[$pad findITerm c2p] getNet] getFirstOutput] getInst]
+    lappend segment_drives [[$pad findITerm c2p] getNet]
+}
+puts "cts: [llength $segment_drives] segment outputs with a driver at the core's edge"
+
+
 # Reset synchronizer inputs
 # The rst_n budget counts from the clock pin, and the balanced core tree
 # reaches the synchronizers some 4.5 ns after it, so removal there failed
@@ -340,6 +371,9 @@ detailed_placement
 global_connect
 foreach inst $segment_holds {
     $inst setDoNotTouch 1
+}
+foreach net $segment_drives {
+    $net setDoNotTouch 1
 }
 
 # Propagated clocks, port budgets from the built tree

@@ -16,6 +16,68 @@ set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
 set diode_master [$db findMaster sg13g2_antennanp]
 
+# Cells that a repair dropped where no row can take them nearby: outside
+# the core, in the notch or on a macro. They are named, so that a net that
+# should never be buffered shows up, and the placer may then move them up
+# to 1 mm. Everything else keeps the default search.
+proc stray_cells {} {
+    set block [ord::get_db_block]
+    set core [$block getCoreArea]
+    set keepouts {}
+    foreach blockage [$block getBlockages] {
+        lappend keepouts [$blockage getBBox]
+    }
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            lappend keepouts [$inst getBBox]
+        }
+    }
+    set strays {}
+    foreach inst [$block getInsts] {
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad] || [$master isCover] || [$inst getPlacementStatus] ne "PLACED"} {
+            continue
+        }
+        set box [$inst getBBox]
+        set x [expr {([$box xMin] + [$box xMax]) / 2}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set stray [expr {$x < [$core xMin] || $x > [$core xMax] || $y < [$core yMin] || $y > [$core yMax]}]
+        foreach keepout $keepouts {
+            if {$x > [$keepout xMin] && $x < [$keepout xMax] && $y > [$keepout yMin] && $y < [$keepout yMax]} {
+                set stray 1
+            }
+        }
+        if {$stray} {
+            lappend strays $inst
+        }
+    }
+    return $strays
+}
+
+proc report_strays {strays} {
+    foreach inst $strays {
+        set location [$inst getLocation]
+        set nets {}
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getNet] ne "NULL" && [$iterm getSigType] eq "SIGNAL"} {
+                lappend nets [[$iterm getNet] getName]
+            }
+        }
+        puts [format "legalize: %s (%s) at %.1f %.1f on %s" [$inst getName] [[$inst getMaster] getName] \
+            [expr {[lindex $location 0] / 1000.0}] [expr {[lindex $location 1] / 1000.0}] [join [lsort -unique $nets] " "]]
+    }
+}
+
+proc legalize {} {
+    set strays [stray_cells]
+    report_strays $strays
+    if {[llength $strays] > 0} {
+        detailed_placement -max_displacement {1000 1000}
+    } else {
+        detailed_placement
+    }
+}
+
 # Diodes at the SRAM pins
 # The macros' abstracts carry no antenna figures, so the router cannot see
 # a long wire that ends on a macro input, nor a gate that a macro output
@@ -97,14 +159,18 @@ report_timing_summary [file join $build_dir 5_1_before_repair_timing.rpt]
 # Repair, rerouting only what it changes
 # tdo is left out of setup repair as at placement.
 global_route -start_incremental
-repair_design -match_cell_footprint
+if {[catch {repair_design -match_cell_footprint} message]} {
+    report_strays [stray_cells]
+    write_db [file join $build_dir 5_1_grt_failed.odb]
+    error $message
+}
 set_false_path -setup -to [get_ports tdo]
 repair_timing -setup -match_cell_footprint -repair_tns 100 -max_utilization 70
 unset_path_exceptions -setup -to [get_ports tdo]
 set_false_path -hold -to [get_ports {seg_data[*] seg_valid}]
 repair_timing -hold -hold_margin 0.1 -match_cell_footprint -max_utilization 70 -max_buffer_percent 10
 unset_path_exceptions -hold -to [get_ports {seg_data[*] seg_valid}]
-detailed_placement
+legalize
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $build_dir 5_1_grt_congestion_repair.rpt]
 set overflow [overflow_edges [file join $build_dir 5_1_grt_congestion_repair.rpt]]
 puts "route: $overflow global route edges over capacity after repair"
