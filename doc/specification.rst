@@ -45,11 +45,12 @@ The slice tag counts time slices modulo 128.
    * - ``window_read``
      - clk_core
      - reads the stored words on a fixed schedule, keeps two words a layer in
-       registers at the macro pins, selects each block's windows and seeds
+       registers at the macro pins, selects each block's windows and seeds,
+       and tests the slope bins at every window position
    * - ``seed_lane`` x SEED_LANES
      - clk_core
-     - one seed each: aligns the three other layers to the seed and finds up
-       to two candidates with their slope bins
+     - one seed each: takes the bin tests in its seed's range and finds up
+       to two candidates with their slope bins, and the partner hit
    * - ``crossbar``
      - clk_core
      - forms the segment fields and the duplicate key of each lane's
@@ -219,20 +220,21 @@ with more seeds takes a second pass for the rest.
      - the macro reads; its output is registered in the word registers
    * - 2
      - window
-     - the block's four 48-position windows and its seed list are selected
-       and registered, with the seed count
+     - the block's four 48-position windows and its seed list are selected,
+       the slope bins are tested at every window position, and both are
+       registered with the seed count
    * - 3
      - lanes
-     - each lane takes one seed of the pass, aligns the other three windows
-       to it and keeps the two lowest matching slope bins
+     - each lane takes one seed of the pass, masks the bin tests to its
+       seed's range and keeps the two lowest matching slope bins
    * - 4
      - build
      - the crossbar forms each candidate's segment fields and duplicate key,
-       slot by slot in seed and bin order
+       slot by slot in seed and bin order, and the keys are compared
    * - 5
      - arbitration
-     - duplicates are dropped, and the kept segments are packed in seed
-       order and written into the write stage
+     - the kept segments are packed in seed order and written into the
+       write stage
 
 The read stage runs two blocks ahead of the window stage, so that the window
 stage knows each block's seed count. A pass may stall only where it would
@@ -273,6 +275,13 @@ in the previous pass, has the same key. The register of the previous pass is hel
 across stalls. It is not cleared at a new slice, because it cannot match
 there: the last block of a slice has layer-2 positions from 224 up, and the
 first block of the next one positions up to 31.
+
+The keys are compared in the build stage, and the arbitration stage receives
+only a kept flag for each slot, so the loop through the previous pass closes
+in one cycle. All slots of one pass use the block's window, so they compare
+window positions (0 to 47), and the kept keys of the previous pass are moved
+into the new window before the compare. A key that falls outside the window
+cannot match.
 
 Output side
 ~~~~~~~~~~~

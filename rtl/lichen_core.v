@@ -245,9 +245,10 @@ module lichen_core #(
     wire [6:0]              pass_tag;
     wire                    pass_single;
     wire [3:0]              pass_latency;
-    wire [191:0]            window_data;
+    wire [198:0]            lane_data;
     wire [SEED_LANES-1:0]   seed_valid;
     wire [4*SEED_LANES-1:0] seed_offset;
+    wire [15*SEED_LANES-1:0] seed_reach;
     wire [SEED_LANES-1:0]   seed_layer;
     wire                    slice_searched;
     wire [7:0]              slice_cycles;
@@ -276,9 +277,10 @@ module lichen_core #(
         .pass_tag         (pass_tag),
         .pass_single      (pass_single),
         .pass_latency     (pass_latency),
-        .window_data      (window_data),
+        .lane_data        (lane_data),
         .seed_valid       (seed_valid),
         .seed_offset      (seed_offset),
+        .seed_reach       (seed_reach),
         .seed_layer       (seed_layer),
         .slice_searched   (slice_searched),
         .slice_cycles     (slice_cycles),
@@ -287,7 +289,7 @@ module lichen_core #(
     );
 
     wire [SEED_SLOTS-1:0]   candidate_valid;
-    wire [40*SEED_LANES-1:0] candidate_data;
+    wire [36*SEED_LANES-1:0] candidate_data;
 
     genvar lane;
     generate
@@ -298,17 +300,18 @@ module lichen_core #(
                 .enable          (pass_valid),
                 .seed_valid      (seed_valid[lane]),
                 .seed_offset     (seed_offset[4*lane +: 4]),
+                .seed_reach      (seed_reach[15*lane +: 15]),
                 .seed_layer      (seed_layer[lane]),
                 .block           (pass_block),
-                .window_data     (window_data),
+                .lane_data       (lane_data),
                 .candidate_valid (candidate_valid[2*lane +: 2]),
-                .candidate_data  (candidate_data[40*lane +: 40])
+                .candidate_data  (candidate_data[36*lane +: 36])
             );
         end
     endgenerate
 
     wire [SEED_SLOTS-1:0]    slot_valid;
-    wire [70*SEED_LANES-1:0] slot_data;
+    wire [62*SEED_LANES-1:0] slot_data;
     wire                     build_valid;
     wire [6:0]               build_tag;
     wire                     build_single;
@@ -347,6 +350,7 @@ module lichen_core #(
     ) u_segment_builder (
         .clk           (clk_core),
         .rst_n         (core_rst_n),
+        .pass_block    (pass_block),
         .slot_valid    (slot_valid),
         .slot_data     (slot_data),
         .build_valid   (build_valid),

@@ -1,180 +1,164 @@
-// One seed of a pass. We test the slope bins in window coordinates, where a
-// bin's layer-2 pair starts at window position q = seed_offset + 2b, so the
-// match logic does not wait for the seed offset. The offset only masks the
-// range of positions at the end, and each parity of q keeps its own two lowest
-// matches, of which the offset's parity is taken last. The partner search runs
-// the same way on both doublet layers. The crossbar turns the positions back
-// into the bin and the partner offset.
+// One seed of a pass. The window stage has already tested the slope bins at
+// every window position q, where a bin's layer-2 pair starts, and the lane
+// takes the positions of its seed's parity, q = seed_offset + 2b for bins 0 to
+// 15. The offset comes as a thermometer, so it only masks the range and picks
+// the test at the seed's own position before the search for the two lowest
+// matches. The partner search masks both doublet layers the same way. Each
+// candidate leaves as its layer-2 and layer-3 window positions, which the
+// crossbar turns back into the bin.
 module seed_lane (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         enable,
     input  wire         seed_valid,
     input  wire [3:0]   seed_offset,
+    input  wire [15:1]  seed_reach,
     input  wire         seed_layer,
     input  wire [3:0]   block,
-    // The lane reads only offsets -3 to +3 of the partner window and never
-    // layer-2 offset +31, which the shared window still carries.
-    /* verilator lint_off UNUSEDSIGNAL */
-    input  wire [191:0] window_data,
-    /* verilator lint_on UNUSEDSIGNAL */
+    input  wire [198:0] lane_data,
     output reg  [1:0]   candidate_valid,
-    output reg  [39:0]  candidate_data
+    output reg  [35:0]  candidate_data
 );
 
     localparam ENTRIES = 23;
     localparam PARTNERS = 22;
 
-    genvar position;
-    genvar parity;
+    // Lowest set bit of a layer-3 quad, given its lower three bits
+    function [1:0] lowest_of;
+        input [2:0] quad;
+        begin
+            lowest_of = quad[0] ? 2'd0 : quad[1] ? 2'd1 : quad[2] ? 2'd2 : 2'd3;
+        end
+    endfunction
+
+    genvar entry;
     genvar layer;
+    integer index;
 
-    wire [34:13] layer0_window = window_data[34:13];
-    wire [34:13] layer1_window = window_data[82:61];
-    wire [46:0] layer2_window = window_data[142:96];
-    wire [47:0] layer3_window = window_data[191:144];
+    wire [45:0] match_full = lane_data[45:0];
+    wire [15:0] match_short = lane_data[61:46];
+    wire [45:0] layer2_window = lane_data[107:62];
+    wire [46:0] layer3_window = lane_data[154:108];
+    wire [43:0] partner_windows = lane_data[198:155];
 
-    // Offset thermometer, reach[v] is seed_offset >= v
-    wire [15:1] reach;
+    // reach[v] is seed_offset >= v
+    wire [16:0] reach = {1'b0, seed_reach, 1'b1};
+    wire        parity = seed_offset[0];
 
-    generate
-        for (position = 1; position < 16; position = position + 1) begin : g_reach
-            assign reach[position] = (seed_offset >= position);
-        end
-    endgenerate
-
-    // Layer 3 below the seed is offset -17 or less, outside every bin
-    wire [44:0] layer3_kept;
-
-    generate
-        for (position = 0; position < 45; position = position + 1) begin : g_layer3
-            if (position < 15) begin : g_low
-                assign layer3_kept[position] = layer3_window[position] && !reach[position+1];
-            end else begin : g_high
-                assign layer3_kept[position] = layer3_window[position];
-            end
-        end
-    endgenerate
-
-    // Bin tests at every window position
-    wire [45:0] position_match;
-    wire [45:0] position_select2;
-    wire [91:0] position_select3;
+    // Hits of a match at each window position: layer 2 at q + s2, layer 3 at
+    // q + s3 - 1, and layer 3 without the hit at q - 1 for a seed's lowest
+    // bin. These do not depend on the seed, so synthesis keeps one copy for
+    // all lanes.
+    wire [45:0] select2 = ~layer2_window;
+    wire [91:0] select3;
+    wire [31:0] select3_short;
 
     generate
-        for (position = 0; position < 46; position = position + 1) begin : g_position
-            wire [1:0] pair = layer2_window[position +: 2];
-            wire [3:0] quad;
-            wire       in_range;
+        for (entry = 0; entry < 46; entry = entry + 1) begin : g_select
+            wire [2:0] quad;
 
-            if (position == 0) begin : g_first
-                assign quad = {layer3_window[2:0], 1'b0};
+            if (entry == 0) begin : g_first
+                assign quad = {layer3_window[1:0], 1'b0};
             end else begin : g_rest
-                assign quad = {layer3_window[position+2:position], layer3_kept[position-1]};
+                assign quad = layer3_window[entry+1:entry-1];
             end
 
-            if (position < 15) begin : g_low
-                assign in_range = !reach[position+1];
-            end else if (position <= 30) begin : g_middle
-                assign in_range = 1'b1;
-            end else begin : g_high
-                assign in_range = reach[position-30];
-            end
+            assign select3[2*entry +: 2] = lowest_of(quad);
 
-            assign position_match[position] = in_range && (|pair) && (|quad);
-            assign position_select2[position] = !pair[0];
-            assign position_select3[2*position +: 2] = quad[0] ? 2'd0 : quad[1] ? 2'd1 : quad[2] ? 2'd2 : 2'd3;
+            if (entry < 16) begin : g_seed_place
+                assign select3_short[2*entry +: 2] = lowest_of({quad[2:1], 1'b0});
+            end
         end
     endgenerate
 
-    // Two lowest matches for each parity of q. A log-depth prefix marks, for
-    // every entry, whether one and whether two matches lie at or below it.
-    wire [2*5-1:0] parity_first_half;
-    wire [2*5-1:0] parity_second_half;
-    wire [1:0]     parity_first_select2;
-    wire [1:0]     parity_second_select2;
-    wire [2*2-1:0] parity_first_select3;
-    wire [2*2-1:0] parity_second_select3;
-    wire [1:0]     parity_first_found;
-    wire [1:0]     parity_second_found;
+    // Entry i is window position q = 2i + parity, bin i - seed_offset / 2
+    wire [ENTRIES-1:0]   match;
+    wire [6*ENTRIES-1:0] layer2_position;
+    wire [6*ENTRIES-1:0] layer3_position;
 
     generate
-        for (parity = 0; parity < 2; parity = parity + 1) begin : g_parity
-            wire [ENTRIES-1:0]   match;
-            wire [ENTRIES-1:0]   select2;
-            wire [2*ENTRIES-1:0] select3;
-            wire [ENTRIES*6-1:0] any_below;
-            wire [ENTRIES*6-1:0] two_below;
-            integer              index;
-            genvar               entry;
-            genvar               level;
+        for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
+            localparam EVEN = 2 * entry;
+            localparam ODD = 2 * entry + 1;
+            localparam [4:0] HALF = entry;
+            wire [5:0] base = {HALF, parity};
+            wire       full = parity ? match_full[ODD] : match_full[EVEN];
+            wire       shift2 = parity ? select2[ODD] : select2[EVEN];
+            wire [1:0] shift3_full = parity ? select3[2*ODD +: 2] : select3[2*EVEN +: 2];
+            wire [1:0] shift3;
 
-            for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_entry
-                assign match[entry] = position_match[2*entry + parity];
-                assign select2[entry] = position_select2[2*entry + parity];
-                assign select3[2*entry +: 2] = position_select3[2*(2*entry + parity) +: 2];
+            if (entry < 8) begin : g_low
+                wire       short = parity ? match_short[ODD] : match_short[EVEN];
+                wire [1:0] shift3_short = parity ? select3_short[2*ODD +: 2] : select3_short[2*EVEN +: 2];
+                wire       above = !reach[2*entry+2];
+                wire       start = reach[2*entry] && above;
+
+                assign match[entry] = above && (start ? short : full);
+                assign shift3 = start ? shift3_short : shift3_full;
+            end else if (entry < 16) begin : g_middle
+                assign match[entry] = full;
+                assign shift3 = shift3_full;
+            end else begin : g_high
+                assign match[entry] = reach[2*entry-30] && full;
+                assign shift3 = shift3_full;
             end
 
-            assign any_below[ENTRIES-1:0] = match;
-            assign two_below[ENTRIES-1:0] = {ENTRIES{1'b0}};
-
-            for (level = 1; level <= 5; level = level + 1) begin : g_level
-                for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_node
-                    localparam SPAN = 1 << (level - 1);
-                    wire own_any = any_below[ENTRIES*(level-1) + entry];
-                    wire own_two = two_below[ENTRIES*(level-1) + entry];
-                    if (entry >= SPAN) begin : g_join
-                        wire low_any = any_below[ENTRIES*(level-1) + entry - SPAN];
-                        wire low_two = two_below[ENTRIES*(level-1) + entry - SPAN];
-                        assign any_below[ENTRIES*level + entry] = own_any || low_any;
-                        assign two_below[ENTRIES*level + entry] = own_two || low_two || (own_any && low_any);
-                    end else begin : g_keep
-                        assign any_below[ENTRIES*level + entry] = own_any;
-                        assign two_below[ENTRIES*level + entry] = own_two;
-                    end
-                end
-            end
-
-            // Shift the inclusive prefix up one entry to count only those below
-            wire [ENTRIES-1:0] one_lower = {any_below[ENTRIES*5 +: ENTRIES-1], 1'b0};
-            wire [ENTRIES-1:0] two_lower = {two_below[ENTRIES*5 +: ENTRIES-1], 1'b0};
-            wire [ENTRIES-1:0] first_hit = match & ~one_lower;
-            wire [ENTRIES-1:0] second_hit = match & one_lower & ~two_lower;
-
-            reg [4:0] first_half;
-            reg       first_select2;
-            reg [1:0] first_select3;
-            reg [4:0] second_half;
-            reg       second_select2;
-            reg [1:0] second_select3;
-
-            always @(*) begin
-                first_half = 5'd0;
-                first_select2 = 1'b0;
-                first_select3 = 2'd0;
-                second_half = 5'd0;
-                second_select2 = 1'b0;
-                second_select3 = 2'd0;
-                for (index = 0; index < ENTRIES; index = index + 1) begin
-                    first_half = first_half | ({5{first_hit[index]}} & index[4:0]);
-                    first_select2 = first_select2 | (first_hit[index] & select2[index]);
-                    first_select3 = first_select3 | ({2{first_hit[index]}} & select3[2*index +: 2]);
-                    second_half = second_half | ({5{second_hit[index]}} & index[4:0]);
-                    second_select2 = second_select2 | (second_hit[index] & select2[index]);
-                    second_select3 = second_select3 | ({2{second_hit[index]}} & select3[2*index +: 2]);
-                end
-            end
-
-            assign parity_first_half[5*parity +: 5] = first_half;
-            assign parity_second_half[5*parity +: 5] = second_half;
-            assign parity_first_select2[parity] = first_select2;
-            assign parity_second_select2[parity] = second_select2;
-            assign parity_first_select3[2*parity +: 2] = first_select3;
-            assign parity_second_select3[2*parity +: 2] = second_select3;
-            assign parity_first_found[parity] = |match;
-            assign parity_second_found[parity] = |(match & one_lower);
+            assign layer2_position[6*entry +: 6] = base + {5'd0, shift2};
+            assign layer3_position[6*entry +: 6] = base + {4'd0, shift3} - 6'd1;
         end
     endgenerate
+
+    // Two lowest matches. A log-depth prefix marks, for every entry, whether
+    // one and whether two matches lie at or below it.
+    wire [ENTRIES*6-1:0] any_below;
+    wire [ENTRIES*6-1:0] two_below;
+    genvar               level;
+
+    assign any_below[ENTRIES-1:0] = match;
+    assign two_below[ENTRIES-1:0] = {ENTRIES{1'b0}};
+
+    generate
+        for (level = 1; level <= 5; level = level + 1) begin : g_level
+            for (entry = 0; entry < ENTRIES; entry = entry + 1) begin : g_node
+                localparam SPAN = 1 << (level - 1);
+                wire own_any = any_below[ENTRIES*(level-1) + entry];
+                wire own_two = two_below[ENTRIES*(level-1) + entry];
+                if (entry >= SPAN) begin : g_join
+                    wire low_any = any_below[ENTRIES*(level-1) + entry - SPAN];
+                    wire low_two = two_below[ENTRIES*(level-1) + entry - SPAN];
+                    assign any_below[ENTRIES*level + entry] = own_any || low_any;
+                    assign two_below[ENTRIES*level + entry] = own_two || low_two || (own_any && low_any);
+                end else begin : g_keep
+                    assign any_below[ENTRIES*level + entry] = own_any;
+                    assign two_below[ENTRIES*level + entry] = own_two;
+                end
+            end
+        end
+    endgenerate
+
+    // Shift the inclusive prefix up one entry to count only those below
+    wire [ENTRIES-1:0] one_lower = {any_below[ENTRIES*5 +: ENTRIES-1], 1'b0};
+    wire [ENTRIES-1:0] two_lower = {two_below[ENTRIES*5 +: ENTRIES-1], 1'b0};
+    wire [ENTRIES-1:0] first_hit = match & ~one_lower;
+    wire [ENTRIES-1:0] second_hit = match & one_lower & ~two_lower;
+    wire [1:0]         hit_found = {|(match & one_lower), |match};
+    reg  [5:0]         first_layer2;
+    reg  [5:0]         first_layer3;
+    reg  [5:0]         second_layer2;
+    reg  [5:0]         second_layer3;
+
+    always @(*) begin
+        first_layer2 = 6'd0;
+        first_layer3 = 6'd0;
+        second_layer2 = 6'd0;
+        second_layer3 = 6'd0;
+        for (index = 0; index < ENTRIES; index = index + 1) begin
+            first_layer2 = first_layer2 | ({6{first_hit[index]}} & layer2_position[6*index +: 6]);
+            first_layer3 = first_layer3 | ({6{first_hit[index]}} & layer3_position[6*index +: 6]);
+            second_layer2 = second_layer2 | ({6{second_hit[index]}} & layer2_position[6*index +: 6]);
+            second_layer3 = second_layer3 | ({6{second_hit[index]}} & layer3_position[6*index +: 6]);
+        end
+    end
 
     // Partner at window position 13 + x, lowest x first, in both doublet layers
     wire [5:0] layer_partner;
@@ -182,11 +166,10 @@ module seed_lane (
 
     generate
         for (layer = 0; layer < 2; layer = layer + 1) begin : g_partner
-            wire [34:13]        partner_window = layer ? layer1_window : layer0_window;
+            wire [PARTNERS-1:0] partner_window = partner_windows[PARTNERS*layer +: PARTNERS];
             wire [PARTNERS-1:0] near;
             reg  [2:0]          lowest;
-            integer             index;
-            genvar              entry;
+            integer             place;
 
             for (entry = 0; entry < PARTNERS; entry = entry + 1) begin : g_entry
                 wire above;
@@ -204,14 +187,14 @@ module seed_lane (
                     assign below = reach[entry-6];
                 end
 
-                assign near[entry] = partner_window[entry+13] && above && below;
+                assign near[entry] = partner_window[entry] && above && below;
             end
 
             always @(*) begin
                 lowest = 3'd0;
-                for (index = PARTNERS - 1; index >= 0; index = index - 1) begin
-                    if (near[index]) begin
-                        lowest = index[2:0];
+                for (place = PARTNERS - 1; place >= 0; place = place - 1) begin
+                    if (near[place]) begin
+                        lowest = place[2:0];
                     end
                 end
             end
@@ -224,31 +207,20 @@ module seed_lane (
     // The partner is layer 1 for a layer-0 seed and layer 0 for a layer-1 seed
     wire [2:0] partner = seed_layer ? layer_partner[2:0] : layer_partner[5:3];
     wire       partner_found = seed_layer ? layer_partner_found[0] : layer_partner_found[1];
-
-    // Take the offset's parity
-    wire       odd = seed_offset[0];
     wire       found = seed_valid && partner_found;
-    wire [1:0] hit_found = {odd ? parity_second_found[1] : parity_second_found[0], odd ? parity_first_found[1] : parity_first_found[0]};
-    wire [4:0] first_half = odd ? parity_first_half[9:5] : parity_first_half[4:0];
-    wire [4:0] second_half = odd ? parity_second_half[9:5] : parity_second_half[4:0];
-    wire       first_select2 = odd ? parity_first_select2[1] : parity_first_select2[0];
-    wire       second_select2 = odd ? parity_second_select2[1] : parity_second_select2[0];
-    wire [1:0] first_select3 = odd ? parity_first_select3[3:2] : parity_first_select3[1:0];
-    wire [1:0] second_select3 = odd ? parity_second_select3[3:2] : parity_second_select3[1:0];
 
-    // Candidate: seed position 19:12, seed layer 11, q / 2 10:6, layer-2
-    // select 5, layer-3 select 4:3, partner position modulo 8 2:0
-    wire [7:0]  seed_position = {block, seed_offset};
-    wire [19:0] first_record = {seed_position, seed_layer, first_half, first_select2, first_select3, partner};
-    wire [19:0] second_record = {seed_position, seed_layer, second_half, second_select2, second_select3, partner};
+    // Candidate pair: seed position 7:0, seed layer 8, partner position
+    // modulo 8 11:9, then the layer-2 and layer-3 window positions of the
+    // first candidate 23:12 and of the second 35:24
+    wire [7:0] seed_position = {block, seed_offset};
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             candidate_valid <= 2'b00;
-            candidate_data <= 40'd0;
+            candidate_data <= 36'd0;
         end else begin
             candidate_valid <= (enable && found) ? hit_found : 2'b00;
-            candidate_data <= {second_record, first_record};
+            candidate_data <= {second_layer3, second_layer2, first_layer3, first_layer2, partner, seed_layer, seed_position};
         end
     end
 

@@ -1,17 +1,18 @@
 // Segment build and duplicate arbitration. In the build stage we form each
-// slot's 32-bit segment and compare its key with the valid earlier slots of
-// its pass and with the segments of the previous pass. The previous pass is in
-// the arbitration stage in the same cycle, or in the previous-pass register
-// after a gap, and only its kept segments count. The arbitration stage then
-// keeps a slot that matched neither and packs the kept segments in slot order
+// slot's segment and compare its key with the valid earlier slots of its pass
+// and with the kept segments of the last pass, and register which slots are
+// kept. The keys of the last pass are kept moved into the window of the pass
+// that enters the build stage next, so they are ready in a register when it
+// arrives. The arbitration stage then packs the kept segments in slot order
 // for the write stage.
 module segment_builder #(
     parameter SEED_LANES = 4
 ) (
     input  wire                     clk,
     input  wire                     rst_n,
+    input  wire [3:0]               pass_block,
     input  wire [2*SEED_LANES-1:0]  slot_valid,
-    input  wire [70*SEED_LANES-1:0] slot_data,
+    input  wire [62*SEED_LANES-1:0] slot_data,
     input  wire                     build_valid,
     input  wire [6:0]               build_tag,
     input  wire                     build_single,
@@ -25,23 +26,24 @@ module segment_builder #(
 );
 
     localparam SLOTS = 2 * SEED_LANES;
-    localparam WIDTH = 35;
+    localparam WIDTH = 31;
 
     integer slot;
     integer other;
     genvar  index;
 
-    // Segment words and keys
-    wire [32*SLOTS-1:0] word_now;
-    wire [16*SLOTS-1:0] key_now;
+    // Segment words without their parity bit, and keys. A key is the layer-2
+    // and layer-3 positions in the window of the pass, which starts at 16
+    // (block - 1), so slots of one pass compare their keys directly.
+    wire [31*SLOTS-1:0] body_now;
+    wire [12*SLOTS-1:0] key_now;
 
     generate
         for (index = 0; index < SLOTS; index = index + 1) begin : g_word
             wire [18:0] fields = slot_data[WIDTH*index +: 19];
-            wire [30:0] body = {build_tag, fields, 4'b0000, 1'b1};
 
-            assign word_now[32*index +: 32] = {^body, body};
-            assign key_now[16*index +: 16] = slot_data[WIDTH*index + 19 +: 16];
+            assign body_now[31*index +: 31] = {build_tag, fields, 4'b0000, 1'b1};
+            assign key_now[12*index +: 12] = slot_data[WIDTH*index + 19 +: 12];
         end
     endgenerate
 
@@ -52,39 +54,70 @@ module segment_builder #(
         repeat_now = {SLOTS{1'b0}};
         for (slot = 1; slot < SLOTS; slot = slot + 1) begin
             for (other = 0; other < slot; other = other + 1) begin
-                repeat_now[slot] = repeat_now[slot] | (slot_valid[other] && (key_now[16*other +: 16] == key_now[16*slot +: 16]));
+                repeat_now[slot] = repeat_now[slot] | (slot_valid[other] && (key_now[12*other +: 12] == key_now[12*slot +: 12]));
             end
         end
     end
 
-    // The previous pass, and whether each of its segments was kept
-    reg  [16*SLOTS-1:0] previous_key;
-    reg  [SLOTS-1:0]    previous_kept;
-    reg                 check_valid;
-    reg  [16*SLOTS-1:0] check_key;
-    wire [SLOTS-1:0]    kept;
-    wire [16*SLOTS-1:0] earlier_key = check_valid ? check_key : previous_key;
-    wire [SLOTS-1:0]    earlier_kept = check_valid ? kept : previous_kept;
+    // The last pass: its keys as positions, modulo 256, in the window that
+    // starts at 16 x moved_start, which is the window of the pass in the build
+    // stage. A key outside that window's 64 positions cannot match.
+    reg  [16*SLOTS-1:0] moved_key;
+    reg  [3:0]          moved_start;
+    reg  [SLOTS-1:0]    moved_kept;
+    reg  [SLOTS-1:0]    seen_now;
 
-    // The register needs no clear when the slice changes, because the pass
+    // The last pass needs no clear when the slice changes, because the pass
     // before block 0 is the last pass of block 15, and their layer-2
     // positions (0 to 30 against 224 to 255) never meet.
-    reg [SLOTS-1:0] seen_now;
-
     always @(*) begin
         seen_now = {SLOTS{1'b0}};
         for (slot = 0; slot < SLOTS; slot = slot + 1) begin
             for (other = 0; other < SLOTS; other = other + 1) begin
-                seen_now[slot] = seen_now[slot] | (earlier_kept[other] && (earlier_key[16*other +: 16] == key_now[16*slot +: 16]));
+                seen_now[slot] = seen_now[slot] | (moved_kept[other]
+                    && (moved_key[16*other + 6 +: 2] == 2'd0)
+                    && (moved_key[16*other + 14 +: 2] == 2'd0)
+                    && (moved_key[16*other +: 6] == key_now[12*slot +: 6])
+                    && (moved_key[16*other + 8 +: 6] == key_now[12*slot + 6 +: 6]));
+            end
+        end
+    end
+
+    // The slots hold no candidate while no pass is built, so kept_now is
+    // then zero.
+    wire [SLOTS-1:0] kept_now = slot_valid & ~repeat_now & ~seen_now;
+
+    // Move the last pass into the window of the next one, which is in the
+    // lanes now
+    wire [3:0] next_start = pass_block - 4'd1;
+    wire [3:0] start_change = moved_start - next_start;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            moved_key <= {16*SLOTS{1'b0}};
+            moved_start <= 4'd0;
+            moved_kept <= {SLOTS{1'b0}};
+        end else begin
+            moved_start <= next_start;
+            for (slot = 0; slot < SLOTS; slot = slot + 1) begin
+                if (build_valid) begin
+                    moved_key[16*slot +: 8] <= {2'b00, key_now[12*slot +: 6]} + {start_change, 4'd0};
+                    moved_key[16*slot + 8 +: 8] <= {2'b00, key_now[12*slot + 6 +: 6]} + {start_change, 4'd0};
+                end else begin
+                    moved_key[16*slot +: 8] <= moved_key[16*slot +: 8] + {start_change, 4'd0};
+                    moved_key[16*slot + 8 +: 8] <= moved_key[16*slot + 8 +: 8] + {start_change, 4'd0};
+                end
+            end
+            if (build_valid) begin
+                moved_kept <= kept_now;
             end
         end
     end
 
     // Build to arbitration registers
-    reg [SLOTS-1:0]     check_slot_valid;
-    reg [32*SLOTS-1:0]  check_word;
-    reg [SLOTS-1:0]     check_repeat;
-    reg [SLOTS-1:0]     check_seen;
+    reg                 check_valid;
+    reg [SLOTS-1:0]     check_kept;
+    reg [31*SLOTS-1:0]  check_body;
     reg                 check_single;
     reg [3:0]           check_latency;
     reg [3:0]           check_places;
@@ -92,39 +125,33 @@ module segment_builder #(
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_valid <= 1'b0;
-            check_slot_valid <= {SLOTS{1'b0}};
-            check_word <= {32*SLOTS{1'b0}};
-            check_key <= {16*SLOTS{1'b0}};
-            check_repeat <= {SLOTS{1'b0}};
-            check_seen <= {SLOTS{1'b0}};
+            check_kept <= {SLOTS{1'b0}};
+            check_body <= {31*SLOTS{1'b0}};
             check_single <= 1'b0;
             check_latency <= 4'd0;
             check_places <= 4'd0;
         end else begin
             check_valid <= build_valid;
-            check_slot_valid <= slot_valid;
-            check_word <= word_now;
-            check_key <= key_now;
-            check_repeat <= repeat_now;
-            check_seen <= seen_now;
+            check_kept <= kept_now;
+            check_body <= body_now;
             check_single <= build_single;
             check_latency <= build_latency;
             check_places <= build_places;
         end
     end
 
-    // Arbitration
-    assign kept = check_slot_valid & ~check_repeat & ~check_seen;
+    // Arbitration. The parity bit is added here, where the words wait for the
+    // packing selects anyway.
+    wire [SLOTS-1:0]    kept = check_kept;
+    wire [32*SLOTS-1:0] check_word;
 
-    always @(posedge clk or negedge rst_n) begin
-        if (!rst_n) begin
-            previous_key <= {16*SLOTS{1'b0}};
-            previous_kept <= {SLOTS{1'b0}};
-        end else if (check_valid) begin
-            previous_key <= check_key;
-            previous_kept <= kept;
+    generate
+        for (index = 0; index < SLOTS; index = index + 1) begin : g_parity
+            wire [30:0] body = check_body[31*index +: 31];
+
+            assign check_word[32*index +: 32] = {^body, body};
         end
-    end
+    endgenerate
 
     // Kept segments up to each slot, by a log-depth prefix count
     localparam LEVELS = (SLOTS > 8) ? 4 : 3;

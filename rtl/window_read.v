@@ -1,40 +1,42 @@
 // Window search front end. We read the stored hit maps on a fixed schedule of
 // eight reads a slice, keep one word a bank in registers at the macro pins, and
-// turn each seed block into its four 48-position windows and a sorted seed
-// list. The read stage runs two blocks ahead of the window stage, and both
-// hold while the pass at the lane entry waits for its second pass or for room
-// in the write stage. A pass that has waited until its latency would pass ten
-// cycles is dropped there, and its block is read again and restarted.
+// turn each seed block into a sorted seed list and the slope-bin tests at every
+// window position, the same for every lane. The read stage runs two blocks ahead
+// of the window stage, and both hold while the pass at the lane entry waits for
+// its second pass or for room in the write stage. A pass that has waited until
+// its latency would pass ten cycles is dropped there, and its block is read
+// again and restarted.
 module window_read #(
     parameter SEED_LANES = 4
 ) (
-    input  wire                    clk,
-    input  wire                    rst_n,
-    input  wire [7:0]              complete_count,
-    input  wire [6:0]              head_slot,
-    output wire [6:0]              tag_addr,
-    input  wire [6:0]              tag_data,
-    output reg                     slot_free,
-    output reg                     rd_even,
-    output reg  [7:0]              rd_addr_even,
-    output reg                     rd_odd,
-    output reg  [7:0]              rd_addr_odd,
-    input  wire [511:0]            bank_dout,
-    input  wire [7:0]              free_places,
-    output wire [3:0]              reserve_count,
-    output wire                    pass_valid,
-    output wire [3:0]              pass_block,
-    output wire [6:0]              pass_tag,
-    output wire                    pass_single,
-    output wire [3:0]              pass_latency,
-    output wire [191:0]            window_data,
-    output wire [SEED_LANES-1:0]   seed_valid,
-    output wire [4*SEED_LANES-1:0] seed_offset,
-    output wire [SEED_LANES-1:0]   seed_layer,
-    output reg                     slice_searched,
-    output reg  [7:0]              slice_cycles,
-    output reg                     backlog_valid,
-    output reg  [7:0]              backlog_interval
+    input  wire                     clk,
+    input  wire                     rst_n,
+    input  wire [7:0]               complete_count,
+    input  wire [6:0]               head_slot,
+    output wire [6:0]               tag_addr,
+    input  wire [6:0]               tag_data,
+    output reg                      slot_free,
+    output reg                      rd_even,
+    output reg  [7:0]               rd_addr_even,
+    output reg                      rd_odd,
+    output reg  [7:0]               rd_addr_odd,
+    input  wire [511:0]             bank_dout,
+    input  wire [7:0]               free_places,
+    output wire [3:0]               reserve_count,
+    output wire                     pass_valid,
+    output wire [3:0]               pass_block,
+    output wire [6:0]               pass_tag,
+    output wire                     pass_single,
+    output wire [3:0]               pass_latency,
+    output wire [198:0]             lane_data,
+    output wire [SEED_LANES-1:0]    seed_valid,
+    output wire [4*SEED_LANES-1:0]  seed_offset,
+    output wire [15*SEED_LANES-1:0] seed_reach,
+    output wire [SEED_LANES-1:0]    seed_layer,
+    output reg                      slice_searched,
+    output reg  [7:0]               slice_cycles,
+    output reg                      backlog_valid,
+    output reg  [7:0]               backlog_interval
 );
 
     localparam SEED_SLOTS = 2 * SEED_LANES;
@@ -44,8 +46,10 @@ module window_read #(
     localparam [3:0] AGE_LIMIT = 4'd8;
 
     genvar layer;
+    genvar place;
     integer position;
     integer slot;
+    integer step;
 
     // Banks used by each block
     function uses_even;
@@ -77,47 +81,53 @@ module window_read #(
         end
     endfunction
 
-    // One 16-position chunk of a layer. The low three bits of the chunk number
-    // give the bank and the place in the word, because the registers already
-    // hold the right word of each bank.
-    function [15:0] chunk_bits;
-        input [63:0] even_word;
-        input [63:0] odd_word;
-        input        outside;
-        input [2:0]  chunk;
-        reg   [63:0] word;
+    // Chunks of the block's window, one-hot over the eight 16-position chunks
+    // that the word registers hold, as {after, own, before}. The low three bits
+    // of a chunk number give the bank and the place in the word, because the
+    // registers already hold the right word of each bank. Chunks outside the
+    // slice select nothing.
+    function [23:0] chunk_selects;
+        input [3:0] block;
+        reg   [2:0] chunk_before;
+        reg   [2:0] chunk_after;
         begin
-            word = chunk[2] ? odd_word : even_word;
-            chunk_bits = outside ? 16'd0 : word[16*chunk[1:0] +: 16];
+            chunk_before = block[2:0] - 3'd1;
+            chunk_after = block[2:0] + 3'd1;
+            chunk_selects[7:0] = (block == 4'd0) ? 8'd0 : (8'd1 << chunk_before);
+            chunk_selects[15:8] = 8'd1 << block[2:0];
+            chunk_selects[23:16] = (block == 4'd15) ? 8'd0 : (8'd1 << chunk_after);
         end
     endfunction
 
-    // Two places for each seed
-    function [3:0] places_of;
-        input [SEED_LANES-1:0] valid;
-        integer lane;
+    function [15:0] chunk_bits;
+        input [7:0]  select;
+        input [63:0] even_word;
+        input [63:0] odd_word;
+        integer      chunk;
         begin
-            places_of = 4'd0;
-            for (lane = 0; lane < SEED_LANES; lane = lane + 1) begin
-                places_of = places_of + {2'd0, valid[lane], 1'b0};
+            chunk_bits = 16'd0;
+            for (chunk = 0; chunk < 4; chunk = chunk + 1) begin
+                chunk_bits = chunk_bits | ({16{select[chunk]}} & even_word[16*chunk +: 16]);
+                chunk_bits = chunk_bits | ({16{select[chunk+4]}} & odd_word[16*chunk +: 16]);
             end
         end
     endfunction
 
     // Lane entry registers
-    reg                     entry_valid;
-    reg  [6:0]              entry_slot;
-    reg  [3:0]              entry_block;
-    reg  [6:0]              entry_tag;
-    reg                     entry_second;
-    reg                     entry_split;
-    reg  [3:0]              entry_age;
-    reg  [3:0]              entry_places;
-    reg  [3:0]              entry_places_second;
-    reg  [191:0]            entry_window;
-    reg  [SEED_SLOTS-1:0]   entry_seed_valid;
-    reg  [4*SEED_SLOTS-1:0] entry_seed_offset;
-    reg  [SEED_SLOTS-1:0]   entry_seed_layer;
+    reg                      entry_valid;
+    reg  [6:0]               entry_slot;
+    reg  [3:0]               entry_block;
+    reg  [6:0]               entry_tag;
+    reg                      entry_second;
+    reg                      entry_split;
+    reg  [3:0]               entry_age;
+    reg  [3:0]               entry_places;
+    reg  [3:0]               entry_places_second;
+    reg  [198:0]             entry_lane_data;
+    reg  [SEED_SLOTS-1:0]    entry_seed_valid;
+    reg  [4*SEED_SLOTS-1:0]  entry_seed_offset;
+    reg  [15*SEED_LANES-1:0] entry_seed_reach;
+    reg  [SEED_SLOTS-1:0]    entry_seed_layer;
 
     // Lane entry decision. The pass latency is its age plus three, so age 7 is
     // the last cycle in which a pass still meets ten cycles. A first pass that
@@ -131,12 +141,16 @@ module window_read #(
     wire entry_free = !entry_valid || (enter && entry_last);
 
     // Window stage position
-    reg  [6:0] window_slot;
-    reg  [3:0] window_block;
-    reg        window_second;
-    reg  [1:0] landed_count;
-    wire       window_ready = (landed_count != 2'd0);
-    wire       consume = window_ready && entry_free;
+    reg  [6:0]  window_slot;
+    reg  [3:0]  window_block;
+    reg         window_second;
+    reg  [1:0]  landed_count;
+    reg  [23:0] window_select;
+    reg  [7:0]  seed_skip;
+    reg         window_even;
+    reg         window_odd;
+    wire        window_ready = (landed_count != 2'd0);
+    wire        consume = window_ready && entry_free;
 
     // Read stage position
     reg  [6:0] read_slot;
@@ -145,20 +159,26 @@ module window_read #(
     reg        issue_token;
     reg        data_token;
 
-    // A replay reads every word of the waiting block at once, which takes both
-    // banks when the block straddles two words.
-    wire [6:0] target_slot = replay ? entry_slot : read_slot;
-    wire [3:0] target_block = replay ? entry_block : read_block;
-    wire [6:0] read_distance = read_slot - head_slot;
-    wire       read_stored = ({1'b0, read_distance} < complete_count);
+    // The room check and the replay decision come late in the cycle, so both
+    // choices of every next value are formed from registers first and the
+    // decision only selects. A replay reads every word of the waiting block at
+    // once, which takes both banks when the block straddles two words.
+    wire [10:0] read_following = {read_slot, read_block} + 11'd1;
+    wire [10:0] entry_following = {entry_slot, entry_block} + 11'd1;
+    wire [10:0] window_following = {window_slot, window_block} + 11'd1;
+    wire [6:0]  read_distance = read_slot - head_slot;
+    wire        read_stored = ({1'b0, read_distance} < complete_count);
+    wire        schedule_even = reads_even(read_block);
+    wire        schedule_odd = reads_odd(read_block);
+    wire        replay_even = uses_even(entry_block);
+    wire        replay_odd = uses_odd(entry_block);
     // Keep the read stage at most two blocks ahead of the window stage. The
     // schedule gives a register a new word only three blocks after the last
     // block that used the old one, so reads still in flight when the lanes
     // stall cannot replace a word that a waiting block needs.
-    wire       read_room = (read_ahead != 2'd3) || consume;
-    wire       issue = replay || (read_stored && read_room);
-    wire       issue_even = replay ? uses_even(target_block) : reads_even(target_block);
-    wire       issue_odd = replay ? uses_odd(target_block) : reads_odd(target_block);
+    wire        read_room = (read_ahead != 2'd3) || consume;
+    wire        issue_scheduled = read_stored && read_room;
+    wire        issue = replay || issue_scheduled;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -174,21 +194,28 @@ module window_read #(
         end else begin
             issue_token <= issue;
             data_token <= issue_token && !replay;
-            rd_even <= issue && issue_even;
-            rd_odd <= issue && issue_odd;
-            if (issue) begin
-                {read_slot, read_block} <= {target_slot, target_block} + 11'd1;
-            end
-            if (issue && issue_even) begin
-                rd_addr_even <= {target_slot, (target_block >= 4'd7)};
-            end
-            if (issue && issue_odd) begin
-                rd_addr_odd <= {target_slot, (target_block >= 4'd11)};
-            end
             if (replay) begin
+                {read_slot, read_block} <= entry_following;
                 read_ahead <= 2'd1;
+                rd_even <= replay_even;
+                rd_odd <= replay_odd;
             end else begin
-                read_ahead <= read_ahead + {1'b0, issue} - {1'b0, consume};
+                if (issue_scheduled) begin
+                    {read_slot, read_block} <= read_following;
+                end
+                read_ahead <= read_ahead + {1'b0, issue_scheduled} - {1'b0, consume};
+                rd_even <= issue_scheduled && schedule_even;
+                rd_odd <= issue_scheduled && schedule_odd;
+            end
+            if (replay && replay_even) begin
+                rd_addr_even <= {entry_slot, (entry_block >= 4'd7)};
+            end else if (!replay && issue_scheduled && schedule_even) begin
+                rd_addr_even <= {read_slot, (read_block >= 4'd7)};
+            end
+            if (replay && replay_odd) begin
+                rd_addr_odd <= {entry_slot, (entry_block >= 4'd11)};
+            end else if (!replay && issue_scheduled && schedule_odd) begin
+                rd_addr_odd <= {read_slot, (read_block >= 4'd11)};
             end
         end
     end
@@ -229,13 +256,11 @@ module window_read #(
         end
     end
 
-    // Windows of the block
-    wire [2:0]   chunk_before = window_block[2:0] - 3'd1;
-    wire [2:0]   chunk_own = window_block[2:0];
-    wire [2:0]   chunk_after = window_block[2:0] + 3'd1;
-    wire         first_block = (window_block == 4'd0);
-    wire         last_block = (window_block == 4'd15);
+    // Windows of the block. Layers 0 and 1 are needed only at positions 13
+    // to 34, for the seeds and their partners.
+    /* verilator lint_off UNUSEDSIGNAL */
     wire [191:0] window_now;
+    /* verilator lint_on UNUSEDSIGNAL */
 
     generate
         for (layer = 0; layer < 4; layer = layer + 1) begin : g_window
@@ -243,26 +268,65 @@ module window_read #(
             wire [63:0] odd_word = word_odd[64*layer +: 64];
 
             assign window_now[48*layer +: 48] = {
-                chunk_bits(even_word, odd_word, last_block, chunk_after),
-                chunk_bits(even_word, odd_word, 1'b0, chunk_own),
-                chunk_bits(even_word, odd_word, first_block, chunk_before)
+                chunk_bits(window_select[23:16], even_word, odd_word),
+                chunk_bits(window_select[15:8], even_word, odd_word),
+                chunk_bits(window_select[7:0], even_word, odd_word)
             };
         end
     endgenerate
 
+    // Slope-bin tests at every window position q where a bin's layer-2 pair
+    // can start. The layer-3 hit at q - 1 lies at offset -17 when q is the
+    // lowest bin of a seed at block offset q, so positions 0 to 15 also get
+    // the test without it. The lanes pick their seed's range of positions,
+    // and they find the hits of a match in the layer-2 and layer-3 windows,
+    // which go along.
+    wire [46:0]  layer2_window = window_now[142:96];
+    wire [47:0]  layer3_window = window_now[191:144];
+    wire [45:0]  match_full;
+    wire [15:0]  match_short;
+    wire [198:0] lane_data_now;
+
+    generate
+        for (place = 0; place < 46; place = place + 1) begin : g_bin_test
+            wire [1:0] pair = layer2_window[place +: 2];
+            wire [3:0] quad;
+
+            if (place == 0) begin : g_first
+                assign quad = {layer3_window[2:0], 1'b0};
+            end else begin : g_rest
+                assign quad = layer3_window[place+2:place-1];
+            end
+
+            assign match_full[place] = (|pair) && (|quad);
+
+            if (place < 16) begin : g_seed_place
+                assign match_short[place] = (|pair) && (|quad[3:1]);
+            end
+        end
+    endgenerate
+
+    assign lane_data_now = {window_now[82:61], window_now[34:13], layer3_window[46:0], layer2_window[45:0], match_short, match_full};
+
     // Seeds of the merged doublet, lowest position first. The rank of each
     // position, the number of seeds below it, comes from a log-depth prefix
-    // count to keep this stage short.
+    // count to keep this stage short. The seed map has its own copy of the
+    // own-chunk select, which keeps it off the large fanout of window_select.
+    // The copy is stored inverted (seed_skip) so that synthesis does not merge
+    // the two registers.
     genvar level;
     genvar position_index;
 
-    wire [15:0]             seed_map = window_now[31:16] | window_now[79:64];
-    wire [15:0]             seed_in_layer1 = ~window_now[31:16];
-    wire [4*15*5-1:0]       seed_tally;
-    reg                     seed_hit;
-    reg  [SEED_SLOTS-1:0]   seed_valid_now;
-    reg  [4*SEED_SLOTS-1:0] seed_offset_now;
-    reg  [SEED_SLOTS-1:0]   seed_layer_now;
+    wire [63:0]              doublet_even = word_even[63:0] | word_even[127:64];
+    wire [63:0]              doublet_odd = word_odd[63:0] | word_odd[127:64];
+    wire [15:0]              seed_map = chunk_bits(~seed_skip, doublet_even, doublet_odd);
+    wire [15:0]              seed_in_layer1 = ~window_now[31:16];
+    wire [4*15*5-1:0]        seed_tally;
+    reg                      seed_hit;
+    reg  [SEED_SLOTS-1:0]    seed_valid_now;
+    reg  [4*SEED_SLOTS-1:0]  seed_offset_now;
+    reg  [15*SEED_SLOTS-1:0] seed_reach_now;
+    reg  [SEED_SLOTS-1:0]    seed_layer_now;
 
     generate
         for (position_index = 0; position_index < 15; position_index = position_index + 1) begin : g_tally_start
@@ -285,10 +349,13 @@ module window_read #(
     wire [63:0] seeds_below = {seed_tally[60*4 +: 60], 4'd0};
 
     // Clusters of one layer lie at least four positions apart, so a block has
-    // at most eight seeds and two passes cover it.
+    // at most eight seeds and two passes cover it. A seed's offset reaches v
+    // exactly when no more seeds than its rank lie below v, so the lanes get
+    // the offset as a thermometer from the same counts.
     always @(*) begin
         seed_valid_now = {SEED_SLOTS{1'b0}};
         seed_offset_now = {4*SEED_SLOTS{1'b0}};
+        seed_reach_now = {15*SEED_SLOTS{1'b0}};
         seed_layer_now = {SEED_SLOTS{1'b0}};
         seed_hit = 1'b0;
         for (slot = 0; slot < SEED_SLOTS; slot = slot + 1) begin
@@ -298,17 +365,21 @@ module window_read #(
                 seed_offset_now[4*slot +: 4] = seed_offset_now[4*slot +: 4] | ({4{seed_hit}} & position[3:0]);
                 seed_layer_now[slot] = seed_layer_now[slot] | (seed_hit & seed_in_layer1[position]);
             end
+            for (step = 1; step < 16; step = step + 1) begin
+                seed_reach_now[15*slot + step - 1] = (seeds_below[4*step +: 4] <= slot[3:0]);
+            end
         end
     end
 
-    wire [SEED_LANES-1:0]   seed_valid_first = seed_valid_now[SEED_LANES-1:0];
-    wire [SEED_LANES-1:0]   seed_valid_rest = seed_valid_now[SEED_SLOTS-1:SEED_LANES];
-    wire [3:0]              places_first = places_of(seed_valid_first);
-    wire [3:0]              places_rest = places_of(seed_valid_rest);
+    // Places of the two passes, two for each seed
+    wire [3:0] seed_total = seeds_below[63:60] + {3'd0, seed_map[15]};
+    wire       seed_split = (seed_total > SEED_LANES);
+    wire [3:0] seeds_first = seed_split ? SEED_LANES[3:0] : seed_total;
+    wire [3:0] seeds_rest = seed_split ? seed_total - SEED_LANES[3:0] : 4'd0;
+    wire [3:0] places_first = seeds_first + seeds_first;
+    wire [3:0] places_rest = seeds_rest + seeds_rest;
 
     // Age of the oldest word the block uses
-    wire       window_even = uses_even(window_block);
-    wire       window_odd = uses_odd(window_block);
     wire       even_older = window_even && (!window_odd || (age_even >= age_odd));
     wire [3:0] window_age = even_older ? age_even : age_odd;
 
@@ -319,20 +390,43 @@ module window_read #(
             window_slot <= 7'd0;
             window_block <= 4'd0;
             window_second <= 1'b0;
+            window_select <= chunk_selects(4'd0);
+            seed_skip <= ~8'd1;
+            window_even <= 1'b1;
+            window_odd <= 1'b0;
             landed_count <= 2'd0;
         end else begin
             if (replay) begin
                 window_slot <= entry_slot;
                 window_block <= entry_block;
                 window_second <= entry_second || enter;
+                window_select <= chunk_selects(entry_block);
+                seed_skip <= ~(8'd1 << entry_block[2:0]);
+                window_even <= replay_even;
+                window_odd <= replay_odd;
             end else if (consume) begin
-                {window_slot, window_block} <= {window_slot, window_block} + 11'd1;
+                {window_slot, window_block} <= window_following;
                 window_second <= 1'b0;
+                window_select <= chunk_selects(window_following[3:0]);
+                seed_skip <= ~(8'd1 << window_following[2:0]);
+                window_even <= uses_even(window_following[3:0]);
+                window_odd <= uses_odd(window_following[3:0]);
             end
             if (replay) begin
                 landed_count <= 2'd0;
             end else begin
                 landed_count <= landed_count + {1'b0, data_token} - {1'b0, consume};
+            end
+        end
+    end
+
+    // Offset thermometers of the second pass
+    reg [15*SEED_LANES-1:0] reach_second;
+
+    always @(*) begin
+        for (slot = 0; slot < SEED_LANES; slot = slot + 1) begin
+            for (step = 1; step < 16; step = step + 1) begin
+                reach_second[15*slot + step - 1] = (entry_seed_offset[4*(SEED_LANES+slot) +: 4] >= step[3:0]);
             end
         end
     end
@@ -350,9 +444,10 @@ module window_read #(
             entry_age <= 4'd0;
             entry_places <= 4'd0;
             entry_places_second <= 4'd0;
-            entry_window <= 192'd0;
+            entry_lane_data <= 199'd0;
             entry_seed_valid <= {SEED_SLOTS{1'b0}};
             entry_seed_offset <= {4*SEED_SLOTS{1'b0}};
+            entry_seed_reach <= {15*SEED_LANES{1'b0}};
             entry_seed_layer <= {SEED_SLOTS{1'b0}};
         end else if (replay) begin
             entry_valid <= 1'b0;
@@ -362,19 +457,21 @@ module window_read #(
             entry_block <= window_block;
             entry_tag <= tag_data;
             entry_second <= window_second;
-            entry_split <= seed_valid_now[SEED_LANES];
+            entry_split <= seed_split;
             entry_age <= window_age + 4'd1;
             entry_places_second <= places_rest;
-            entry_window <= window_now;
+            entry_lane_data <= lane_data_now;
             if (window_second) begin
                 entry_places <= places_rest;
                 entry_seed_valid <= seed_valid_now >> SEED_LANES;
                 entry_seed_offset <= seed_offset_now >> (4 * SEED_LANES);
+                entry_seed_reach <= seed_reach_now[15*SEED_SLOTS-1:15*SEED_LANES];
                 entry_seed_layer <= seed_layer_now >> SEED_LANES;
             end else begin
                 entry_places <= places_first;
                 entry_seed_valid <= seed_valid_now;
                 entry_seed_offset <= seed_offset_now;
+                entry_seed_reach <= seed_reach_now[15*SEED_LANES-1:0];
                 entry_seed_layer <= seed_layer_now;
             end
         end else if (entry_free) begin
@@ -386,6 +483,7 @@ module window_read #(
                 entry_places <= entry_places_second;
                 entry_seed_valid <= entry_seed_valid >> SEED_LANES;
                 entry_seed_offset <= entry_seed_offset >> (4 * SEED_LANES);
+                entry_seed_reach <= reach_second;
                 entry_seed_layer <= entry_seed_layer >> SEED_LANES;
             end
         end
@@ -400,9 +498,10 @@ module window_read #(
     assign pass_single = !entry_split;
     assign pass_latency = entry_age + 4'd3;
     assign reserve_count = enter ? entry_places : 4'd0;
-    assign window_data = entry_window;
+    assign lane_data = entry_lane_data;
     assign seed_valid = entry_seed_valid[SEED_LANES-1:0];
     assign seed_offset = entry_seed_offset[4*SEED_LANES-1:0];
+    assign seed_reach = entry_seed_reach;
     assign seed_layer = entry_seed_layer[SEED_LANES-1:0];
 
     // The slot is freed once the last pass of block 15 is in the lanes,
