@@ -24,18 +24,22 @@ module clusterer #(
     // window register
     // The window of chunk c starts at fiber 32c. chunk names the window held,
     // and a step loads the one after it, so the wide fiber multiplexer ends
-    // here and not at the map registers. We count the loads in next_chunk,
-    // which is always chunk + 1, so that the select of that multiplexer comes
-    // from a register of its own and chunk stays light for the map register
-    // handshake. Every register that moves on a step is clocked through one
-    // gate, since step arrives late from that handshake.
-    wire [129:0] padded = {2'b00, fibers};
+    // here and not at the map registers. The load select is kept one-hot in
+    // next_select, bit 3 for the top chunk, so that each bit drives one AND
+    // term of 34 window bits with no decoder behind its fanout, and chunk
+    // stays light for the map register handshake. Every register that moves
+    // on a step is clocked through one gate, since step arrives late from
+    // that handshake.
     wire         slice_start = (chunk == 2'd3);
     wire         step_clk;
     wire         top_clk;
-    reg  [1:0]   next_chunk;
+    reg  [3:0]   next_select;
     reg  [33:0]  window;
     reg  [31:0]  top_chunk;
+    wire [33:0]  window_next = ({34{next_select[0]}} & fibers[33:0])
+        | ({34{next_select[1]}} & fibers[65:32])
+        | ({34{next_select[2]}} & fibers[97:64])
+        | ({34{next_select[3]}} & {2'b00, top_chunk});
 
     clock_gate u_step_gate (
         .clk         (clk),
@@ -46,15 +50,11 @@ module clusterer #(
 
     always @(posedge step_clk or negedge rst_n) begin
         if (!rst_n) begin
-            next_chunk <= 2'd0;
+            next_select <= 4'b0001;
             window <= 34'd0;
         end else begin
-            next_chunk <= next_chunk + 2'd1;
-            if (next_chunk == 2'd3) begin
-                window <= {2'b00, top_chunk};
-            end else begin
-                window <= padded[{1'b0, next_chunk, 5'd0} +: 34];
-            end
+            next_select <= {next_select[2:0], next_select[3]};
+            window <= window_next;
         end
     end
 
@@ -62,7 +62,7 @@ module clusterer #(
     // top chunk loads in every such cycle and needs no step.
     clock_gate u_top_gate (
         .clk         (clk),
-        .enable      (next_chunk == 2'd2),
+        .enable      (next_select[2]),
         .test_enable (test_enable),
         .gclk        (top_clk)
     );

@@ -199,6 +199,34 @@ module config_regs (
         end
     end
 
+    // Search monitors are registered on arrival, because they come from the
+    // search channel and would otherwise reach the counters' carry chains
+    // over the whole distance to the south band.
+    reg       searched_event;
+    reg [7:0] searched_cycles;
+    reg       latency_event;
+    reg [3:0] latency_value;
+    reg       backlog_event;
+    reg [7:0] backlog_value;
+
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            searched_event <= 1'b0;
+            searched_cycles <= 8'd0;
+            latency_event <= 1'b0;
+            latency_value <= 4'd0;
+            backlog_event <= 1'b0;
+            backlog_value <= 8'd0;
+        end else begin
+            searched_event <= slice_searched;
+            searched_cycles <= slice_cycles;
+            latency_event <= latency_valid;
+            latency_value <= latency;
+            backlog_event <= backlog_valid;
+            backlog_value <= backlog_interval;
+        end
+    end
+
     // counters
     reg  [7:0]  ring_full_drops;
     reg  [7:0]  fifo_drops;
@@ -208,7 +236,7 @@ module config_regs (
     reg  [23:0] search_cycles;
     reg  [3:0]  max_latency;
     reg  [4:0]  max_backlog_interval;
-    wire [4:0]  backlog_limited = (backlog_interval[7:5] != 3'd0) ? 5'd31 : backlog_interval[4:0];
+    wire [4:0]  backlog_limited = (backlog_value[7:5] != 3'd0) ? 5'd31 : backlog_value[4:0];
 
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -236,9 +264,9 @@ module config_regs (
         if (!core_rst_n) begin
             slices_searched <= 16'd0;
             search_cycles <= 24'd0;
-        end else if (slice_searched) begin
+        end else if (searched_event) begin
             slices_searched <= slices_searched + 16'd1;
-            search_cycles <= search_cycles + {16'd0, slice_cycles};
+            search_cycles <= search_cycles + {16'd0, searched_cycles};
         end
     end
 
@@ -247,10 +275,10 @@ module config_regs (
             max_latency <= 4'd0;
             max_backlog_interval <= 5'd0;
         end else begin
-            if (latency_valid && (latency > max_latency)) begin
-                max_latency <= latency;
+            if (latency_event && (latency_value > max_latency)) begin
+                max_latency <= latency_value;
             end
-            if (backlog_valid && (backlog_limited > max_backlog_interval)) begin
+            if (backlog_event && (backlog_limited > max_backlog_interval)) begin
                 max_backlog_interval <= backlog_limited;
             end
         end

@@ -11,6 +11,8 @@ module hit_accum (
     input  wire [11:0]  idle_timeout,
     input  wire         hit_avail,
     input  wire [15:0]  hit_word,
+    input  wire         next_ready,
+    input  wire [6:0]   next_tag,
     output wire         pop,
     input  wire         ring_full,
     output wire         slice_close,
@@ -40,10 +42,18 @@ module hit_accum (
     reg        held_valid;
     reg [1:0]  held_chunk;
 
-    // tag distance modulo 128
-    wire behind = ((hit_tag - open_tag) >= 7'd64);
-    wire same_tag = (hit_tag == open_tag);
-    wire closed_tag = tag_known && same_tag;
+    // Tag distance modulo 128. The head's tag is compared with the open tag
+    // a cycle ahead and the results kept in head_behind and head_same, so
+    // that no compare lies on the path from the head to pop. A new head
+    // takes next_tag, and it meets the open tag of the next cycle, which is
+    // the old head's tag when that head opens a slice.
+    reg        head_behind;
+    reg        head_same;
+    wire       behind = head_behind;
+    wire       same_tag = head_same;
+    wire       closed_tag = tag_known && same_tag;
+    wire [6:0] from_head = next_tag - hit_tag;
+    wire [6:0] from_open = next_tag - open_tag;
 
     // hit classes
     wire late = hit_avail && (open_valid ? behind : closed_tag);
@@ -77,11 +87,22 @@ module hit_accum (
     wire       target = store ? ~fill_select : fill_select;
     wire       write_hit = opening || add;
 
-    // Pop is late || add || forward_go || fresh_go, written with the tag
-    // compare last because pop is the longest path into hit_rx.
+    // pop is late || add || forward_go || fresh_go
     wire open_room = !keep || other_free;
+    wire head_free = !hit_avail || pop;
 
     assign pop = hit_avail && (open_valid ? (behind || same_tag || open_room) : (closed_tag || fill_free));
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            head_behind <= 1'b0;
+            head_same <= 1'b1;
+        end else if (head_free && next_ready) begin
+            head_behind <= opening ? from_head[6] : from_open[6];
+            head_same <= opening ? (from_head == 7'd0) : (from_open == 7'd0);
+        end
+    end
+
     assign slice_close = close && complete;
     assign slice_tag = open_tag;
 
@@ -234,7 +255,25 @@ module hit_accum (
     endgenerate
 
     // closed slice to the clusterers
-    assign fibers = drain_select ? buffer_bits[1023:512] : buffer_bits[511:0];
+    // Each layer has its own copy of drain_select, so no select net spans
+    // the buffers. A copy toggles from its own output, which keeps synthesis
+    // from merging the copies back into one register.
+    reg [3:0] drain_copy;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            drain_copy <= 4'd0;
+        end else begin
+            drain_copy <= drain_copy ^ {4{drain_done}};
+        end
+    end
+
+    generate
+        for (layer = 0; layer < 4; layer = layer + 1) begin : g_drain
+            assign fibers[128 * layer +: 128] = drain_copy[layer] ? buffer_bits[512 + 128 * layer +: 128] : buffer_bits[128 * layer +: 128];
+        end
+    endgenerate
+
     assign word_valid = held_valid;
     assign word_index = held_chunk;
     assign word_step = load;

@@ -1,8 +1,8 @@
 // The hit receiver registers the pins on clk_link and writes each hit into a
 // 16-entry FIFO with Gray pointers. The core side holds the head entry in a
-// register and releases an entry to the writer only when it is popped, so the
-// FIFO holds exactly 16 hits. A hit that finds it full is lost, and each loss
-// crosses to clk_core as a toggle and comes out as one fifo_drop pulse.
+// register and releases an entry to the writer only after it is popped, so
+// the FIFO holds exactly 16 hits. A hit that finds it full is lost, and each
+// loss crosses to clk_core as a toggle and comes out as one fifo_drop pulse.
 module hit_rx (
     input  wire        clk_link,
     input  wire        link_rst_n,
@@ -13,6 +13,8 @@ module hit_rx (
     input  wire        pop,
     output reg         hit_avail,
     output reg  [15:0] hit_word,
+    output wire        next_ready,
+    output wire [6:0]  next_tag,
     output wire        fifo_drop
 );
 
@@ -86,6 +88,7 @@ module hit_rx (
     wire [4:0] release_bin_next = release_bin + 5'd1;
     wire       waiting = (fetch_gray != write_gray_core);
     wire       load = waiting && (!hit_avail || pop);
+    wire [15:0] fetch_word = entry[fetch_bin[3:0]];
 
     sync_2ff #(
         .WIDTH (5)
@@ -95,6 +98,11 @@ module hit_rx (
         .d     (write_gray),
         .q     (write_gray_core)
     );
+
+    // The entry behind the head and its slice tag, from which the accumulator
+    // compares tags a cycle ahead
+    assign next_ready = waiting;
+    assign next_tag = fetch_word[6:0];
 
     // An entry is read on clk_core at least two edges after its write pointer
     // moved, so the path from the entries needs only a datapath delay limit.
@@ -106,7 +114,7 @@ module hit_rx (
             fetch_gray <= 5'd0;
         end else if (load) begin
             hit_avail <= 1'b1;
-            hit_word <= entry[fetch_bin[3:0]];
+            hit_word <= fetch_word;
             fetch_bin <= fetch_bin_next;
             fetch_gray <= fetch_bin_next ^ {1'b0, fetch_bin_next[4:1]};
         end else if (pop) begin
@@ -114,11 +122,24 @@ module hit_rx (
         end
     end
 
+    // A popped entry is released one edge later, which keeps the pointer
+    // crossing back to the writer off the path from pop. The writer sees the
+    // FIFO full for one more cycle.
+    reg popped;
+
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            popped <= 1'b0;
+        end else begin
+            popped <= pop;
+        end
+    end
+
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             release_bin <= 5'd0;
             release_gray <= 5'd0;
-        end else if (pop) begin
+        end else if (popped) begin
             release_bin <= release_bin_next;
             release_gray <= release_bin_next ^ {1'b0, release_bin_next[4:1]};
         end

@@ -120,6 +120,8 @@ module lichen_core #(
     wire        hit_pop;
     wire        hit_avail;
     wire [15:0] hit_word;
+    wire        next_ready;
+    wire [6:0]  next_tag;
     wire        fifo_drop;
 
     hit_rx u_hit_rx (
@@ -132,6 +134,8 @@ module lichen_core #(
         .pop          (hit_pop),
         .hit_avail    (hit_avail),
         .hit_word     (hit_word),
+        .next_ready   (next_ready),
+        .next_tag     (next_tag),
         .fifo_drop    (fifo_drop)
     );
 
@@ -156,6 +160,8 @@ module lichen_core #(
         .idle_timeout (idle_timeout),
         .hit_avail    (hit_avail),
         .hit_word     (hit_word),
+        .next_ready   (next_ready),
+        .next_tag     (next_tag),
         .pop          (hit_pop),
         .ring_full    (ring_full),
         .slice_close  (slice_close),

@@ -2,9 +2,9 @@
 // elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and down r0. One
 // operation a cycle is issued from flops to the eight hit-map banks, which
 // share one set of BIST inputs, and to the output FIFO macro, which takes the
-// low 32 data bits. Read data are reduced to all-ones and all-zeros flags in
-// the cycle after the read and checked against the background in the next,
-// and every macro keeps its own fail bit.
+// low 32 data bits. Read data are reduced to some-zero and all-zeros flags in
+// the cycle after the read, checked against the background for each macro in
+// the next, and collected into every macro's own fail bit in the third.
 module mbist (
     input  wire         clk,
     input  wire         rst_n,
@@ -45,10 +45,12 @@ module mbist (
     reg         check_expect;
     reg         check_groups;
     reg         group_expect;
-    reg  [35:0] group_ones;
+    reg  [35:0] group_some_zero;
     reg  [35:0] group_zeros;
+    reg         check_macros;
+    reg  [8:0]  macro_fail;
     reg  [8:0]  fail_seen;
-    wire        pipeline_empty = !sequencing && !bist_read && !check_data && !check_groups;
+    wire        pipeline_empty = !sequencing && !bist_read && !check_data && !check_groups && !check_macros;
 
     // sequencer
     always @(posedge clk or negedge rst_n) begin
@@ -116,23 +118,24 @@ module mbist (
     assign bist_din = {64{bist_data}};
 
     // The macros' clock-to-output takes most of the cycle, so each group of
-    // read data only registers whether it reads all ones or all zeros, two
-    // gate levels from the pins. The expected background is applied in the
-    // next cycle, which keeps its fanout of 544 off the macro outputs. The
-    // hit-map banks are checked in 16-bit groups, and the output FIFO macro,
-    // whose outputs come about 0.25 ns later from further away, in 8-bit
-    // groups.
-    wire [35:0] all_ones;
+    // read data only registers whether some bit reads zero and whether all
+    // read zero, two gate levels from the pins. The first flag is kept in that
+    // sense because its last gate then has no stack of four series
+    // transistors to drive the wire to its register. The expected background
+    // is applied in the next cycle, once for each macro, so that no group
+    // register shares a load with another macro's. The hit-map banks are
+    // checked in 16-bit groups, and the output FIFO macro, whose outputs come
+    // about 0.25 ns later from further away, in 8-bit groups.
+    wire [35:0] some_zero;
     wire [35:0] all_zeros;
-    wire [35:0] group_fail = group_expect ? ~group_ones : ~group_zeros;
 
     generate
         for (group = 0; group < 32; group = group + 1) begin : g_bank_group
-            assign all_ones[group] = &hitmap_dout[16*group +: 16];
+            assign some_zero[group] = ~&hitmap_dout[16*group +: 16];
             assign all_zeros[group] = ~|hitmap_dout[16*group +: 16];
         end
         for (group = 0; group < 4; group = group + 1) begin : g_segment_group
-            assign all_ones[32 + group] = &segment_dout[8*group +: 8];
+            assign some_zero[32 + group] = ~&segment_dout[8*group +: 8];
             assign all_zeros[32 + group] = ~|segment_dout[8*group +: 8];
         end
     endgenerate
@@ -143,36 +146,48 @@ module mbist (
             check_expect <= 1'b0;
             check_groups <= 1'b0;
             group_expect <= 1'b0;
-            group_ones <= 36'd0;
+            group_some_zero <= 36'd0;
             group_zeros <= 36'd0;
         end else begin
             check_data <= bist_read;
             check_expect <= bist_data;
             check_groups <= check_data;
             group_expect <= check_expect;
-            group_ones <= all_ones;
+            group_some_zero <= some_zero;
             group_zeros <= all_zeros;
         end
     end
 
-    // fail bits, banks 0 to 7 and then the output FIFO macro
+    // mismatch by macro, banks 0 to 7 and then the output FIFO macro
     wire [8:0] macro_mismatch;
 
     generate
-        for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
-            assign macro_mismatch[bank] = (group_fail[4*bank +: 4] != 4'd0);
+        for (bank = 0; bank < 9; bank = bank + 1) begin : g_bank
+            wire [3:0] some_zero_groups = group_some_zero[4*bank +: 4];
+            wire [3:0] zero_groups = group_zeros[4*bank +: 4];
+
+            assign macro_mismatch[bank] = check_groups && (group_expect ? (|some_zero_groups) : !(&zero_groups));
         end
     endgenerate
 
-    assign macro_mismatch[8] = (group_fail[35:32] != 4'd0);
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            check_macros <= 1'b0;
+            macro_fail <= 9'd0;
+        end else begin
+            check_macros <= check_groups;
+            macro_fail <= macro_mismatch;
+        end
+    end
 
+    // fail bits
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fail_seen <= 9'd0;
         end else if (!busy) begin
             fail_seen <= 9'd0;
-        end else if (check_groups) begin
-            fail_seen <= fail_seen | macro_mismatch;
+        end else begin
+            fail_seen <= fail_seen | macro_fail;
         end
     end
 

@@ -156,12 +156,24 @@ module out_fifo #(
 
     // Occupancy and reservations. The place that a drain frees is offered
     // one cycle late, which keeps the drain decision off the path to
-    // free_places.
+    // free_places. wr_count comes last from the arbitration, so free_next
+    // is formed for every count it can take and wr_count only selects one.
     wire       drain = (occupied != 6'd0) && !sram_full;
     wire [5:0] filled = occupied + {2'b00, wr_count};
     wire [5:0] occupied_next = filled - {5'd0, drain};
     wire [5:0] reserved_next = reserved + {2'b00, reserve_count} - {2'b00, release_count};
-    wire [7:0] free_next = STAGE_PLACES - {2'b00, filled} - {2'b00, reserved_next};
+    wire [7:0] free_before = STAGE_PLACES - {2'b00, occupied} - {2'b00, reserved_next};
+    wire [8*(SLOTS+1)-1:0] free_choice;
+
+    generate
+        for (slot = 0; slot <= SLOTS; slot = slot + 1) begin : g_count
+            localparam [7:0] ADDED = slot;
+
+            assign free_choice[8*slot +: 8] = free_before - ADDED;
+        end
+    endgenerate
+
+    wire [7:0] free_next = free_choice[8*wr_count +: 8];
 
     // free_places reads 0 in reset and in the cycle after it
     always @(posedge clk_core or negedge core_rst_n) begin
