@@ -97,18 +97,24 @@ Design review document.
        slice, and a slice with two such blocks. Every candidate must come
        out, and each extra pass must cost exactly one cycle. Blocks of five to
        eight seeds also sit in block 15, and seeds at offset 14 of lanes 0 to
-       3 match bins 8 and 15. Slices with runs of two-pass blocks arrive among
-       short slices, so hit maps are stored during replays, and a slice holds
-       fiber runs of 33 to 60.
+       3 match bins 8 and 15. 176 tracks put the layer-2 pair of their bin at
+       every window position from 2 to 45, with the one layer-3 hit in each of
+       the four places that the bin allows, and a lane-3 seed with a layer-1
+       hit 17 positions below it must give nothing. Slices with runs of
+       two-pass blocks arrive among short slices, so hit maps are stored
+       during replays, and a slice holds fiber runs of 33 to 60.
      - R5, R3
    * - ``duplicates``
      - A track seen by both doublet layers within one block and across a
        block boundary (seeds 78 and 81), tracks across every block boundary
-       of a slice, and a copy across the second pass of a block. The same
-       track in consecutive slices searched back to back, once in block 15
-       and once in block 0, must come out for every slice. Last, slices of
-       boundary pairs at the end of a backlog are searched while the link
-       clock is stopped, so passes wait between blocks.
+       of a slice, the same with the lower seed in lanes 1, 2 and 3, a
+       segment kept in lane 1 and found again by lanes 0 to 3 of the next
+       block as first and as second candidate, and a copy across the second
+       pass of a block. The same track in consecutive slices searched back to
+       back, once in block 15 and once in block 0, must come out for every
+       slice. Last, slices of boundary pairs at the end of a backlog are
+       searched while the link clock is stopped, so passes wait between
+       blocks.
      - R4
    * - ``tags``
      - Twenty hits of tag 5, three of 6, a late 5 and ten more of 6; skipped

@@ -778,6 +778,84 @@ module lichen_tb;
         words.push_back(hit_word(3, fiber + 9, tag));
     endtask
 
+    // A cluster at a position of the given layer: one fiber where the layer's stagger allows it,
+    // else two
+    task automatic add_cluster(ref bit [15:0] words [$], input int tag, input int layer, input int position);
+        int stagger;
+        stagger = layer % 2;
+        if ((position - stagger) % 2 == 0) begin
+            words.push_back(hit_word(layer, (position - stagger) / 2, tag));
+        end else begin
+            words.push_back(hit_word(layer, (position - stagger - 1) / 2, tag));
+            words.push_back(hit_word(layer, (position - stagger + 1) / 2, tag));
+        end
+    endtask
+
+    // A seed at p = 16j + offset and its partner at p + 1 in the other doublet layer, with one
+    // layer-2 hit at window position q = offset + 2 x bin and one layer-3 hit at q - 1 + step, so
+    // step picks the hit's place among the four that the bin allows. The partner lies later in the
+    // pass, so the segment is the seed's own.
+    task automatic add_layer3_track(ref bit [15:0] words [$], input int tag, input int block,
+                                    input int offset, input int bin, input int step);
+        int seed;
+        int window;
+        int seed_layer;
+        seed = 16 * block + offset;
+        window = 16 * (block - 1) + offset + 2 * bin;
+        seed_layer = offset % 2;
+        add_cluster(words, tag, seed_layer, seed);
+        add_cluster(words, tag, 1 - seed_layer, seed + 1);
+        add_cluster(words, tag, 2, window);
+        add_cluster(words, tag, 3, window - 1 + step);
+    endtask
+
+    // A segment kept in lane 1 of block j, and the same track found by the seed in lane 0 to 3 of
+    // block j + 1, as its first or second candidate, which must be dropped against it. The kept
+    // seed is at 16j + 8 (layer 0) and the repeating seed at 16j + 29 (layer 1). Their other
+    // seeds have no partner. The lower bin of the second candidate has its layer-3 hit two below
+    // its layer-2 hit, where only the layer-1 seeds can take it.
+    task automatic add_kept_slot_pair(ref bit [15:0] words [$], input int tag, input int block,
+                                      input int lane, input bit second);
+        int base;
+        base = 16 * block;
+        add_cluster(words, tag, 0, base);
+        add_cluster(words, tag, 0, base + 8);
+        add_cluster(words, tag, 1, base + 9);
+        for (int seed = 0; seed < lane; seed++)
+            add_cluster(words, tag, 0, base + 16 + 4 * seed);
+        add_cluster(words, tag, 1, base + 29);
+        add_cluster(words, tag, 0, base + 30);
+        add_cluster(words, tag, 2, base + 20);
+        add_cluster(words, tag, 3, base + 21);
+        if (second) begin
+            add_cluster(words, tag, 2, base + 16);
+            add_cluster(words, tag, 3, base + 14);
+        end
+    endtask
+
+    // Layer-0 seeds without partners at 16j, 16j + 4 and 16j + 8 push the boundary seed at
+    // 16j + 14 into lane 1, 2 or 3. Its partner at 16j + 17 is the first seed of the next block and
+    // finds the same track, which must be dropped against that lane's kept segment.
+    task automatic add_lane_boundary_block(ref bit [15:0] words [$], input int tag, input int block,
+                                           input int lower_seeds, input int slope);
+        for (int seed = 0; seed < lower_seeds; seed++)
+            words.push_back(hit_word(0, 8 * block + 2 * seed, tag));
+        add_track(words, tag, 8 * block + 7, 1, slope, 0);
+    endtask
+
+    // Three layer-1 seeds put the layer-0 seed at 16j + 14 in lane 3. It matches bin 8, but its only
+    // layer-1 neighbour within the window is at 16j - 3, seventeen positions away, so nothing may
+    // come out of the block.
+    task automatic add_far_partner_block(ref bit [15:0] words [$], input int tag, input int block);
+        int fiber;
+        fiber = 8 * block;
+        for (int seed = -1; seed < 3; seed++)
+            words.push_back(hit_word(1, fiber + 2 * seed, tag));
+        words.push_back(hit_word(0, fiber + 7, tag));
+        words.push_back(hit_word(2, fiber + 7, tag));
+        words.push_back(hit_word(3, fiber + 7, tag));
+    endtask
+
     // Every fiber of every layer hit with the given chance in percent
     task automatic add_random_slice(ref bit [15:0] words [$], input int tag, input int percent);
         bit [15:0] slice [$];
@@ -1023,6 +1101,7 @@ module lichen_tb;
     task automatic run_seeds();
         bit [15:0] words [$];
         int tag;
+        int made_before;
         tag = 40;
 
         // Block 15 is searched while the next slice is still arriving, and its second pass must
@@ -1071,6 +1150,40 @@ module lichen_tb;
         tag = (tag + 1) % 128;
         send_words(words);
         close_open_slice();
+        wait_drained(50_000.0);
+
+        // Every window position of a bin's layer-2 pair (2 to 45) with its one layer-3 hit at each
+        // of the four places the bin allows, five tracks a slice, then lane-3 seeds with a layer-1
+        // hit just outside the partner range
+        phase = "layer-3 places";
+        words.delete();
+        made_before = model.segments_made;
+        for (int track = 0; track < 176; track++) begin
+            int position;
+            int step;
+            int low;
+            int high;
+            int offset;
+            position = 2 + track / 4;
+            step = track % 4;
+            low = (position > 30) ? position - 30 : position % 2;
+            high = (position < 17) ? position - 2 : 15 - (position + 1) % 2;
+            offset = (3 * position + 5 * step) % 16;
+            offset = (offset < low) ? low : (offset > high) ? high : offset;
+            if (offset % 2 != position % 2)
+                offset = (offset + 1 <= high) ? offset + 1 : offset - 1;
+            add_layer3_track(words, tag, 1 + 3 * (track % 5), offset, (position - offset) / 2, step);
+            if (track % 5 == 4)
+                tag = (tag + 1) % 128;
+        end
+        tag = (tag + 1) % 128;
+        for (int block = 2; block < 16; block += 4)
+            add_far_partner_block(words, tag, block);
+        tag = (tag + 1) % 128;
+        send_words(words);
+        close_open_slice();
+        if (model.segments_made - made_before != 176)
+            fail($sformatf("the model gives %0d segments for the 176 tracks", model.segments_made - made_before));
         wait_drained(50_000.0);
 
         // Blocks 2, 3 and 4 with two passes each leave block 4's second pass with data eight cycles
@@ -1152,6 +1265,14 @@ module lichen_tb;
         for (int block = 0; block < 15; block++)
             add_track(words, tag, 8 * block + 7, 1, (block % 5) - 2, -(block % 2));
         tag++;
+        for (int lane = 1; lane < 4; lane++)
+            add_lane_boundary_block(words, tag, 4 * lane - 2, lane, 3 * lane - 4);
+        tag++;
+        for (int slot = 0; slot < 8; slot++) begin
+            add_kept_slot_pair(words, tag, 1 + 3 * (slot % 5), slot / 2, slot % 2);
+            if (slot % 5 == 4 || slot == 7)
+                tag++;
+        end
         send_words(words);
         close_open_slice();
         wait_drained(20_000.0);
