@@ -211,11 +211,12 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 # Sign-off of the merged GDS, then the project's own checks, which
 # checks.mk adds to SIGNOFF_CHECKS
 SIGNOFF_CHECKS :=
+SIGNOFF_JOBS ?= 4
 -include scripts/checks.mk
 
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run -j 4 signoff/lichen_chip.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) signoff/lichen_chip.toml || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
 
