@@ -156,20 +156,18 @@ if {$overflow > $overflow_limit} {
 estimate_parasitics -global_routing
 report_timing_summary [file join $build_dir 5_1_before_repair_timing.rpt]
 
-# Repair, rerouting only what it changes
-# tdo is left out of setup repair as at placement.
+# Repair of slew and load, rerouting only what it changes
+# Wires that the router detoured round the crowded column leave some small
+# gates driving 0.3 to 0.5 pF, and repair_design buffers them. Setup and
+# hold are not repaired here: repair_timing in the incremental router
+# stopped with GRT-0229 (an edge usage of 65535), so timing is repaired
+# after the tree and again on the routed design.
 global_route -start_incremental
 if {[catch {repair_design -match_cell_footprint} message]} {
     report_strays [stray_cells]
     write_db [file join $build_dir 5_1_grt_failed.odb]
     error $message
 }
-set_false_path -setup -to [get_ports tdo]
-repair_timing -setup -match_cell_footprint -repair_tns 100 -max_utilization 70
-unset_path_exceptions -setup -to [get_ports tdo]
-set_false_path -hold -to [get_ports {seg_data[*] seg_valid}]
-repair_timing -hold -hold_margin 0.1 -match_cell_footprint -max_utilization 70 -max_buffer_percent 10
-unset_path_exceptions -hold -to [get_ports {seg_data[*] seg_valid}]
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $build_dir 5_1_grt_congestion_repair.rpt]
 set overflow [overflow_edges [file join $build_dir 5_1_grt_congestion_repair.rpt]]
