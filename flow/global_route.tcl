@@ -162,11 +162,19 @@ report_timing_summary [file join $build_dir 5_1_before_repair_timing.rpt]
 # hold are not repaired here: repair_timing in the incremental router
 # stopped with GRT-0229 (an edge usage of 65535), so timing is repaired
 # after the tree and again on the routed design.
+# A net whose Steiner tree crosses the notch can get a repeater there, more
+# than 100 rows from any row, and the router's own legalization then stops
+# with DPL-0036. Such cells are named, moved with a wider search, and the
+# repair goes on, up to three times.
 global_route -start_incremental
-if {[catch {repair_design -match_cell_footprint} message]} {
-    report_strays [stray_cells]
-    write_db [file join $build_dir 5_1_grt_failed.odb]
-    error $message
+for {set attempt 1} {[catch {repair_design -match_cell_footprint} message]} {incr attempt} {
+    set strays [stray_cells]
+    report_strays $strays
+    if {$attempt > 3 || [llength $strays] == 0} {
+        write_db [file join $build_dir 5_1_grt_failed.odb]
+        error $message
+    }
+    detailed_placement -max_displacement {1000 1000}
 }
 legalize
 global_route -end_incremental -allow_congestion -congestion_report_file [file join $build_dir 5_1_grt_congestion_repair.rpt]
