@@ -206,3 +206,24 @@ the design was built, after both reviews.
      - minor
      - Specified: hit_clk runs for two more rising edges after the last hit.
      - ``dense``, ``duplicates``
+   * - D5
+     - The overflow flag misses its 45% output budget by 3.3 to 4.7 ns at
+       the slow corner after the clock tree. The budget counts from the
+       hit_clk pin, and the flag flop sits at the far end of the balanced
+       east link branch (3.3 to 3.6 ns of insertion) behind a weak gate and
+       465 um of wire to the pad.
+     - serious
+     - Open. The pad moves to the west end of the south edge, nearest the
+       hit_clk pad, the flag flop and its pad driver are placed beside it,
+       and the flop gets a short branch of its own from the west link mux.
+       Even so the kit's 16 mA pad at 5 pF leaves well under 0.5 ns.
+     - sign-off timing, func mode; signoff/pending
+   * - D6
+     - rst_n is timed twice at the reset synchronizers: removal against the
+       balanced core tree (4.3 to 4.7 ns of insertion) needs delay in front
+       of them, and the crossing's bound of one period then fails (-1.1 to
+       -3.3 ns after the tree).
+     - moderate
+     - Open. The synchronizers need a short clock branch of their own, so
+       that removal holds with little delay in front of them.
+     - sign-off timing, func mode; signoff/pending
