@@ -181,6 +181,13 @@ to = ["*boundary_scan.cell_shift"]
 reason = "the boundary register samples the pins and the values bound for the output pads at Capture-DR as they stand, as IEEE 1149.1 intends, and the result leaves only through TDO"
 
 # scan
+# The flow puts a lockup latch wherever a chain passes from one clock branch
+# to another, so that the chain shifts across the branches' skew.
+[[allow]]
+what = "latch"
+names = ["lockup_*"]
+reason = "lockup latches between scan chain sections on different clock branches, open while the clock is low"
+
 [[inserted]]
 hold = { test_mode = 0 }
 stage = "layout"
