@@ -377,12 +377,31 @@ The clocks are asynchronous to one another. Hits are launched by the sender on
 the rising edge of hit_clk and captured on the next rising edge. Segment words
 are launched on the rising edge of clk_link and captured by the receiver on
 the next rising edge of seg_clk. The clk_link tree has two branches that share
-no timed path: a short one from the hit_clk pad to hit_rx on the west edge,
-and one to the output FIFO's read side, seg_tx, the seg_clk pad and the
-overflow pad on the east side.
+no timed path. The west link mux sits beside the hit_clk pad and feeds a short
+tree to hit_rx on the west edge, which keeps the 1.0 ns input hold, and a
+branch of its own, two buffers long, down the west edge to the overflow
+flag's synchronizer and output flop beside the overflow pad. The east branch
+feeds the output FIFO's read side, seg_tx and the seg_clk pad. The hit_clk pad
+drives only the west mux and one buffer to the east branch, so its edge stays
+sharp.
+
+The overflow flop sits beside its pad, so its budget is mostly the two pads
+and the distance between them. At the slow corner with the 5% derate the
+hit_clk pad takes 0.44 ns, the west mux and the 1 mm branch to the overflow
+pad 0.83 ns, the flop 0.47 ns, the EXTEST mux and the pad driver 0.57 ns and
+the 16 mA pad at 5 pF 3.58 ns. That is 5.89 ns against the 5.2 ns that the
+budget leaves after uncertainty, so the flag misses by about 0.7 ns after the
+clock tree stage. A flop at the hit_clk pad instead, with the driver sending
+the data the 1 mm, does worse (about 1.1 ns short), because the pad then sees
+the wire's slow edge.
 
 TDO changes on the falling edge of TCK. Its output budget is counted against
-the next rising edge, at which the next chip on the module samples it.
+the next rising edge, at which the next chip on the module samples it. The
+TDO and TDO enable flops sit beside the tdo pad, one slot from the tck pad,
+and take their clock from an inverter at the tck pad, off the TCK tree. Even
+so the budget leaves 1.0 ns after uncertainty, while the falling edge through
+the tck pad takes 1.07 ns, the inverter and flop 0.51 ns and the tristate pad
+at 5 pF 3.76 ns, so tdo misses by about 4.3 ns at the slow corner.
 
 Crossings
 ~~~~~~~~~
@@ -579,16 +598,19 @@ Pad ring
      - seg_data[0:3], VSS, seg_data[4:7], VDD, seg_valid, seg_clk,
        seg_data[8:11], IOVSS, seg_data[12:13], IOVDD, seg_data[14:15]
    * - south
-     - test_mode, trst_n, VDD, VSS, tms, tdo, tck, clk_core, tdi, rst_n, VSS,
-       VDD, IOVDD, overflow, IOVSS
+     - overflow, trst_n, VDD, VSS, tms, tdo, tck, clk_core, tdi, rst_n, VSS,
+       VDD, IOVDD, test_mode, IOVSS
    * - north
      - IOVSS, VDD, VSS, VDD, VSS, IOVDD, then ana_bias_0, ana_bias_1,
        ana_vref and ana_temp above the notch
 
 The link clocks sit in the middle of their edges, so that the clock and the
-bits it samples see similar wire lengths. No core supply pad lies beside the
-notch on the east or north edge, because its connection would have to cross
-the notch. The analog pads sit straight above their pins on the black box.
+bits it samples see similar wire lengths. The overflow pad takes the west end
+of the south edge, the slot nearest to the hit_clk pad whose clock launches
+it, and tdo sits beside tck. test_mode is static, so it takes the far end. No
+core supply pad lies beside the notch on the east or north edge, because its
+connection would have to cross the notch. The analog pads sit straight above
+their pins on the black box.
 
 Macro stack
 ~~~~~~~~~~~

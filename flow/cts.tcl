@@ -56,6 +56,37 @@ if {[llength $clock_buffers] > 0} {
 }
 puts "cts: [llength $clock_buffers] buffers removed from the clock nets"
 
+# Pad-side flops off the tree
+# The overflow flag's flops and the TDO flops sit beside their pads, far
+# from the rest of their trees, and the tree builder would balance the whole
+# tree to them. Their clock pins are taken off here and get branches of
+# their own once the trees stand.
+set flag_pins {}
+set tdo_pins {}
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    if {[string match "*u_flag_out.*" [$inst getName]]} {
+        lappend flag_pins [$inst findITerm CLK]
+    } elseif {[string match "*u_jtag_tap.tdo*" [$inst getName]]} {
+        lappend tdo_pins [$inst findITerm CLK]
+    }
+}
+foreach iterm [concat $flag_pins $tdo_pins] {
+    $iterm disconnect
+}
+puts "cts: [llength $flag_pins] overflow flops and [llength $tdo_pins] TDO flops taken off the tree"
+
+# The tree builder moves clock muxes toward their sinks, and it took the west
+# link mux some 400 um away from the hit_clk pad. It is held where placement
+# left it, beside the pad, so that both of its branches start there.
+foreach inst [$block getInsts] {
+    if {[string match "*u_link_west_clock_mux*" [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
 # Trees
 # The kit's fanout limit of 8 holds on clock nets too, so clusters have at
 # most 8 sinks and the root is buffered every 100 um.
@@ -97,6 +128,111 @@ if {$net ne $pad_net} {
     }
 }
 puts "cts: west link mux on the hit_clk pad's net, $dropped buffers removed"
+
+# Branches of the pad-side flops
+# The overflow flops hang on buffers from the west link mux, spread along
+# the west edge down to the overflow pad, and the TDO flops on an inverter
+# at the tck pad, since they take the falling edge. Each pad then drives
+# only the cell at its side and one buffer to the rest of its tree, which
+# makes its own edge sharper.
+proc pin_point {iterm} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    return [list $x $y]
+}
+
+# Cells in a chain from a net to the sinks, spaced evenly along the path
+# that runs first straight north or south and then east or west
+proc hang_branch {source sinks cells name} {
+    set block [ord::get_db_block]
+    lassign [pin_point [$source getFirstOutput]] x0 y0
+    set x1 0
+    set y1 0
+    foreach sink $sinks {
+        lassign [pin_point $sink] x y
+        set x1 [expr {$x1 + $x / [llength $sinks]}]
+        set y1 [expr {$y1 + $y / [llength $sinks]}]
+    }
+    set length [expr {abs($y1 - $y0) + abs($x1 - $x0)}]
+    set net $source
+    set placed {}
+    foreach cell $cells {
+        set along [expr {$length * [llength $placed] / [llength $cells]}]
+        set leg [expr {min($along, abs($y1 - $y0))}]
+        set y [expr {$y0 + ($y1 > $y0 ? $leg : -$leg)}]
+        set x [expr {$x0 + ($x1 > $x0 ? $along - $leg : $leg - $along)}]
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $cell] "${name}_[llength $placed]"]
+        set output [odb::dbNet_create $block "${name}_[llength $placed]_net"]
+        $output setSigType CLOCK
+        [$inst findITerm A] connect $net
+        [$inst findITerm [expr {[string match "sg13g2_inv_*" $cell] ? "Y" : "X"}]] connect $output
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend placed $inst
+        set net $output
+    }
+    foreach sink $sinks {
+        $sink connect $net
+    }
+    return $placed
+}
+
+# The loads of a driver other than the kept cells behind one buffer beside it
+proc buffer_other_loads {driver keep cell name} {
+    set loads {}
+    foreach iterm [[$driver getNet] getITerms] {
+        if {[$iterm isInputSignal] && [$iterm getInst] ni $keep} {
+            lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+        }
+    }
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set location [lmap value [pin_point $driver] {expr {$value / double($dbu)}}]
+    insert_buffer -buffer_cell $cell -load_pins $loads -location $location \
+        -buffer_name $name -net_name "${name}_net"
+    return [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
+}
+
+# Overflow branch, west tree behind a buffer, hit_clk pad
+set hit_clk_pin [[pad_of_port hit_clk] findITerm p2c]
+set west_output [$west_mux findITerm X]
+set pad_side_cells [hang_branch [$west_output getNet] $flag_pins {sg13g2_buf_16 sg13g2_buf_16} clkflag]
+lappend pad_side_cells [buffer_other_loads $west_output $pad_side_cells sg13g2_buf_16 clkwest]
+lappend pad_side_cells [buffer_other_loads $hit_clk_pin [list $west_mux] sg13g2_buf_16 clkpad_hit_clk]
+
+# TDO branch, tck pad
+set tck_pin [[pad_of_port tck] findITerm p2c]
+set tdo_cells [hang_branch [$tck_pin getNet] $tdo_pins {sg13g2_inv_4} clktdo]
+lappend pad_side_cells {*}$tdo_cells
+lappend pad_side_cells [buffer_other_loads $tck_pin $tdo_cells sg13g2_buf_8 clkpad_tck]
+
+# Pad drivers
+# The EXTEST mux ahead of the overflow pad maps to an o21ai, which has no
+# larger size, and its slow edge cost the pad 0.8 ns, so a buf_8 drives c2p.
+# The TDO flop resets to 1 through an inverter at its output, which drives
+# c2p and is sized up for the same reason, and the two TDO flops take the
+# larger size, since the enable flop drives c2p_en itself.
+set overflow_pad [pad_of_port overflow]
+set overflow_driver [[[$overflow_pad findITerm c2p] getNet] getFirstOutput]
+set location [lmap value [[$overflow_driver getInst] getLocation] {expr {$value / double($dbu)}}]
+insert_buffer -buffer_cell sg13g2_buf_8 -load_pins [get_pins "[$overflow_pad getName]/c2p"] \
+    -location $location -buffer_name overflow_driver -net_name overflow_driver_net
+lappend pad_side_cells [[[[$overflow_pad findITerm c2p] getNet] getFirstOutput] getInst]
+set tdo_driver [[[[[pad_of_port tdo] findITerm c2p] getNet] getFirstOutput] getInst]
+if {[string match "sg13g2_inv_*" [[$tdo_driver getMaster] getName]]} {
+    replace_cell [get_cells [$tdo_driver getName]] sg13g2_inv_4
+    lappend pad_side_cells $tdo_driver
+}
+foreach iterm $tdo_pins {
+    set flop [$iterm getInst]
+    if {[[$flop getMaster] getName] eq "sg13g2_dfrbpq_1"} {
+        replace_cell [get_cells [$flop getName]] sg13g2_dfrbpq_2
+    }
+}
+puts "cts: [llength $flag_pins] overflow flops on the west link mux, [llength $tdo_pins] TDO flops on the tck pad, [llength $pad_side_cells] cells"
 
 # SRAM clock pins onto the register tree
 # Each pin set of a macro gets its own buffer, of the same type as the
@@ -374,6 +510,9 @@ foreach inst $segment_holds {
 }
 foreach net $segment_drives {
     $net setDoNotTouch 1
+}
+foreach inst $pad_side_cells {
+    $inst setDoNotTouch 1
 }
 
 # Propagated clocks, port budgets from the built tree

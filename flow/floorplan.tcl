@@ -43,6 +43,8 @@ set ring_space 40.0
 set core_margin [expr {$io_offset + $pad_height + $ring_space}]
 
 # Pad order, west and east from south to north, south and north from west to east
+# The overflow pad takes the west end of the south edge, the nearest slot to
+# the hit_clk pad whose clock launches it, and tdo sits beside tck.
 set pad_plan(west) {
     hit_data[0] hit_data[1] hit_data[2] hit_data[3] VDD hit_data[4] hit_data[5]
     hit_data[6] hit_data[7] IOVSS hit_valid hit_clk IOVDD hit_data[8] hit_data[9]
@@ -54,7 +56,7 @@ set pad_plan(east) {
     seg_data[10] seg_data[11] IOVSS seg_data[12] seg_data[13] IOVDD seg_data[14] seg_data[15]
 }
 set pad_plan(south) {
-    test_mode trst_n VDD VSS tms tdo tck clk_core tdi rst_n VSS VDD IOVDD overflow IOVSS
+    overflow trst_n VDD VSS tms tdo tck clk_core tdi rst_n VSS VDD IOVDD test_mode IOVSS
 }
 set pad_plan(north_core) {IOVSS VDD VSS VDD VSS IOVDD}
 set pad_plan(north_analog) {ana_bias_0 ana_bias_1 ana_vref ana_temp}

@@ -16,6 +16,97 @@ set_dont_use $dont_use_cells
 set place_density 0.60
 global_placement -density $place_density -pad_left 1 -pad_right 1
 
+# Flops beside their pads
+# The overflow and tdo budgets leave little beyond the pad itself, so the
+# overflow flag's flops, the TDO flops and the gates between them and their
+# pads move to the core edge at the pad, and the west link mux moves to the
+# hit_clk pad, where the overflow flops' clock branch starts. This runs
+# before the chains are stitched, so that they see the new places.
+set block [ord::get_db_block]
+
+# Gates from a net to a pin, at most depth deep, ending with the pin; empty
+# when the pin is not reached
+proc gates_to_pin {net target depth} {
+    foreach iterm [$net getITerms] {
+        if {$iterm eq $target} {
+            return [list $target]
+        }
+    }
+    if {$depth == 0} {
+        return {}
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {![$iterm isInputSignal] || ![$master isCore] || [$master isSequential]} {
+            continue
+        }
+        foreach output [$inst getITerms] {
+            if {![$output isOutputSignal] || [$output getNet] eq "NULL"} {
+                continue
+            }
+            set path [gates_to_pin [$output getNet] $target [expr {$depth - 1}]]
+            if {[llength $path] > 0} {
+                return [linsert $path 0 $inst]
+            }
+        }
+    }
+    return {}
+}
+
+# Point of the core nearest to a pin
+proc core_point_at {iterm} {
+    set core [[ord::get_db_block] getCoreArea]
+    set box [$iterm getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set x [expr {min(max($x, [$core xMin]), [$core xMax])}]
+    set y [expr {min(max($y, [$core yMin]), [$core yMax])}]
+    return [list $x $y]
+}
+
+# Flops of a pattern and the gates from them to the pad's pins, moved to the
+# core edge at the first pin
+proc place_at_pad {port pins pattern} {
+    set pad [pad_of_port $port]
+    set flops {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[string match $pattern [$inst getName]] && [[$inst getMaster] isSequential]} {
+            lappend flops $inst
+        }
+    }
+    set moved $flops
+    foreach pin $pins {
+        set target [$pad findITerm $pin]
+        foreach flop $flops {
+            set path [gates_to_pin [[$flop findITerm Q] getNet] $target 3]
+            lappend moved {*}[lrange $path 0 end-1]
+        }
+    }
+    lassign [core_point_at [$pad findITerm [lindex $pins 0]]] x y
+    foreach inst [lsort -unique $moved] {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+    puts "place: [llength $flops] flops and [expr {[llength [lsort -unique $moved]] - [llength $flops]}] gates beside the $port pad"
+}
+
+place_at_pad overflow {c2p} {*u_flag_out.*}
+place_at_pad tdo {c2p c2p_en} {*u_jtag_tap.tdo*}
+
+# The west reset synchronizer also resets the overflow flops in the
+# south-west corner, and placement pulled it some 400 um toward them, which
+# stretched the west clock tree. It goes beside the west mux with its test
+# mux.
+lassign [core_point_at [[pad_of_port hit_clk] findITerm p2c]] x y
+foreach inst [$block getInsts] {
+    if {[string match "*u_link_west_clock_mux*" [$inst getName]]
+        || [string match "*u_link_west_reset_*" [$inst getName]]} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+
 source flow/scan_chains.tcl
 
 global_connect

@@ -418,8 +418,8 @@ module lichen_core #(
     wire overflow_func;
 
     flag_out u_flag_out (
-        .clk_link   (link_east_clk),
-        .link_rst_n (link_east_rst_n),
+        .clk_link   (link_west_clk),
+        .link_rst_n (link_west_rst_n),
         .flag_core  (overflow_core),
         .flag_pin   (overflow_func)
     );
