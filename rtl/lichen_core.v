@@ -33,8 +33,9 @@ module lichen_core #(
         .out    (scan_enable)
     );
 
-    // Link clocks. The west branch feeds hit_rx alone and the east branch the
-    // output side, so that the tree builder keeps the hit inputs' branch short.
+    // Link clocks. The west branch feeds hit_rx and the overflow flag, whose
+    // pad sits at the west end of the south edge, and the east branch the
+    // output side, so that both short branches stay short.
     wire link_west_clk;
     wire link_east_clk;
 
