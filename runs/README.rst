@@ -34,12 +34,31 @@ lines that matter.
    * - `Spare groups and lockup latches <spares_and_lockups.rst>`_
      - spares stage
      - branch-ordered chains, 8 lockup latches in 16 chains
+   * - `Clock trees <clock_tree.rst>`_
+     - clock tree stage
+     - SRAM clock pins on the register tree, branch delay cells, clk_core
+       skew 2.43 to 1.47 ns
+   * - `Global route <global_route.rst>`_
+     - global route
+     - full capacity above Metal3, 530 to 13 edges over capacity
+   * - `Decap and fill <decap_and_fill.rst>`_
+     - global route, merged GDS
+     - decap in three quarters of each gap; Activ, GatPoly and Metal1 meet
+       their minimum densities with fill
+   * - `Placed setup closure by RTL <placement_closure.rst>`_
+     - placement repair
+     - clk_core -1.75 to -0.10 ns after repair
+   * - `Repair at global route <routed_repair_failures.rst>`_
+     - global route
+     - stranded repeaters moved; timing repair moved out of the
+       incremental router after GRT-0229
 
 Run table
 ---------
 
-All at the slow corner with 5% derates, func mode, ideal clocks. No run has
-reached routing, so overflow and DRC counts are not available yet.
+All at the slow corner with 5% derates, func mode. Runs up to the repair
+at placement use ideal clocks; later ones propagated clocks with one
+corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
 
 .. list-table::
    :header-rows: 1
@@ -84,3 +103,51 @@ reached routing, so overflow and DRC counts are not available yet.
      - n/a
      - n/a
      - +0.5%
+   * - f57cf9a, placement repair
+     - placement repair
+     - -0.10
+     - -26.8 (every group)
+     - not read
+     - n/a
+     - n/a
+     - +0.8%
+   * - f57cf9a, clock tree
+     - clock tree and hold repair
+     - -0.69
+     - -60.9 (every group, both corners)
+     - -0.06 (fast, removal at a reset synchronizer)
+     - n/a
+     - n/a
+     - not read
+   * - 2b32548, global route
+     - global route, repair stopped (DPL-0036)
+     - -8.55 (routed estimate, before repair)
+     - -1,792
+     - not read
+     - 2 edges
+     - n/a
+     - n/a
+   * - 05ca325, global route
+     - global route, repair stopped (GRT-0229)
+     - -11.51 (routed estimate, before repair)
+     - -1,454
+     - not read
+     - 1 edge
+     - n/a
+     - +0.4% (slew repair)
+   * - f57cf9a, global route
+     - global route, repair stopped (DPL-0036)
+     - not read
+     - not read
+     - not read
+     - not read
+     - n/a
+     - n/a
+   * - dca78e5, global route
+     - global route with slew and load repair
+     - -12.45 (routed estimate, before repair)
+     - -1,020
+     - not read
+     - 2 edges before repair, 0 after
+     - n/a
+     - see the sign-off run
