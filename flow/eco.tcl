@@ -76,7 +76,7 @@ if {[catch {
     puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 
     if {[llength $changed] > 0} {
-        detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
+        detailed_route \
             -droute_end_iter 64 -verbose 1 \
             -output_drc [file join $build_dir 5_3_eco_drc.rpt]
         set antenna_nets [check_antennas -report_file [file join $build_dir 5_3_eco_antennas.rpt]]

@@ -8,7 +8,7 @@ read_db [file join $build_dir 5_1_grt.odb]
 set_thread_count $threads
 
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
-detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
+detailed_route \
     -droute_end_iter 64 -verbose 1 \
     -output_drc [file join $build_dir 5_2_route_drc.rpt]
 
@@ -17,7 +17,7 @@ detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
 for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     check_placement -verbose
-    detailed_route -bottom_routing_layer Metal1 -top_routing_layer TopMetal2 \
+    detailed_route \
         -droute_end_iter 64 -verbose 1 \
         -output_drc [file join $build_dir 5_2_route_drc.rpt]
 }
