@@ -8,6 +8,8 @@ import layout_data
 from check_floorplan import Report
 
 BOUNDARY_LAYER = 189
+# The seal ring script marks the whole die on EdgeSeal.boundary
+SEAL_BOUNDARY = (39, 4)
 DBU = 0.001
 
 
@@ -59,13 +61,13 @@ def judge_gds(path, notch, analog, pin_boxes, report):
     for pin in pin_boxes:
         allowed.insert(box(pin["box"]))
 
-    # Everything drawn in the notch, apart from the analog block's own cell
-    # and the die boundary, on every layer
+    # Everything drawn in the notch, apart from the analog block's own cell,
+    # the die boundary and the seal ring's outline of the die, on every layer
     found = []
     layers = 0
     for index in layout.layer_indexes():
         info = layout.get_info(index)
-        if info.layer == BOUNDARY_LAYER:
+        if info.layer == BOUNDARY_LAYER or (info.layer, info.datatype) == SEAL_BOUNDARY:
             continue
         layers += 1
         shapes = tops[0].begin_shapes_rec_touching(index, box(notch))
