@@ -48,6 +48,9 @@ lines that matter.
    * - `Placed setup closure by RTL <placement_closure.rst>`_
      - placement repair
      - clk_core -1.75 to -0.10 ns after repair
+   * - `Overflow and TDO beside their pads <pad_side_timing.rst>`_
+     - clock tree stage
+     - overflow -4.64 to -0.69 ns, tdo -7.40 to -4.34 ns
    * - `Repair at global route <routed_repair_failures.rst>`_
      - global route
      - stranded repeaters moved; timing repair moved out of the

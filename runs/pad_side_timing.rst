@@ -1,0 +1,75 @@
+Overflow and TDO beside their pads
+==================================
+
+Both outputs are timed at the pins against the clock pin that launches
+them, so every nanosecond of clock insertion counts against their budgets.
+After the first clock tree the overflow flag missed by 4.64 ns at the slow
+corner and tdo by 7.40 ns. The run on commit 13e4cc9 with the changes
+below was built through the clock tree and the scan hold stage, and timed
+with one corner loaded.
+
+Cause
+-----
+
+The flag flop sat at the far end of the balanced east link branch, 3.57 ns
+after the hit_clk pin, and a ``sg13g2_o21ai_1`` drove 465 um of wire into
+the pad, so the pad saw a slew of 1.56 ns::
+
+    3.383 ^ clkbuf_5_0_0_u_core.link_east_clk_regs/X (sg13g2_buf_16)
+    3.568 ^ u_core.u_flag_out.flag_pin$_DFF_PN0_/CLK (sg13g2_sdfrbpq_2)
+    5.200 ^ _34532_/Y (sg13g2_o21ai_1)
+    9.869 ^ u_pad_overflow/pad (sg13g2_IOPadOut16mA)
+
+The TDO flops sat 1 mm from their pad on the balanced tck tree.
+
+Fix
+---
+
+The overflow pad moves to the west end of the south edge, nearest the
+hit_clk pad (it swaps with test_mode, a static input). The flag flops move
+to the west link branch, sit beside the pad after global placement, and
+hang on two ``sg13g2_buf_16`` from the west mux, off the balanced tree. A
+``sg13g2_buf_8`` drives the pad. The TDO flops sit beside their pad on an
+``sg13g2_inv_4`` at the tck pad. The west mux and reset synchronizer stay
+beside the hit_clk pad.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ns)
+     - Before
+     - After
+   * - overflow setup, slow
+     - -4.64
+     - -0.69
+   * - overflow hold, fast
+     - +3.14
+     - +1.83
+   * - tdo setup, slow
+     - -7.40
+     - -4.34
+   * - hit input hold, fast, worst
+     - +0.63
+     - +0.46
+
+The overflow path after the change::
+
+    0.442  u_pad_hit_clk/p2c
+    0.785  west link mux
+    1.268  flag flop CLK
+    1.736  flag flop Q
+    1.989  o21ai_1 (EXTEST select)
+    2.308  buf_8 pad driver
+    5.890  u_pad_overflow/pad, against 5.2 required
+
+What failed or went unchecked
+-----------------------------
+
+* The two pads alone take 4.02 ns of the 5.2 ns, so overflow still misses
+  by 0.69 ns. The EXTEST select in front of the pad (an inverter and an
+  ``o21ai_1``, which has no stronger size) is the largest piece left.
+* The figures use placement parasitics. Routing will change them, most on
+  the 1 mm clock branch.
+* clk_core slack moved with the new placement (worst window_read path
+  -0.55 to -0.93 ns), and only two netlists were compared.
+* The jtag and mbist modes and routing were not run with this change.
