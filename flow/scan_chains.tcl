@@ -51,7 +51,9 @@ foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] eq "sg13g2_slgcp_1" && $scan_enable_net eq ""} {
         set scan_enable_net [[$inst findITerm SCE] getNet]
     }
-    if {[regexp {g_scan_out\\?\[(\d+)\\?\]\.u_scan_out_mux} $name -> chain]} {
+    # Tie cells made for the mux's constant input carry its name too.
+    if {[regexp {g_scan_out\\?\[(\d+)\\?\]\.u_scan_out_mux} $name -> chain]
+        && [string match sg13g2_mux2* [[$inst getMaster] getName]]} {
         dict set scan_out_mux $chain $inst
     }
 }
@@ -99,8 +101,18 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     lappend lengths [llength $band]
 
     set chain_end [[dict get $scan_out_mux $chain] findITerm A1]
+    set tied [$chain_end getNet]
     $chain_end disconnect
     $chain_end connect $previous
+
+    # The tie cell that held the mux's input goes with its net.
+    if {$tied ne "NULL" && [llength [$tied getITerms]] == 1} {
+        set tie [[lindex [$tied getITerms] 0] getInst]
+        if {[string match sg13g2_tie* [[$tie getMaster] getName]]} {
+            odb::dbInst_destroy $tie
+            odb::dbNet_destroy $tied
+        }
+    }
 }
 
 puts "scan: $chain_count chains of [lindex [lsort -integer $lengths] 0] to [lindex [lsort -integer $lengths] end] flops, enable [$scan_enable_net getName]"
