@@ -51,6 +51,10 @@ lines that matter.
    * - `Overflow and TDO beside their pads <pad_side_timing.rst>`_
      - clock tree stage
      - overflow -4.64 to -0.69 ns, tdo -7.40 to -4.34 ns
+   * - `First detailed route <detailed_route_first.rst>`_
+     - detailed route
+     - stopped at 15,589 violations after six rounds; tie net of 2,330 pins
+       split
    * - `Repair at global route <routed_repair_failures.rst>`_
      - global route
      - stranded repeaters moved; timing repair moved out of the
@@ -154,3 +158,11 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 2 edges before repair, 0 after
      - n/a
      - see the sign-off run
+   * - 2f2b749 (with cc765d9's route fix), detailed route
+     - detailed route, stopped after round 5
+     - not read
+     - not read
+     - not read
+     - 0 edges
+     - 15,589 router violations
+     - n/a
