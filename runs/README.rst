@@ -166,3 +166,11 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 0 edges
      - 15,589 router violations
      - n/a
+   * - e8d6a04, placement repair
+     - placement repair
+     - -0.02
+     - -29.3 (every group)
+     - not read
+     - n/a
+     - n/a
+     - not read
