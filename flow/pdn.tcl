@@ -149,10 +149,12 @@ puts "pdn: $stub_count supply pad stubs on the south and north edges"
 # from the ring stripe along the notch's west edge ends on the block's
 # outline, so no wire of ours enters the notch.
 set analog [lindex [insts_of $analog_master] 0]
+set analog_supplies {}
 foreach iterm [$analog getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
         continue
     }
+    lappend analog_supplies [$iterm getSigType]
     set net [$block findNet [expr {[$iterm getSigType] eq "POWER" ? $power_net : $ground_net}]]
     set pin [$iterm getBBox]
     set stripe ""
@@ -190,6 +192,14 @@ foreach iterm [$analog getITerms] {
     odb::dbSBox_create $swire $ring_via [expr {([$stripe xMin] + [$stripe xMax]) / 2}] \
         [expr {($y0 + $y1) / 2}] STRIPE
     puts "pdn: analog block [$net getName] pin joined to the notch stripe"
+}
+
+# check_power_grid sees only the pins that a view declares, so a view
+# without supply pins would pass it with the block unpowered.
+foreach kind {POWER GROUND} {
+    if {$kind ni $analog_supplies} {
+        error "the analog block's view has no $kind pin to join to the grid"
+    }
 }
 
 # Every supply pin on its net, and both nets whole

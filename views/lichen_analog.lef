@@ -41,6 +41,24 @@ MACRO lichen_analog
         RECT 399.260 455.440 401.260 457.440 ;
     END
   END ana_temp
+  # Supply pins face the core on TopMetal2, midway between its straps, and
+  # the TopMetal2 obstruction stays 5 um clear of them.
+  PIN VDD
+    DIRECTION INOUT ;
+    USE POWER ;
+    PORT
+      LAYER TopMetal2 ;
+        RECT 0.000 209.000 10.000 219.000 ;
+    END
+  END VDD
+  PIN VSS
+    DIRECTION INOUT ;
+    USE GROUND ;
+    PORT
+      LAYER TopMetal2 ;
+        RECT 0.000 246.800 10.000 256.800 ;
+    END
+  END VSS
   OBS
     LAYER Metal1 ;
       RECT 0.000 0.000 457.440 457.440 ;
@@ -53,7 +71,10 @@ MACRO lichen_analog
     LAYER TopMetal1 ;
       RECT 0.000 0.000 457.440 457.440 ;
     LAYER TopMetal2 ;
-      RECT 0.000 0.000 457.440 457.440 ;
+      RECT 0.000 0.000 457.440 204.000 ;
+      RECT 15.000 204.000 457.440 261.800 ;
+      RECT 0.000 224.000 15.000 241.800 ;
+      RECT 0.000 261.800 457.440 457.440 ;
     LAYER Metal4 ;
       RECT 0.000 0.000 457.440 454.440 ;
       RECT 0.000 454.440 55.180 457.440 ;

@@ -7,6 +7,8 @@ library (lichen_analog_fast_1p32V_m40C) {
   leakage_power_unit : "1nW";
   pulling_resistance_unit : "1kohm";
   capacitive_load_unit (1, pf);
+  voltage_map (VDD, 1.32);
+  voltage_map (VSS, 0.0);
   nom_process : 1;
   nom_temperature : -40;
   nom_voltage : 1.32;
@@ -29,6 +31,14 @@ library (lichen_analog_fast_1p32V_m40C) {
     dont_touch : true;
     dont_use : true;
     interface_timing : true;
+    pg_pin (VDD) {
+      pg_type : primary_power;
+      voltage_name : VDD;
+    }
+    pg_pin (VSS) {
+      pg_type : primary_ground;
+      voltage_name : VSS;
+    }
     pin (ana_bias_0) {
       direction : inout;
       capacitance : 0.01;
