@@ -55,6 +55,10 @@ lines that matter.
      - detailed route
      - stopped at 15,589 violations after six rounds; tie net of 2,330 pins
        split
+   * - `Analog block supplies <analog_supplies.rst>`_
+     - power grid, placement
+     - VDD and VSS pins on the view, joined to the ring; sign-off macros
+       15 of 15
    * - `Repair at global route <routed_repair_failures.rst>`_
      - global route
      - stranded repeaters moved; timing repair moved out of the
