@@ -17,7 +17,7 @@ PYTHON := python3
 
 export RTL_FILES := $(sort $(wildcard rtl/*.v))
 SDC_FILES := $(sort $(wildcard constraints/*.sdc))
-LIBRARY := flow/setup.tcl flow/lib.tcl
+LIBRARY := flow/setup.tcl flow/lib.tcl $(sort $(wildcard views/*.lib views/*.lef))
 KIT := $(PDK_ROOT) $(FLOW_HOME) $(shell yosys -V) $(shell openroad -version)
 
 # Each stage's stamp changes only when the content of its inputs does, so a
