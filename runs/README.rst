@@ -178,3 +178,11 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - n/a
      - n/a
      - not read
+   * - e8d6a04, global route
+     - global route; stopped in the decap step (one tile without decap)
+     - -4.35 (tdo; routed estimate, before repair)
+     - -432
+     - not read
+     - 0 edges
+     - n/a
+     - n/a

@@ -59,10 +59,45 @@ Causes found
   (runs/global_route.rst). The detailed router then finds no room for the
   detours that the straps and pin access need there.
 
+The tie split at global route
+-----------------------------
+
+On commit e8d6a04, built from synthesis with the tie split, global route
+met capacity in its first pass, where earlier netlists needed 50 extra
+rounds, and the routed estimates read far better before repair:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - dca78e5
+     - e8d6a04
+   * - Edges over capacity after the first pass
+     - over 3,000 before the extra rounds
+     - 0
+   * - Total routing usage
+     - 21.0 %
+     - 17.7 %
+   * - Total negative slack before repair (ns)
+     - -1,020
+     - -432
+   * - Worst setup slack before repair (ns)
+     - -12.45 (segment builder)
+     - -4.35 (tdo)
+
+The repair again left three repeaters off the rows, two of them beside the
+notch, and the stage moved them. It then stopped in the decap step, which
+found one 100 um tile of logic (column 8, row 12) where no row gap was wide
+enough for a decap cell::
+
+    decap: 63894 cells, 768749 um2, 76.37 % of 1006660 um2 of standard cells, 265 tiles of logic, 1 with
+    Error: global_route.tcl, 192 decap: tiles of logic without decap (column,row of 100 um): 8,12
+
 What failed or went unchecked
 -----------------------------
 
 No DRC report was written, since the run was stopped, so the places of the
-violations are known only by layer. The effect of the tie split on
-routing has not been measured yet; the next run should be judged at global
-route with Metal4 and above at 0.15 again.
+violations are known only by layer. The tie split has been judged at
+global route only; detailed routing with it has not run, because the decap
+step stopped the stage. Global route with Metal4 and above at 0.15 again
+has not been tried on the new netlist.
