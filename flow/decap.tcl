@@ -55,40 +55,59 @@ foreach inst [$block getInsts] {
 set decap_count 0
 set decap_total 0.0
 # Rows cut by a macro share their y, so each piece takes the spans that
-# lie within it.
-foreach y [lsort -integer [array names row_y]] {
-    foreach row $row_y($y) {
-        set box [$row getBBox]
-        set orient [$row getOrient]
-        set cursor [$box xMin]
-        set occupied {}
-        if {[info exists spans($y)]} {
-            foreach span [lsort -integer -index 0 $spans($y)] {
-                if {[lindex $span 1] > [$box xMin] && [lindex $span 0] < [$box xMax]} {
-                    lappend occupied $span
-                }
+# lie within it. A second pass fills whole gaps, but only in the tiles of
+# logic that the first left without decap, where every gap was narrower
+# than a decap cell and a quarter (seen once at 100 um tile 8,12).
+set bare {}
+foreach {decap_share only_bare} [list $decap_share 0 1.0 1] {
+    if {$only_bare} {
+        foreach key [array names tile_logic] {
+            if {![info exists tile_decap($key)] || $tile_decap($key) == 0.0} {
+                lappend bare $key
             }
         }
-        lappend occupied [list [$box xMax] [$box xMax]]
-        foreach span $occupied {
-            lassign $span start end
-            set limit [expr {$cursor + int($decap_share * ($start - $cursor))}]
-            while {$limit - $cursor >= [$decap_small getWidth]} {
-                set key [tile_of $cursor [expr {$y + $row_height / 2}]]
-                if {![info exists tile_decap($key)]} {
-                    set tile_decap($key) 0.0
+        if {[llength $bare] == 0} {
+            break
+        }
+    }
+    foreach y [lsort -integer [array names row_y]] {
+        foreach row $row_y($y) {
+            set box [$row getBBox]
+            set orient [$row getOrient]
+            set cursor [$box xMin]
+            set occupied {}
+            if {[info exists spans($y)]} {
+                foreach span [lsort -integer -index 0 $spans($y)] {
+                    if {[lindex $span 1] > [$box xMin] && [lindex $span 0] < [$box xMax]} {
+                        lappend occupied $span
+                    }
                 }
-                set master [expr {$limit - $cursor >= [$decap_large getWidth] ? $decap_large : $decap_small}]
-                set inst [odb::dbInst_create $block $master "decap_$decap_count"]
-                $inst setOrient $orient
-                $inst setLocation $cursor $y
-                $inst setPlacementStatus FIRM
-                set tile_decap($key) [expr {$tile_decap($key) + [master_area $master]}]
-                set decap_total [expr {$decap_total + [master_area $master]}]
-                incr decap_count
-                incr cursor [$master getWidth]
             }
-            set cursor [expr {max($cursor, $end)}]
+            lappend occupied [list [$box xMax] [$box xMax]]
+            foreach span $occupied {
+                lassign $span start end
+                set limit [expr {$cursor + int($decap_share * ($start - $cursor))}]
+                while {$limit - $cursor >= [$decap_small getWidth]} {
+                    set key [tile_of $cursor [expr {$y + $row_height / 2}]]
+                    if {$only_bare && $key ni $bare} {
+                        break
+                    }
+                    if {![info exists tile_decap($key)]} {
+                        set tile_decap($key) 0.0
+                    }
+                    set master [expr {$limit - $cursor >= [$decap_large getWidth] ? $decap_large : $decap_small}]
+                    set inst [odb::dbInst_create $block $master "decap_$decap_count"]
+                    $inst setOrient $orient
+                    $inst setLocation $cursor $y
+                    $inst setPlacementStatus FIRM
+                    lappend spans($y) [list $cursor [expr {$cursor + [$master getWidth]}]]
+                    set tile_decap($key) [expr {$tile_decap($key) + [master_area $master]}]
+                    set decap_total [expr {$decap_total + [master_area $master]}]
+                    incr decap_count
+                    incr cursor [$master getWidth]
+                }
+                set cursor [expr {max($cursor, $end)}]
+            }
         }
     }
 }
