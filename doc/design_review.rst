@@ -216,7 +216,9 @@ the design was built, after both reviews.
      - Open. The pad moves to the west end of the south edge, nearest the
        hit_clk pad, the flag flop and its pad driver are placed beside it,
        and the flop gets a short branch of its own from the west link mux.
-       Even so the kit's 16 mA pad at 5 pF leaves well under 0.5 ns.
+       It still misses by 0.62 ns after the clock tree, since the 16 mA pad
+       takes 3.58 ns at 5 pF. A kit mux as the EXTEST select would gain
+       0.20 ns, and removing the select 0.37 ns at most.
      - sign-off timing, func mode; signoff/pending
    * - D6
      - rst_n is timed twice at the reset synchronizers: removal against the
@@ -224,6 +226,10 @@ the design was built, after both reviews.
        of them, and the crossing's bound of one period then fails (-1.1 to
        -3.3 ns after the tree).
      - moderate
-     - Open. The synchronizers need a short clock branch of their own, so
-       that removal holds with little delay in front of them.
-     - sign-off timing, func mode; signoff/pending
+     - The core and east link synchronizers hang on one buffer at their
+       tree's root (0.9 and 2.3 ns of insertion at the slow corner), with
+       ten delay cells ahead of them and four behind them for the removal
+       at the flops they reset. After the clock tree, with placement
+       parasitics, the bound holds by 0.68 ns and removal by 0.16 ns.
+     - sign-off timing, func mode; run record "Reset synchronizers on
+       short clock branches"

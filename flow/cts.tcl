@@ -78,6 +78,27 @@ foreach iterm [concat $flag_pins $tdo_pins] {
 }
 puts "cts: [llength $flag_pins] overflow flops and [llength $tdo_pins] TDO flops taken off the tree"
 
+# Reset synchronizers off the tree
+# rst_n is timed at its pin, and on the balanced trees removal at the core
+# and east link synchronizers needed so much delay in front of them that
+# the crossing's bound of one period failed. Their clock pins are taken off
+# here and get short branches of their own from their tree's root.
+array set sync_pins {}
+set sync_count 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential]} {
+        continue
+    }
+    if {[string match "*u_core_reset_sync.*" [$inst getName]]
+        || [string match "*u_link_east_reset_sync.*" [$inst getName]]} {
+        set iterm [$inst findITerm CLK]
+        lappend sync_pins([[$iterm getNet] getFirstOutput]) $iterm
+        $iterm disconnect
+        incr sync_count
+    }
+}
+puts "cts: $sync_count reset synchronizer flops taken off the tree"
+
 # The tree builder moves clock muxes toward their sinks, and it took the west
 # link mux some 400 um away from the hit_clk pad. It is held where placement
 # left it, beside the pad, so that both of its branches start there.
@@ -197,10 +218,12 @@ proc buffer_other_loads {driver keep cell name} {
 }
 
 # Overflow branch, west tree behind a buffer, hit_clk pad
+# The two buffers at the west mux are of the smaller size, which loads the
+# mux less and gives the overflow flag 0.09 ns.
 set hit_clk_pin [[pad_of_port hit_clk] findITerm p2c]
 set west_output [$west_mux findITerm X]
-set pad_side_cells [hang_branch [$west_output getNet] $flag_pins {sg13g2_buf_16 sg13g2_buf_16} clkflag]
-lappend pad_side_cells [buffer_other_loads $west_output $pad_side_cells sg13g2_buf_16 clkwest]
+set pad_side_cells [hang_branch [$west_output getNet] $flag_pins {sg13g2_buf_8 sg13g2_buf_16} clkflag]
+lappend pad_side_cells [buffer_other_loads $west_output $pad_side_cells sg13g2_buf_8 clkwest]
 lappend pad_side_cells [buffer_other_loads $hit_clk_pin [list $west_mux] sg13g2_buf_16 clkpad_hit_clk]
 
 # TDO branch, tck pad
@@ -239,7 +262,11 @@ puts "cts: [llength $flag_pins] overflow flops on the west link mux, [llength $t
 # nearest leaf buffer of its former net and driven from that buffer's
 # input, so that the macro is clocked with the registers at its pins.
 proc leaf_driver {clock_pin} {
-    set driver [[$clock_pin getNet] getFirstOutput]
+    set net [$clock_pin getNet]
+    if {$net eq "NULL"} {
+        return ""
+    }
+    set driver [$net getFirstOutput]
     return [expr {$driver eq "NULL" ? "" : [$driver getInst]}]
 }
 
@@ -286,7 +313,12 @@ foreach key [lsort [array names pins_of]] {
     # A small gated branch has no leaf buffer, so the pins join the gate's
     # own net if its fanout allows.
     if {$chosen eq ""} {
-        set net [[lindex $sinks_of($key) 0] getNet]
+        set net "NULL"
+        foreach sink $sinks_of($key) {
+            if {$net eq "NULL"} {
+                set net [$sink getNet]
+            }
+        }
         if {[llength [$net getITerms]] + [llength $pins] > 9} {
             error "cts: no leaf buffer with room for $key"
         }
@@ -478,30 +510,86 @@ foreach port $segment_pads {
 puts "cts: [llength $segment_drives] segment outputs with a driver at the core's edge"
 
 
-# Reset synchronizer inputs
-# The rst_n budget counts from the clock pin, and the balanced core tree
-# reaches the synchronizers some 4.5 ns after it, so removal there failed
-# by over 3 ns and the hold repair stopped short. Delay cells go ahead of
-# each synchronizer's reset pins until removal has 0.1 ns at both corners.
-# Recovery there has over 8 ns to give. The cells are dont_touch like the
-# segment ones.
+# Branches of the reset synchronizers
+# One buffer at the root of each tree (the clk_core pad, the east link mux)
+# drives the synchronizer's two flops. The core synchronizer was placed
+# beside the clk_core pad.
+foreach driver [lsort [array names sync_pins]] {
+    set name "clksync_[llength [array names sync_branch]]"
+    set sync_branch($name) [hang_branch [$driver getNet] $sync_pins($driver) {sg13g2_buf_8} $name]
+    lappend pad_side_cells {*}$sync_branch($name)
+}
+puts "cts: [llength [array names sync_branch]] reset synchronizer branches"
+
+# Worst slack of each corner timed alone
+proc corner_slack {min_max corner args} {
+    set worst 1e30
+    foreach path [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 1 {*}$args] {
+        set worst [expr {min($worst, [get_property $path slack])}]
+    }
+    return $worst
+}
+
+proc worst_corner_slack {min_max args} {
+    return [expr {min([corner_slack $min_max slow {*}$args], [corner_slack $min_max fast {*}$args])}]
+}
+
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
+
+# Removal at the synchronizers
+# rst_n counts from the clock pin, so removal needs the pin's delay to
+# exceed the short branch's insertion. Delay cells go ahead of each reset
+# pin until removal has 0.15 ns at both corners, clear of the hold
+# repair's margin, as long as the crossing's bound keeps 0.2 ns. Left to
+# the hold repair, removal there stopped it with RSZ-3009 at the rst_n pad.
+# The cells are dont_touch like the segment ones.
 set reset_delays 0
 foreach sync {u_core_reset_sync u_link_east_reset_sync u_link_west_reset_sync} {
     foreach pin [get_pins -of_objects [get_cells "*.${sync}.stage*"] -filter "lib_pin_name == RESET_B"] {
-        for {set round 0} {$round < 12 && [get_property $pin slack_min] < 0.1} {incr round} {
-            insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+        for {set round 0} {$round < 12} {incr round} {
+            set removal [worst_corner_slack min -to $pin]
+            if {$removal >= 0.15 || [worst_corner_slack max -to $pin] < 0.2} {
+                break
+            }
+            set cell [expr {$removal < -0.1 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
+            insert_buffer -buffer_cell $cell -load_pins $pin \
                 -buffer_name "reset_delay_$reset_delays" -net_name "reset_delay_${reset_delays}_net"
             lappend segment_holds [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
             incr reset_delays
             estimate_parasitics -placement
         }
-        puts [format "cts: %s reset removal slack %.3f ns" [get_full_name $pin] [get_property $pin slack_min]]
+        puts [format "cts: %s reset removal %.3f ns, bound %.3f ns" [get_full_name $pin] \
+            [worst_corner_slack min -to $pin] [worst_corner_slack max -to $pin]]
     }
 }
 puts "cts: $reset_delays delay cells ahead of the reset synchronizers"
+
+# Removal behind the synchronizers
+# The synchronizers now release their domains' flops some 3 ns before the
+# balanced trees clock them, so delay cells go between each synchronizer and
+# its test mux until removal there has 0.1 ns, while recovery keeps 0.3 ns.
+# The scan path out of each synchronizer is left to the hold repair.
+set release_delays 0
+foreach sync {u_core_reset_sync u_link_east_reset_sync} {
+    set source [get_pins -of_objects [get_cells "*.${sync}.stage2*"] -filter "lib_pin_name == CLK"]
+    set mux_input [get_pins "*.[string map {_sync _mux} $sync].u_cell/A0"]
+    for {set round 0} {$round < 12} {incr round} {
+        set removal [worst_corner_slack min -from $source -through $mux_input]
+        if {$removal >= 0.1 || [worst_corner_slack max -from $source -through $mux_input] < 0.3} {
+            break
+        }
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $mux_input \
+            -buffer_name "release_delay_$release_delays" -net_name "release_delay_${release_delays}_net"
+        lappend segment_holds [[[[sta::sta_to_db_pin $mux_input] getNet] getFirstOutput] getInst]
+        incr release_delays
+        estimate_parasitics -placement
+    }
+    puts [format "cts: behind %s removal %.3f ns, recovery %.3f ns" $sync \
+        [worst_corner_slack min -from $source -through $mux_input] [worst_corner_slack max -from $source -through $mux_input]]
+}
+puts "cts: $release_delays delay cells behind the reset synchronizers"
 
 detailed_placement
 global_connect

@@ -117,6 +117,17 @@ foreach inst [$block getInsts] {
     }
 }
 
+# The core reset synchronizer and its test mux go beside the clk_core pad,
+# where their short clock branch starts.
+lassign [core_point_at [[pad_of_port clk_core] findITerm p2c]] x y
+foreach inst [$block getInsts] {
+    if {[string match "*u_core_reset_sync.*" [$inst getName]]
+        || [string match "*u_core_reset_mux*" [$inst getName]]} {
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+    }
+}
+
 source flow/scan_chains.tcl
 
 global_connect

@@ -62,6 +62,47 @@ The overflow path after the change::
     2.308  buf_8 pad driver
     5.890  u_pad_overflow/pad, against 5.2 required
 
+Remaining miss
+--------------
+
+A later build of the same flow, with the reset synchronizers on short
+branches, missed by 0.71 ns at the slow corner. We timed changes to the
+cells around the flag flop by editing that database in a session of its
+own and timing it again (the old select stays on the flop's output as a
+load). The EXTEST select in front of the pad is an ``sg13g2_inv_8`` and an
+``sg13g2_o21ai_1``, which take 0.26 ns and leave the pad driver a slow
+edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change (slow corner)
+     - overflow setup (ns)
+   * - none
+     - -0.713
+   * - ``sg13g2_buf_16`` or ``sg13g2_buf_4`` as the pad driver
+     - -0.822, -0.737
+   * - ``sg13g2_mux2_2`` for the west link mux
+     - -0.624
+   * - ``sg13g2_buf_8`` for the two buffers on the west mux's output
+     - -0.622
+   * - ``sg13g2_mux2_2`` for the EXTEST select, then the ``sg13g2_buf_8``
+     - -0.516
+   * - ``sg13g2_mux2_2`` for the EXTEST select, driving the pad
+     - -0.531
+   * - flag flop straight into the ``sg13g2_buf_8``, no select
+     - -0.344
+
+The smaller buffers on the west mux's output are now built, and the flag
+misses by 0.621 ns in the rebuilt database. The EXTEST select written as a
+kit mux in the boundary register would gain 0.20 ns more, and no select at
+all 0.37 ns, so even the bound of what the RTL can give leaves the flag
+about 0.25 ns short when the gains are added. The 16 mA pad alone takes
+3.57 to 3.58 ns of the 5.2 ns at 5 pF, and the 30 mA pad is slower at that
+load. The larger west mux is not used, because the test constraints cut
+the link clock muxes' test clock by the cell name ``sg13g2_mux2_1``, and
+with the larger cell both clocks reached 306 link flops.
+
 What failed or went unchecked
 -----------------------------
 
