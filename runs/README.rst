@@ -59,6 +59,9 @@ lines that matter.
      - power grid, placement
      - VDD and VSS pins on the view, joined to the ring; sign-off macros
        15 of 15
+   * - `Reset synchronizers on short branches <reset_branch.rst>`_
+     - clock tree stage
+     - rst_n bound -3.31 to +0.85 ns, removal -0.06 to +0.19 ns
    * - `Repair at global route <routed_repair_failures.rst>`_
      - global route
      - stranded repeaters moved; timing repair moved out of the
