@@ -618,7 +618,37 @@ set_false_path -setup -to [get_ports tdo]
 repair_timing -setup -match_cell_footprint -repair_tns 100 -max_utilization 70
 unset_path_exceptions -setup -to [get_ports tdo]
 set_false_path -hold -to [get_ports {seg_data[*] seg_valid}]
-repair_timing -hold -hold_margin 0.1 -match_cell_footprint -max_utilization 70 -max_buffer_percent 10
+# The hold repair stops with RSZ-3009 when every load of the driver it
+# picks is dont_touch (seen on a reset delay cell and on a fanout buffer
+# before one), so such nets are dont_touch while it runs. If it stops all
+# the same, the stage goes on and the report below shows the hold left.
+set sealed {}
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    set loads 0
+    set free 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+            if {![[$iterm getInst] isDoNotTouch]} {
+                incr free
+            }
+        }
+    }
+    if {$loads > 0 && $free == 0} {
+        $net setDoNotTouch 1
+        lappend sealed $net
+    }
+}
+puts "cts: [llength $sealed] nets with only dont_touch loads kept out of the hold repair"
+if {[catch {repair_timing -hold -hold_margin 0.1 -match_cell_footprint -max_utilization 70 -max_buffer_percent 10} message]} {
+    puts "cts: hold repair stopped ($message)"
+}
+foreach net $sealed {
+    $net setDoNotTouch 0
+}
 unset_path_exceptions -hold -to [get_ports {seg_data[*] seg_valid}]
 
 # Legal rows

@@ -133,3 +133,34 @@ What failed or went unchecked
   will change after routing.
 * Only the functional mode was timed here. The scan shift hold repair ran
   as usual, and the jtag and mbist modes were not timed.
+
+With the other changes
+----------------------
+
+Built together with the tie split and the analog block's supply pins, the
+clock tree stage's hold repair stopped on its first move::
+
+    [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+    [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'release_delay_08711/X'.
+
+Every load of that delay cell is dont_touch, so the repair found nothing to
+buffer. Nets whose loads are all dont_touch (396 of them) are now
+dont_touch themselves while the hold repair runs, and the stage goes on,
+with a log line, if the repair stops all the same. The repair then ran
+through, and with one corner loaded the stage's database read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item (ns)
+     - Slack
+   * - clk_core setup, slow
+     - -0.68
+   * - Bounds of the path delay group, slow
+     - +0.32
+   * - Hold, fast, worst
+     - +0.04
+   * - overflow setup, slow
+     - -0.59
+   * - tdo setup, slow
+     - -4.34
