@@ -7,6 +7,10 @@ export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
 export FLOW_THREADS ?= 4
+# Rounds of the detailed router: the first route, and each route after an
+# antenna repair or the routed repair (flow/route.tcl)
+export ROUTE_ITERS ?= 6
+export ROUTE_REPAIR_ITERS ?= 3
 export CLOCK_PERIOD_NS := 7.2727
 
 BUILD := $(FLOW_BUILD)
@@ -149,7 +153,7 @@ $(BUILD)/5_1_grt.odb: $(BUILD)/grt.stamp
 route: $(BUILD)/5_2_route.odb
 
 $(BUILD)/route.stamp: $(BUILD)/5_1_grt.odb FORCE
-	@$(STAMP) $(BUILD)/5_1_grt.odb flow/route.tcl $(LIBRARY) -- "$(KIT)"
+	@$(STAMP) $(BUILD)/5_1_grt.odb flow/route.tcl $(LIBRARY) -- "$(KIT)" "rounds $(ROUTE_ITERS) $(ROUTE_REPAIR_ITERS)"
 
 $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 	@echo "detailed route"
@@ -160,7 +164,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FILES) $(LIBRARY) -- "$(KIT)"
+	@$(STAMP) $(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FILES) $(LIBRARY) -- "$(KIT)" "rounds $(ROUTE_REPAIR_ITERS)"
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	@echo "routed repair"

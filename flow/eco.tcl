@@ -76,8 +76,9 @@ if {[catch {
     puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
 
     if {[llength $changed] > 0} {
+        set eco_iters [expr {[info exists ::env(ROUTE_REPAIR_ITERS)] ? $::env(ROUTE_REPAIR_ITERS) : 64}]
         detailed_route \
-            -droute_end_iter 64 -verbose 1 \
+            -droute_end_iter $eco_iters -verbose 1 \
             -output_drc [file join $build_dir 5_3_eco_drc.rpt]
         set antenna_nets [check_antennas -report_file [file join $build_dir 5_3_eco_antennas.rpt]]
         puts "eco: $antenna_nets nets over the antenna ratio after routing"

@@ -7,9 +7,19 @@ read_kit slow
 read_db [file join $build_dir 5_1_grt.odb]
 set_thread_count $threads
 
+# Rounds of the detailed router
+# The first detailed route stalled near 15,600 violations after six rounds
+# of about six minutes each (runs/detailed_route_first.rst), so the rounds
+# are bounded and the stage goes on with what is left, which the router's
+# report and sign-off then count. ROUTE_ITERS sets the first route's
+# rounds and ROUTE_REPAIR_ITERS those of the route after antenna repair.
+set route_iters [expr {[info exists ::env(ROUTE_ITERS)] ? $::env(ROUTE_ITERS) : 64}]
+set repair_iters [expr {[info exists ::env(ROUTE_REPAIR_ITERS)] ? $::env(ROUTE_REPAIR_ITERS) : 64}]
+puts "route: at most $route_iters rounds, $repair_iters after antenna repair"
+
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
 detailed_route \
-    -droute_end_iter 64 -verbose 1 \
+    -droute_end_iter $route_iters -verbose 1 \
     -output_drc [file join $build_dir 5_2_route_drc.rpt]
 
 # Antennas
@@ -18,7 +28,7 @@ for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
     repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
     check_placement -verbose
     detailed_route \
-        -droute_end_iter 64 -verbose 1 \
+        -droute_end_iter $repair_iters -verbose 1 \
         -output_drc [file join $build_dir 5_2_route_drc.rpt]
 }
 set antenna_nets [check_antennas -report_file [file join $build_dir 5_2_route_antennas.rpt]]
