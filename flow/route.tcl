@@ -17,19 +17,34 @@ set route_iters [expr {[info exists ::env(ROUTE_ITERS)] ? $::env(ROUTE_ITERS) : 
 set repair_iters [expr {[info exists ::env(ROUTE_REPAIR_ITERS)] ? $::env(ROUTE_REPAIR_ITERS) : 64}]
 puts "route: at most $route_iters rounds, $repair_iters after antenna repair"
 
+proc router_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+set drc_report [file join $build_dir 5_2_route_drc.rpt]
+file delete -force $drc_report
+
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
 detailed_route \
     -droute_end_iter $route_iters -verbose 1 \
-    -output_drc [file join $build_dir 5_2_route_drc.rpt]
+    -output_drc $drc_report
 
 # Antennas
+# Diodes go in only on a clean route. On a route that still had 3,556
+# violations, the diodes and the cells they pushed aside sent the next route
+# back to 28,096 and then 36,765 violations (runs/route_macro_rows.rst).
 # Each repair needs another pass of the router, so at most two.
-for {set round 0} {$round < 2 && [check_antennas] > 0} {incr round} {
-    repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+for {set round 0} {$round < 2 && [router_violations $drc_report] == 0 && [check_antennas] > 0} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
     check_placement -verbose
     detailed_route \
         -droute_end_iter $repair_iters -verbose 1 \
-        -output_drc [file join $build_dir 5_2_route_drc.rpt]
+        -output_drc $drc_report
 }
 set antenna_nets [check_antennas -report_file [file join $build_dir 5_2_route_antennas.rpt]]
 
@@ -37,12 +52,7 @@ global_connect
 check_supplies
 write_db [file join $build_dir 5_2_route.odb]
 
-set drc_count 0
-if {[file exists [file join $build_dir 5_2_route_drc.rpt]]} {
-    set report [open [file join $build_dir 5_2_route_drc.rpt]]
-    set drc_count [regexp -all -line {^\s*violation type} [read $report]]
-    close $report
-}
+set drc_count [router_violations $drc_report]
 puts "route: $drc_count router violations, $antenna_nets nets over the antenna ratio"
 
 # Extracted parasitics for the routed repair
