@@ -33,6 +33,25 @@ set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
 set_global_routing_layer_adjustment Metal4-TopMetal2 0.0
+
+# Nets with a dont_touch load are kept out of the repair, since buffering
+# in front of the loads stops the repair (RSZ-3006, seen on a reset delay
+# cell's input in the full run).
+set sealed {}
+foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && [[$iterm getInst] isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend sealed $net
+            break
+        }
+    }
+}
+puts "eco: [llength $sealed] nets with a dont_touch load kept out of the repair"
+
 # The incremental router has stopped with GRT-0229 during repair_timing on
 # this design. If it does, the routed database goes on unrepaired, and the
 # log says so.
@@ -45,6 +64,9 @@ if {[catch {
     set_false_path -hold -to [get_ports {seg_data[*] seg_valid}]
     repair_timing -hold -hold_margin 0.05 -match_cell_footprint -max_utilization 70 -max_buffer_percent 5
     unset_path_exceptions -hold -to [get_ports {seg_data[*] seg_valid}]
+    foreach net $sealed {
+        $net setDoNotTouch 0
+    }
     detailed_placement
     check_placement -verbose
 

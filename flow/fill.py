@@ -141,13 +141,14 @@ for name, layer in metals:
     report.append((name, added, time.time() - start))
 
 # TopMetal1 and TopMetal2
-# Squares of 4.5 um stay below the 5 um width at which TopMetal2 lines
-# need the wider spacing.
+# Fill squares must be 5 um wide at least (TM1Fil.a, TM2Fil.a) and 3 um
+# apart. At exactly 5 um they are not wide lines, and no square runs 50 um
+# beside another shape, so the wide-line spacing does not apply.
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
     start = time.time()
     region = metal_area - macro_outline.sized(um(3.5)) - drawn(layer, 0).sized(um(3.5))
     added = fill(name, region, [
-        {"pitch": (8.0, 8.0), "shapes": [((layer, 22), (0.0, 0.0, 4.5, 4.5))]},
+        {"pitch": (8.0, 8.0), "shapes": [((layer, 22), (0.0, 0.0, 5.0, 5.0))]},
     ])
     report.append((name, added, time.time() - start))
 
