@@ -232,13 +232,15 @@ check-floorplan-faults: $(BUILD)/3_place.odb
 	$(PYTHON) tests/faults/run_floorplan_faults.py
 
 # Layout pictures for the run records, of any stage's database
-# (make pictures PICTURE_STAGE=5_2_route)
+# (make pictures PICTURE_STAGE=5_2_route), with the detailed router's
+# violations marked if PICTURE_DRC names its report
 PICTURE_STAGE ?= 3_place
 
 pictures: $(BUILD)/$(PICTURE_STAGE).odb
 	@mkdir -p $(BUILD)/pictures
 	PICTURE_DB=$(BUILD)/$(PICTURE_STAGE).odb PICTURE_SHAPES=$(BUILD)/pictures/$(PICTURE_STAGE).shapes \
 		$(OPENROAD) flow/picture.tcl > $(LOGS)/picture.log 2>&1
+	$(if $(PICTURE_DRC),awk -f flow/violations.awk $(PICTURE_DRC) >> $(BUILD)/pictures/$(PICTURE_STAGE).shapes)
 	klayout -b -r flow/picture.py -rd shapes=$(BUILD)/pictures/$(PICTURE_STAGE).shapes \
 		-rd png=$(BUILD)/pictures/$(PICTURE_STAGE).png -rd size=1000
 

@@ -232,4 +232,18 @@ the design was built, after both reviews.
        at the flops they reset. After the clock tree, with placement
        parasitics, the bound holds by 0.68 ns and removal by 0.16 ns.
      - sign-off timing, func mode; run record "Reset synchronizers on
-       short clock branches"
+       short clock branches". The short branches put the synchronizers'
+       first stages 4.1 ns ahead of the other clk_core port registers at
+       the slow corner in the first full run, which sign-off's port skew
+       limit (0.5 ns) fails; open.
+   * - D7
+     - The channel of layers 2 and 3 is 147 um high and takes the pins of
+       rows C and D on both its edges, with a diode beside each SRAM input.
+       The detailed router leaves 3,556 violations there after 7 rounds,
+       all over the pin edges of the two rows.
+     - serious
+     - Open. Keeping capacity back above Metal3, a passage between the
+       macros of each row and Metal4 blocked over the SRAMs did not cure
+       it.
+     - sign-off routing, drc and lvs; run record "Detailed routing over
+       the macro rows"

@@ -21,6 +21,7 @@ styles = [
     ("Metal5", 0x2e7d32, 0x2e7d32, 0),
     ("TopMetal1", 0xd35400, 0xd35400, 0),
     ("TopMetal2", 0x8e44ad, 0x8e44ad, 0),
+    ("violation", 0xe00000, 0xe00000, 0),
 ]
 
 layout = pya.Layout()

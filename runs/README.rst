@@ -66,6 +66,12 @@ lines that matter.
      - global route
      - stranded repeaters moved; timing repair moved out of the
        incremental router after GRT-0229
+   * - `Detailed routing over the macro rows <route_macro_rows.rst>`_
+     - global route to sign-off
+     - first make signoff from a clean clone (9a6c95f): merged GDS,
+       SIGNOFF FAIL in 8 groups; route stops at 3,556 violations, all
+       along the pin edges of rows C and D; antenna repair on it went to
+       34,620
 
 Run table
 ---------
@@ -189,3 +195,43 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 0 edges
      - n/a
      - n/a
+   * - 9a6c95f, global route (full run)
+     - global route
+     - -5.81 (routed estimate, after repair)
+     - -797
+     - -0.73 (slow), -3.79 (fast, two corners loaded)
+     - 1 edge before repair, 0 after
+     - n/a
+     - 1,000,830 (decap included)
+   * - 9a6c95f, full run (make signoff, clean clone)
+     - merged GDS and sign-off
+     - -6.59 (sign-off, func, slow)
+     - -1,541 (sign-off, func, slow)
+     - -0.79 (sign-off, func, fast)
+     - n/a
+     - 34,620 router violations; sign-off DRC 45,144
+     - 1,006,382 (sign-off)
+   * - fd7c870 with adjustments 0.65, 0.5, 0.15
+     - global route, stopped in repair
+     - -11.66 (routed estimate, before repair)
+     - -1,831
+     - -3.73 (two corners loaded)
+     - 5 edges
+     - n/a
+     - not read
+   * - 9a6c95f with a passage between the macros of each row
+     - detailed route, stopped in antenna repair
+     - -4.35 (tdo; routed estimate, after repair)
+     - -418
+     - -0.88 (slow), -3.81 (fast, two corners loaded)
+     - 0 edges
+     - 4,283 router violations after 7 rounds
+     - 999,484 (decap included)
+   * - 2dc3af4, second full run (route onwards)
+     - merged GDS and sign-off
+     - see the sign-off run
+     - see the sign-off run
+     - see the sign-off run
+     - n/a
+     - 3,556 router violations
+     - see the sign-off run
