@@ -244,7 +244,11 @@ then moved 12,999 cells and 16,899 nets lost their wires. A second trial
 locked the cells that the repair left alone and stopped in legalization
 (DPL-0036). Neither trial routed again. Sign-off's DRC also found the
 TopMetal fill squares 0.5 um too narrow (41,966 TM1Fil.a and TM2Fil.a),
-fixed in d4b9b1f and not yet through sign-off.
+fixed in d4b9b1f. The fill step of d4b9b1f, run again on the first full
+run's merged GDS, drew 19,425 and 22,541 squares, and a KLayout width and
+space check of them found none under 5 um wide or 3 um apart, where the
+same check on the full run's GDS flags every square. Sign-off's DRC has
+not run on the new fill.
 
 The second full run (2dc3af4) took the first run's build through global
 route, which had the same inputs, and reran from detailed route with
