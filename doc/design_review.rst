@@ -243,7 +243,7 @@ the design was built, after both reviews.
        all over the pin edges of the two rows.
      - serious
      - Open. Keeping capacity back above Metal3, a passage between the
-       macros of each row and Metal4 blocked over the SRAMs did not cure
-       it.
+       macros of each row, Metal4 blocked over the SRAMs and removing the
+       pin diodes did not cure it.
      - sign-off routing, drc and lvs; run record "Detailed routing over
        the macro rows"

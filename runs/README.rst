@@ -229,9 +229,10 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 999,484 (decap included)
    * - 2dc3af4, second full run (route onwards)
      - merged GDS and sign-off
-     - see the sign-off run
-     - see the sign-off run
-     - see the sign-off run
+     - -12.00 (sign-off, func, slow)
+     - -2,099 (sign-off, func, slow)
+     - -0.81 (sign-off, func, fast)
      - n/a
-     - 3,556 router violations
-     - see the sign-off run
+     - 3,556 router violations; sign-off DRC 42,984 (660 without the
+       fill width)
+     - 1,000,830 (sign-off)

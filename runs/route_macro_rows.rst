@@ -255,12 +255,76 @@ route, which had the same inputs, and reran from detailed route with
 antenna repair held back. Its route reproduced the first route's rounds
 exactly (37,667 to 3,556) and left 288 nets over the antenna ratio.
 
+Its sign-off (``make signoff FLOW_THREADS=6 SIGNOFF_JOBS=6``) gave the
+same verdict and groups as the first run::
+
+    SIGNOFF FAIL lichen_chip (not signed off): 22 passed; failed: routing, antenna, drc, lvs, slack, clocks, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+.. list-table::
+   :header-rows: 1
+
+   * - Sign-off figure
+     - First run (9a6c95f)
+     - Second run (2dc3af4)
+   * - Router violations
+     - 15,859
+     - 3,522 (1,130 shorts)
+   * - DRC errors
+     - 45,144
+     - 42,984, of which 42,324 TopMetal fill width
+   * - LVS shorts
+     - 25
+     - 9
+   * - Nets over the antenna ratio
+     - 11
+     - 288
+   * - Setup slack, func, slow corner (ns)
+     - -6.59
+     - -12.00 (window_read's load_even net, 8.1 ns slew)
+   * - Hold slack, func, fast corner (ns)
+     - -0.79
+     - -0.81
+   * - Power on the workload (mW)
+     - 103.8
+     - 104.2
+
+With no routed repair in either run, setup follows the detours of the
+unrepaired wires.
+
+Trial 4: no diodes at the SRAM pins
+-----------------------------------
+
+The 3,810 diodes that global route puts beside each SRAM input and each
+gate that an SRAM output drives crowd the pin edges, so they were removed
+from a copy of the full run's global route database (with an incremental
+global route of the nets they sat on) and the design routed again at 7
+threads. It did worse, and was stopped after round 3:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Full run
+     - 37,667
+     - 16,040
+     - 15,041
+     - 4,798
+   * - Without the SRAM pin diodes
+     - 36,851
+     - 17,897
+     - 16,960
+     - 8,045
+
 What follows
 ------------
 
 * Pin access along the channel of layers 2 and 3: 147 um between rows C
-  and D, with four macros' pins and a diode beside each SRAM input (3,810
-  diodes at global route) on its two edges.
+  and D, with four macros' pins on its two edges. The diodes there are
+  not the cause (trial 4).
 * The routed repair: legalization that moves only new and resized cells,
   then a route of the touched nets.
 * Sign-off of the 5 um TopMetal fill and of the fill coverage rules that
