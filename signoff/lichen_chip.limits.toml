@@ -91,3 +91,11 @@ max = 16.0
 [[goal]]
 figure = "bench_max_latency_cycles"
 max = 10.0
+
+# outline set at RTL freeze: 52% of the core outside the notch holds the nine
+# macros (0.842 mm2) and the frozen netlist's scan-inserted cells (0.668 mm2)
+# grown by 30%, giving a core of about 1,873 um and, with 360 um of pad ring
+# on each side, a die of at most 2,600 um square
+[[goal]]
+figure = "die_area_um2"
+max = 6760000.0
