@@ -24,11 +24,14 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Core side from the utilization limit
-# Cells grow by repair and the clock tree before the limit is judged,
-# and the notch takes a sixteenth of the core.
+# Die side
+# The outline was set at RTL freeze: 52% of the core outside the notch holds
+# the macros and the scan-inserted cells grown by 30% for repair, the clock
+# trees, hold, spares, ties and diodes. The die stays at that side, and the
+# utilization check judges the final cells against it.
 set utilization_limit 0.52
-set cell_growth 1.18
+set cell_growth 1.30
+set die_goal 2600.0
 set needed_area [expr {$cell_area * $cell_growth + $macro_area}]
 set core_from_area [expr {sqrt($needed_area / ($utilization_limit * 15.0 / 16.0))}]
 
@@ -46,9 +49,9 @@ set core_margin [expr {$io_offset + $pad_height + $ring_space}]
 # The overflow pad takes the west end of the south edge, the nearest slot to
 # the hit_clk pad whose clock launches it, and tdo sits beside tck.
 set pad_plan(west) {
-    hit_data[0] hit_data[1] hit_data[2] hit_data[3] VDD hit_data[4] hit_data[5]
-    hit_data[6] hit_data[7] IOVSS hit_valid hit_clk IOVDD hit_data[8] hit_data[9]
-    hit_data[10] hit_data[11] VSS hit_data[12] hit_data[13] hit_data[14] hit_data[15]
+    hit_data[0] hit_data[1] hit_data[2] hit_data[3] hit_data[4] hit_data[5] hit_clk
+    hit_valid hit_data[6] hit_data[7] hit_data[8] hit_data[9] hit_data[10]
+    hit_data[11] hit_data[12] hit_data[13] hit_data[14] hit_data[15] VDD VSS IOVDD IOVSS
 }
 set pad_plan(east) {
     seg_data[0] seg_data[1] seg_data[2] seg_data[3] VSS seg_data[4] seg_data[5]
@@ -74,7 +77,9 @@ set analog_view [[first_inst_of $analog_master] getMaster]
 set core_from_notch [expr {4.0 * [$analog_view getWidth] / $dbu}]
 
 set die_side [expr {max(max($core_from_area, $core_from_notch) + 2 * $core_margin, $die_from_pads)}]
-set die_side [expr {ceil($die_side / 10.0) * 10.0}]
+puts [format "floorplan: at %.0f%% growth the cells need a die of %.1f um, set at %.0f um" \
+    [expr {($cell_growth - 1.0) * 100}] $die_side $die_goal]
+set die_side $die_goal
 
 # Core snapped to sites and rows
 set site_width 0.48
@@ -91,21 +96,25 @@ puts [format "floorplan: cells %.0f um2, macros %.0f um2, core from area %.1f um
 puts [format "floorplan: die %.1f um, core %.2f x %.2f um" $die_side $core_width $core_height]
 
 # Notch for the analog block
-# A quarter of the core width, grown to whole rows and sites and to the
-# block's own size.
+# A square of a quarter of the core width, or of the block's own size if
+# that is larger
 set analog [first_inst_of $analog_master]
 set analog_width [expr {double([$analog_view getWidth]) / $dbu}]
 set analog_height [expr {double([$analog_view getHeight]) / $dbu}]
-set notch_width [expr {ceil(max($core_width / 4.0, $analog_width) / $site_width) * $site_width}]
-set notch_height [expr {ceil(max($core_width / 4.0, $analog_height) / $row_height) * $row_height}]
-set notch_x0 [expr {$core_x1 - $notch_width}]
-set notch_y0 [expr {$core_y1 - $notch_height}]
+set notch_side [expr {round(max($core_width / 4.0, $analog_width, $analog_height) * 1000) / 1000.0}]
+set notch_x0 [expr {$core_x1 - $notch_side}]
+set notch_y0 [expr {$core_y1 - $notch_side}]
 
-# The rows form an L that stops short of the notch by a keep-out, because
-# the straps end some microns before it and a rail there would float.
+# The rows form an L that stops short of the notch by a keep-out on the
+# site and row grid, because the straps end some microns before it and a
+# rail there would float. Beside the notch the keep-out reaches to the macro
+# band's halo, which ends short of the ring stripe along the notch's west
+# edge, so that the stripe never lies over a macro.
 set halo 10.0
-set keep_out_x [expr {$notch_x0 - ceil($halo / $site_width) * $site_width}]
-set keep_out_y [expr {$notch_y0 - ceil($halo / $row_height) * $row_height}]
+set ring_stripe_clearance 45.0
+set band_x1 [expr {$notch_x0 - $ring_stripe_clearance}]
+set keep_out_x [expr {$core_x0 + floor(($band_x1 + $halo - $core_x0) / $site_width) * $site_width}]
+set keep_out_y [expr {$core_y0 + floor(($notch_y0 - $halo - $core_y0) / $row_height) * $row_height}]
 initialize_floorplan -site $site \
     -die_area [list 0 0 $die_side 0 $die_side $die_side 0 $die_side] \
     -core_area [list $core_x0 $core_y0 $core_x1 $core_y0 $core_x1 $keep_out_y \
@@ -162,73 +171,66 @@ place_bondpad -bond bondpad_70x70 -offset [list 5.0 [expr {-$bondpad_size}]] \
     [get_cells -filter "ref_name =~ sg13g2_IOPad*" *]
 remove_io_rows
 
-# Macro stack
-# From the notch down: the two-port macro facing down over its pin channel,
-# then rows D, C, B and A of the hit-map macros with the two search channels
-# between them, and the south band below row A.
-set pin_channel 60.0
-set segment_east_gap 60.0
-set east_passage 120.0
+# Macro band
+# The hit-map macros are turned a quarter and stand as eight columns along
+# the north edge of the core, from a routing margin at its west edge to the
+# notch's keep-out. Banks 2L and 2L+1 face each other across the channel of
+# layer L, and the columns of neighbouring layers stand back to back. Every
+# channel opens at its south end onto the search region below the band.
+set west_margin 20.0
 set back_gap 4.0
 
-set segment_sram [first_inst_of $segment_macro]
-set segment_master [$segment_sram getMaster]
-set segment_width [expr {double([$segment_master getWidth]) / $dbu}]
-set segment_height [expr {double([$segment_master getHeight]) / $dbu}]
-set segment_x [expr {$core_x1 - $segment_east_gap - $segment_width}]
-set segment_y [expr {$notch_y0 - $halo - $segment_height}]
-place_inst $segment_sram $segment_x $segment_y R0
-
-set banks [lsort -dictionary [insts_of $hitmap_macro]]
+set banks {}
+foreach inst [insts_of $hitmap_macro] {
+    lappend banks [list [$inst getName] $inst]
+}
+set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
 if {[llength $banks] != 8} {
     error "expected 8 hit-map macros, found [llength $banks]"
 }
 set bank_master [[lindex $banks 0] getMaster]
-set bank_width [expr {double([$bank_master getWidth]) / $dbu}]
-set bank_height [expr {double([$bank_master getHeight]) / $dbu}]
-set row_x [expr {$core_x1 - $east_passage - 2 * $bank_width}]
-if {$row_x - $core_x0 < 2 * $halo} {
-    error "macro rows do not fit the core width"
+set column_width [expr {double([$bank_master getHeight]) / $dbu}]
+set column_height [expr {double([$bank_master getWidth]) / $dbu}]
+set band_x0 [expr {$core_x0 + $west_margin}]
+set channel [expr {($band_x1 - $band_x0 - 8 * $column_width - 3 * $back_gap) / 4.0}]
+if {$channel < 4 * $halo} {
+    error [format "the macro band leaves channels of %.1f um" $channel]
+}
+set band_y0 [expr {$core_y1 - $column_height}]
+
+# R90 puts a macro's pin edge to the east, R270 to the west.
+set x $band_x0
+foreach {bank_even bank_odd} $banks {
+    place_inst $bank_even [snap $x] [snap $band_y0] R90
+    set x [expr {$x + $column_width + $channel}]
+    place_inst $bank_odd [snap $x] [snap $band_y0] R270
+    set x [expr {$x + $column_width + $back_gap}]
 }
 
-set row_d_y [expr {$segment_y - $pin_channel - $bank_height}]
-set free_height [expr {$row_d_y - $core_y0 - 3 * $bank_height - $back_gap}]
+# Two-port macro
+# It stands in the east of the core below the notch, with both ports' pins
+# toward the write stage in the west and its back to the segment pads, and
+# leaves a strip for seg_tx between it and the pads.
+set segment_east_gap 60.0
+set segment_sram [first_inst_of $segment_macro]
+set segment_master [$segment_sram getMaster]
+set segment_width [expr {double([$segment_master getHeight]) / $dbu}]
+set segment_height [expr {double([$segment_master getWidth]) / $dbu}]
+set segment_x [expr {$core_x1 - $segment_east_gap - $segment_width}]
+set segment_y [expr {$notch_y0 - $halo - $segment_height}]
+place_inst $segment_sram [snap $segment_x] [snap $segment_y] R270
 
-# Heights below row D
-# Each band gets its halos and then a share of the rest in proportion to the
-# logic it holds at trial synthesis of the units (um2): the TAP, boundary
-# register, CONFIG and MBIST in the south band, the input side, window
-# stage, seed lanes, crossbar and segment builder in the layer 0 and 1
-# channel, and the layer 2 and 3 word registers and clusterers in the other.
-set band_logic {44000 342000 98000}
-set band_halos [list $halo [expr {2 * $halo}] [expr {2 * $halo}]]
-set logic_total [expr {[tcl::mathop::+ {*}$band_logic]}]
-set shared_height [expr {$free_height - [tcl::mathop::+ {*}$band_halos]}]
-lassign [lmap logic $band_logic band_halo $band_halos {
-    expr {$band_halo + $shared_height * $logic / double($logic_total)}
-}] south_band channel_01 channel_23
-set row_a_y [expr {$core_y0 + $south_band}]
-set row_b_y [expr {$row_a_y + $bank_height + $channel_01}]
-set row_c_y [expr {$row_b_y + $bank_height + $back_gap}]
-
-# Banks 2L and 2L+1 hold layer L, rows A and B face the layer 0 and 1
-# channel, rows C and D the layer 2 and 3 channel.
-set row_y [list $row_a_y $row_b_y $row_c_y $row_d_y]
-set row_orient {MX R0 MX R0}
-foreach {bank_even bank_odd} $banks row_index {0 1 2 3} {
-    set y [snap [lindex $row_y $row_index]]
-    set orient [lindex $row_orient $row_index]
-    place_inst $bank_even $row_x $y $orient
-    place_inst $bank_odd [expr {$row_x + $bank_width}] $y $orient
-}
-
-puts [format "floorplan: south band %.1f um, layer 0/1 channel %.1f um, layer 2/3 channel %.1f um" \
-    $south_band $channel_01 $channel_23]
+puts [format "floorplan: band of %.1f um from y %.1f, channels %.1f um, two-port macro at x %.1f y %.1f" \
+    [expr {$band_x1 - $band_x0}] $band_y0 $channel $segment_x $segment_y]
 
 # Rows cut at the macros with the halo as keep-out
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # Keep-outs
+# The routing margin west of the band takes the wires of the hit pads that
+# sit beside it, and no cells.
+create_blockage -region [list $core_x0 [expr {$band_y0 - $halo}] $band_x0 $core_y1]
+
 # Nothing of the core grid enters the notch or the strips between it and the
 # pad ring, where the analog pins and the east pads' wires run.
 set pad_inner [expr {$die_side - $io_offset - $pad_height}]
@@ -243,7 +245,7 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 
 write_floorplan_settings [file join $build_dir floorplan.settings] {
     die_side core_x0 core_y0 core_x1 core_y1 notch_x0 notch_y0 halo
-    utilization_limit pin_channel east_passage segment_east_gap back_gap routing_layers
+    utilization_limit west_margin channel band_y0 segment_east_gap back_gap routing_layers
 }
 
 write_db [file join $build_dir 2_floorplan.odb]

@@ -50,13 +50,15 @@ add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
 # Macro grid
-# Metal5 crosses the macros' supply pins (VDD!, VDDARRAY! and VSS! upright
-# on Metal4) and meets the TopMetal1 straps above.
+# The turned macros' supply pins (VDD!, VDDARRAY! and VSS!) run east-west
+# on Metal4. TopMetal1 straps at a 30 um pitch cross every one of them at
+# least twice, VDDARRAY!'s 73 um pins too, and reach them through stacked
+# vias. They join the TopMetal2 straps above.
 define_pdn_grid -name macro_grid -macro -cells $sram_masters -grid_over_boundary \
     -voltage_domains CORE -halo {0 0 0 0}
-add_pdn_stripe -grid macro_grid -layer Metal5 -width 2.0 -pitch 20.0 -offset 5.0
-add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
-add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
+add_pdn_stripe -grid macro_grid -layer TopMetal1 -width 2.0 -pitch 30.0 -offset 5.0
+add_pdn_connect -grid macro_grid -layers {Metal4 TopMetal1}
+add_pdn_connect -grid macro_grid -layers {TopMetal1 TopMetal2}
 
 pdngen
 
@@ -199,6 +201,17 @@ foreach iterm [$analog getITerms] {
 foreach kind {POWER GROUND} {
     if {$kind ni $analog_supplies} {
         error "the analog block's view has no $kind pin to join to the grid"
+    }
+}
+
+# Signals stay off the macros
+# Nothing but the grid runs over a macro, so the layers above the macros'
+# own obstructions are blocked for routing once the grid is drawn.
+foreach inst [concat [insts_of $hitmap_macro] [insts_of $segment_macro]] {
+    set box [$inst getBBox]
+    foreach layer {Metal5 TopMetal1 TopMetal2} {
+        create_obstruction $layer [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}] \
+            [expr {[$box xMax] / double($dbu)}] [expr {[$box yMax] / double($dbu)}]
     }
 }
 

@@ -13,9 +13,12 @@ import tempfile
 UTILIZATION_LIMIT = 0.52
 HALO_LIMIT = 10.0
 ROW_HEIGHT = 3.78
-NOTCH_TOLERANCE = 5.0
-PASSAGE_MINIMUM = 100.0
-PIN_CHANNEL_RANGE = (40.0, 80.0)
+NOTCH_TOLERANCE = 0.001
+CHANNEL_MINIMUM = 80.0
+CHANNEL_SPREAD = 1.0
+WEST_MARGIN_RANGE = (10.0, 40.0)
+SEGMENT_STRIP_RANGE = (20.0, 80.0)
+BAND_ORIENTS = ["R90", "R270"] * 4
 ROUTING_LAYERS = ["Metal1", "Metal2", "Metal3", "Metal4", "Metal5", "TopMetal1", "TopMetal2"]
 WIDE_TOP_METAL2 = 5.0
 WIDE_SPACING = 5.0
@@ -31,7 +34,7 @@ PORT_EDGES = {
     "south": ["clk_core", "rst_n", "overflow", "tck", "tms", "tdi", "tdo", "trst_n", "test_mode"],
     "north": ["ana_bias_0", "ana_bias_1", "ana_vref", "ana_temp"],
 }
-CENTRED_PORTS = {"hit_clk": "west", "seg_clk": "east", "clk_core": "south"}
+CENTRED_PORTS = {"seg_clk": "east", "clk_core": "south"}
 SUPPLY_PADS = {
     "sg13g2_IOPadVdd": {"south": 2, "north": 2, "east": 1, "west": 1},
     "sg13g2_IOPadVss": {"south": 2, "north": 2, "east": 1, "west": 1},
@@ -151,15 +154,19 @@ def judge(data, settings, report):
     report.check("placed", all(i["status"] in ("PLACED", "FIRM", "FIXED", "LOCKED") for i in insts),
                  f"{len(insts)} instances, {sum(i['status'] not in ('PLACED', 'FIRM', 'FIXED', 'LOCKED') for i in insts)} unplaced")
 
-    # Notch: a quarter of the core width, at the north-east corner
+    # Notch: a square of a quarter of the core width at the north-east corner,
+    # blocked for placement, with the analog block inside it
     side = core_width / 4
     notch = [core[2] - side, core[3] - side, core[2], core[3]]
+    blocked = [b for b in data["blockages"] if all(abs(a - b) <= NOTCH_TOLERANCE for a, b in zip(b, notch))]
+    report.check("notch blockage", len(blocked) == 1,
+                 f"{len(blocked)} placement blockages within {NOTCH_TOLERANCE * 1000:.0f} nm of the notch "
+                 f"{[round(v, 3) for v in notch]}")
     analog = [i for i in macros if i["master"] == ANALOG_MACRO]
     report.check("notch block", len(analog) == 1 and
-                 all(abs(a - b) <= NOTCH_TOLERANCE for a, b in zip(analog[0]["box"], notch)),
-                 f"analog block at {analog[0]['box'] if analog else None}, notch {[round(v, 2) for v in notch]}")
-    if analog:
-        notch = [min(notch[0], analog[0]["box"][0]), min(notch[1], analog[0]["box"][1]), notch[2], notch[3]]
+                 all(a >= b - NOTCH_TOLERANCE for a, b in zip(analog[0]["box"][:2], notch[:2])) and
+                 all(a <= b + NOTCH_TOLERANCE for a, b in zip(analog[0]["box"][2:], notch[2:])),
+                 f"analog block at {analog[0]['box'] if analog else None}, notch {[round(v, 3) for v in notch]}")
 
     intruders = [i["name"] for i in insts
                  if i["master"] != ANALOG_MACRO and not i["type"].startswith("PAD")
@@ -167,7 +174,13 @@ def judge(data, settings, report):
     report.check("notch cells", not intruders, f"{len(intruders)} instances in the notch {intruders[:5]}")
     rows_in_notch = [r for r in data["rows"] if overlaps(r, notch)]
     report.check("notch rows", not rows_in_notch, f"{len(rows_in_notch)} rows reach into the notch")
-    straps_in_notch = [s for s in data["sboxes"] if overlaps(s["box"], notch)]
+    # The analog block's own supply stubs end on its outline.
+    def feeds_block(shape):
+        return bool(analog) and shape["layer"] == "TopMetal2" and \
+            abs(shape["box"][2] - analog[0]["box"][0]) <= NOTCH_TOLERANCE and \
+            analog[0]["box"][1] <= shape["box"][1] and shape["box"][3] <= analog[0]["box"][3]
+
+    straps_in_notch = [s for s in data["sboxes"] if overlaps(s["box"], notch) and not feeds_block(s)]
     report.check("notch straps", not straps_in_notch,
                  f"{len(straps_in_notch)} supply shapes in the notch {[s['layer'] for s in straps_in_notch[:5]]}")
     wires_in_notch = [w for w in data["wires"] if overlaps(w["box"], notch)]
@@ -184,12 +197,13 @@ def judge(data, settings, report):
                  f"{len(top_supply)} TopMetal supply shapes between the notch and the pad ring")
 
     # Utilization outside the notch
-    cell_area = sum(area(i["box"]) for i in cells)
+    counted = [i for i in cells if not i["master"].startswith(("sg13g2_fill", "sg13g2_decap"))]
+    cell_area = sum(area(i["box"]) for i in counted)
     macro_area = sum(area(i["box"]) for i in macros if i["master"] != ANALOG_MACRO)
     free_area = core_width * core_height - area(notch)
     utilization = (cell_area + macro_area) / free_area
     report.check("utilization", utilization <= UTILIZATION_LIMIT,
-                 f"{100 * utilization:.1f}% (cells {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
+                 f"{100 * utilization:.1f}% (cells without filler and decap {cell_area:.0f} um2, macros {macro_area:.0f} um2, "
                  f"core outside the notch {free_area:.0f} um2, limit {100 * UTILIZATION_LIMIT:.0f}%)")
 
     # Macros: inside the core, on the grid, apart, firm
@@ -209,31 +223,65 @@ def judge(data, settings, report):
     covered = [(c["name"], m["name"]) for m in srams for c in cells if overlaps(c["box"], m["box"])]
     report.check("macro keep-out", not covered, f"{len(covered)} cells over macros {covered[:3]}")
 
-    # Macro rows
-    banks = sorted([m for m in srams if m["master"] == HITMAP_MACRO], key=lambda m: (m["box"][1], m["box"][0]))
+    # Macro band: eight turned hit-map macros along the north edge, banks 2L
+    # and 2L+1 facing each other across the channel of layer L, neighbouring
+    # layers back to back
+    def bank_index(macro):
+        name = macro["name"].replace("\\", "")
+        return int(name.split("g_bank[")[1].split("]")[0]) if "g_bank[" in name else -1
+
+    banks = sorted([m for m in srams if m["master"] == HITMAP_MACRO], key=lambda m: m["box"][0])
     segment = [m for m in srams if m["master"] == SEGMENT_MACRO]
-    rows = [banks[2 * n:2 * n + 2] for n in range(len(banks) // 2)]
-    report.check("hit-map macros", len(banks) == 8 and all(abs(r[0]["box"][1] - r[1]["box"][1]) < 0.01 for r in rows),
-                 f"{len(banks)} macros in rows at y {[round(r[0]['box'][1], 2) for r in rows]}")
+    band_y0 = min((m["box"][1] for m in banks), default=core[3])
+    report.check("hit-map macros", len(banks) == 8 and
+                 all(abs(m["box"][1] - band_y0) < 0.01 and core[3] - m["box"][3] < ROW_HEIGHT for m in banks),
+                 f"{len(banks)} macros, bottoms at {sorted({round(m['box'][1], 2) for m in banks})}, "
+                 f"tops {sorted({round(core[3] - m['box'][3], 2) for m in banks})} um below the core edge")
     if len(banks) == 8:
-        expected = ["MX", "R0", "MX", "R0"]
-        orients = [[m["orient"] for m in r] for r in rows]
-        report.check("macro orientation", all(o == [e, e] for o, e in zip(orients, expected)),
-                     f"rows A to D {orients}, expected {expected} (A and C face up, B and D down)")
-        gaps = [round(r[1]["box"][0] - r[0]["box"][2], 3) for r in rows]
-        report.check("macros abutted", all(abs(g) < 0.01 for g in gaps), f"gaps in rows A to D {gaps} um")
-        back_gap = rows[2][0]["box"][1] - rows[1][0]["box"][3]
-        report.check("rows B and C back to back", 0 <= back_gap <= 2 * HALO_LIMIT, f"gap {back_gap:.2f} um")
-        passage = core[2] - max(m["box"][2] for m in banks)
-        report.check("east passage", passage >= PASSAGE_MINIMUM, f"{passage:.1f} um at the east end of the rows")
-        if len(segment) == 1:
-            seg = segment[0]
-            channel = seg["box"][1] - rows[3][0]["box"][3]
-            report.check("two-port macro", seg["orient"] == "R0" and seg["box"][3] <= notch[1]
-                         and PIN_CHANNEL_RANGE[0] <= channel <= PIN_CHANNEL_RANGE[1]
-                         and centre(seg["box"])[0] > core[0] + core_width / 2,
-                         f"{seg['orient']}, pin channel {channel:.1f} um, top {seg['box'][3]:.1f} below notch {notch[1]:.1f}")
+        order = [bank_index(m) for m in banks]
+        report.check("bank order", order == list(range(8)), f"banks {order} from west to east")
+        orients = [m["orient"] for m in banks]
+        report.check("macro orientation", orients == BAND_ORIENTS and
+                     all(m["box"][2] - m["box"][0] < m["box"][3] - m["box"][1] for m in banks),
+                     f"{orients}, expected {BAND_ORIENTS} (even banks' pins east, odd banks' pins west)")
+        channels = [banks[2 * n + 1]["box"][0] - banks[2 * n]["box"][2] for n in range(4)]
+        report.check("channels", min(channels) >= CHANNEL_MINIMUM and max(channels) - min(channels) <= CHANNEL_SPREAD,
+                     f"{[round(c, 2) for c in channels]} um between facing pin edges, at least {CHANNEL_MINIMUM}")
+        backs = [banks[2 * n + 2]["box"][0] - banks[2 * n + 1]["box"][2] for n in range(3)]
+        report.check("columns back to back", all(0 <= b <= 2 * HALO_LIMIT for b in backs),
+                     f"gaps {[round(b, 2) for b in backs]} um")
+        margin = banks[0]["box"][0] - core[0]
+        report.check("west routing margin", WEST_MARGIN_RANGE[0] <= margin <= WEST_MARGIN_RANGE[1],
+                     f"{margin:.1f} um between the core's west edge and bank 0")
+        east_end = banks[-1]["box"][2]
+        report.check("band beside the notch", east_end + HALO_LIMIT <= notch[0] + NOTCH_TOLERANCE,
+                     f"band ends at {east_end:.1f}, notch at {notch[0]:.1f}")
+
+        # Every row above the band's foot lies in a channel or east of the band,
+        # so no placement region is reached only across a macro, and every
+        # channel reaches the band's foot.
+        open_spans = [(banks[2 * n]["box"][2], banks[2 * n + 1]["box"][0]) for n in range(4)] + [(east_end, core[2])]
+        enclosed = [r for r in data["rows"] if r[3] > band_y0 + 0.01 and not any(
+            r[0] >= x0 - 0.01 and r[2] <= x1 + 0.01 for x0, x1 in open_spans)
+            and not any(overlaps(r, b) and b[0] <= r[0] and r[2] <= b[2] for b in data["blockages"])]
+        report.check("no region behind a macro", not enclosed,
+                     f"{len(enclosed)} row pieces beside the band outside the channels {[r[:2] for r in enclosed[:3]]}")
+        foot = [any(r[1] < band_y0 and r[3] > band_y0 - 2 * HALO_LIMIT - ROW_HEIGHT
+                    and r[0] <= x0 + HALO_LIMIT and r[2] >= x1 - HALO_LIMIT for r in data["rows"])
+                for x0, x1 in open_spans[:4]]
+        report.check("channels open to the south", all(foot),
+                     f"rows across the foot of channels 0 to 3: {foot}")
+        in_margin = [c["name"] for c in cells if overlaps(c["box"], [core[0], band_y0, banks[0]["box"][0], core[3]])]
+        report.check("west margin clear", not in_margin, f"{len(in_margin)} cells in the margin {in_margin[:3]}")
+
     report.check("two-port macro count", len(segment) == 1, f"{len(segment)} found")
+    if len(segment) == 1:
+        seg = segment[0]
+        strip = core[2] - seg["box"][2]
+        report.check("two-port macro", seg["orient"] == "R270" and seg["box"][3] <= notch[1]
+                     and SEGMENT_STRIP_RANGE[0] <= strip <= SEGMENT_STRIP_RANGE[1],
+                     f"{seg['orient']} (pins west), {strip:.1f} um to the east core edge, "
+                     f"top {seg['box'][3]:.1f} below notch {notch[1]:.1f}")
 
     # Halos: rows come back within the halo of every macro side that faces free core
     halo_faults = []
@@ -285,6 +333,19 @@ def judge(data, settings, report):
         middle = (len(on_edge) - 1) / 2
         report.check(f"{port} central", abs(index - middle) <= 1.5,
                      f"pad {index + 1} of {len(on_edge)} on the {edge} edge")
+    # West edge: the supply pads beside the band, hit_clk in the middle of
+    # the pads below it
+    west = sorted((p for p in io_pads if edge_of(p["box"]) == "west"), key=lambda p: centre(p["box"])[1])
+    below = [p for p in west if centre(p["box"])[1] < band_y0]
+    supplies = [p for p in west if p["master"] in ("sg13g2_IOPadVdd", "sg13g2_IOPadVss",
+                                                   "sg13g2_IOPadIOVdd", "sg13g2_IOPadIOVss")]
+    report.check("west supply pads beside the band", len(supplies) == 4 and
+                 all(centre(p["box"])[1] > band_y0 for p in supplies),
+                 f"{len(supplies)} supply pads at y {[round(centre(p['box'])[1], 1) for p in supplies]}, band foot {band_y0:.1f}")
+    if "hit_clk" in port_pad:
+        index = below.index(port_pad["hit_clk"]) if port_pad["hit_clk"] in below else -100
+        report.check("hit_clk central", abs(index - (len(below) - 1) / 2) <= 1.5,
+                     f"pad {index + 1} of the {len(below)} west pads below the band")
     analog_pads = [port_pad[p] for p in PORT_EDGES["north"] if p in port_pad]
     report.check("analog pads over the reservation",
                  all(notch[0] <= centre(p["box"])[0] <= notch[2] for p in analog_pads),
