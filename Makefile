@@ -35,7 +35,7 @@ run = mkdir -p $(LOGS) && set -o pipefail && $(2) 2>&1 | tee $(LOGS)/$(1).log > 
 
 .PHONY: all synth floorplan pdn global-place place repair spares cts scan-hold global-route route eco final \
 	signoff ci-flow ci check-floorplan \
-	check-floorplan-faults pictures clean-flow FORCE
+	check-floorplan-faults mbist-faults pictures clean-flow FORCE
 
 all: final
 
@@ -230,6 +230,10 @@ check-floorplan: $(BUILD)/3_place.odb
 
 check-floorplan-faults: $(BUILD)/3_place.odb
 	$(PYTHON) tests/faults/run_floorplan_faults.py
+
+# MBIST with a fault planted in each macro's model in turn, on the RTL
+mbist-faults:
+	bash scripts/mbist_faults.sh
 
 # Layout pictures for the run records, of any stage's database
 # (make pictures PICTURE_STAGE=5_2_route), with the detailed router's

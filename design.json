@@ -25,7 +25,7 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload", "+test=dense", "+test=burst", "+test=seeds", "+test=duplicates",
+      "+test=workload", "+test=dense", "+test=burst", "+test=seeds", "+test=two_pass_runs", "+test=duplicates",
       "+test=tags", "+test=resets", "+test=resets_tap", "+test=mbist", "+test=tap_vectors"
     ]
   },

@@ -34,6 +34,7 @@ run_step flow make --no-print-directory ci-flow
 run_step early signoff run -j 4 "$config" --early "$placed"
 run_step floorplan make --no-print-directory check-floorplan
 run_step xprop bash scripts/xprop_check.sh
+run_step mbist-faults bash scripts/mbist_faults.sh
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"

@@ -605,6 +605,69 @@ module lichen_tb;
         $display("FIGURE latency_cycles %0d", status.max_latency);
     endtask
 
+    // Throughput rule of the requirements for one slice's hits: 16 cycles, and one more for every
+    // four seeds of a block beyond its first four. The seeds are the merged layer-0 and layer-1
+    // clusters, 16 positions a block. Literal fours, so a change of SEED_LANES cannot move it.
+    function automatic int rule_slice_cycles(bit [15:0] words [$], output string blocks_over);
+        bit [127:0] fibers [4];
+        bit [255:0] seeds;
+        int cycles;
+        foreach (fibers[layer])
+            fibers[layer] = '0;
+        foreach (words[i])
+            fibers[words[i][15:14]][words[i][13:7]] = 1'b1;
+        seeds = LichenModel::cluster(fibers[0], 1'b0) | LichenModel::cluster(fibers[1], 1'b1);
+        cycles = 16;
+        blocks_over = "";
+        for (int block = 0; block < 16; block++) begin
+            int count;
+            count = $countones(seeds[16 * block +: 16]);
+            if (count > 4) begin
+                cycles += (count - 4 + 3) / 4;
+                blocks_over = {blocks_over, $sformatf(" %0d:%0d", block, count)};
+            end
+        end
+        return cycles;
+    endfunction
+
+    // One slice searched alone, with nothing to hold it back, against the rule. A miss is printed
+    // and counted, so that a run shows every slice before it fails.
+    int rule_misses;
+    longint last_search_cycles;
+
+    task automatic check_slice_cycles(bit [15:0] words [$]);
+        longint model_before;
+        int expected;
+        int measured;
+        string blocks_over;
+        expected = rule_slice_cycles(words, blocks_over);
+        model_before = model.search_cycles;
+        send_words(words);
+        close_open_slice();
+        wait_drained(50_000.0);
+        read_status();
+        measured = int'(status.search_cycles - last_search_cycles);
+        last_search_cycles = status.search_cycles;
+        if (model.search_cycles - model_before != expected)
+            fail($sformatf("the model gives %0d cycles where the rule gives %0d",
+                           model.search_cycles - model_before, expected));
+        note_slice_cycles($sformatf("%0d measured, %0d by the rule (block:seeds%s)", measured, expected,
+                                    blocks_over), measured == expected);
+    endtask
+
+    task automatic note_slice_cycles(string figures, bit met);
+        string verdict;
+        verdict = met ? "" : " MISS";
+        $display("slice cycles %s: %s%s", phase, figures, verdict);
+        if (!met)
+            rule_misses++;
+    endtask
+
+    task automatic check_rule_misses();
+        if (rule_misses > 0)
+            fail($sformatf("%0d figures off the throughput rule", rule_misses));
+    endtask
+
     // MBIST
     task automatic mbist_scan(bit start, output logic [11:0] result);
         logic [127:0] captured;
@@ -1186,28 +1249,22 @@ module lichen_tb;
             fail($sformatf("the model gives %0d segments for the 176 tracks", model.segments_made - made_before));
         wait_drained(50_000.0);
 
-        // Blocks 2, 3 and 4 with two passes each leave block 4's second pass with data eight cycles
-        // old, so it is replayed at a cost of three cycles. The read schedule repeats from block 6
-        // with the banks swapped and again from block 10, so those runs of three do the same.
+        // Blocks 2, 3 and 4 with two passes each, where block 4's second pass would use words eight
+        // cycles old. The read schedule repeats from block 6 with the banks swapped and again from
+        // block 10. The rule allows 19 cycles for each of these slices.
+        phase = "before runs of two-pass blocks";
+        rule_misses = 0;
+        read_status();
+        last_search_cycles = status.search_cycles;
         for (int first = 2; first <= 10; first += 4) begin
-            longint cycles_before;
-            longint model_before;
-            phase = $sformatf("replay after blocks %0d to %0d", first, first + 2);
-            read_status();
-            cycles_before = status.search_cycles;
-            model_before = model.search_cycles;
+            phase = $sformatf("blocks %0d to %0d from the eight-seed pattern", first, first + 2);
             words.delete();
             for (int block = first; block <= first + 2; block++)
                 add_seed_block(words, tag, block, 8);
             tag = (tag + 1) % 128;
-            send_words(words);
-            close_open_slice();
-            wait_drained(50_000.0);
-            model.search_cycles += 3;
-            read_status();
-            expect_equal("search_cycles of the slice", status.search_cycles - cycles_before,
-                         model.search_cycles - model_before);
+            check_slice_cycles(words);
         end
+        check_rule_misses();
         check_status(1, 0, 0);
 
         // Slices with three runs of three two-pass blocks, among short slices that keep a backlog,
@@ -1248,6 +1305,88 @@ module lichen_tb;
         wait_drained(100_000.0);
         read_status();
         check_status(0, 0, 0);
+        print_latency();
+    endtask
+
+    task automatic run_two_pass_runs();
+        bit [15:0] words [$];
+        int tag;
+        int expected;
+        longint model_before;
+        string blocks_over;
+        tag = 20;
+        rule_misses = 0;
+        phase = "before runs of two-pass blocks";
+        read_status();
+        last_search_cycles = status.search_cycles;
+
+        // Three five-seed blocks from every start. From blocks 3, 7 and 11 the stale block is still
+        // in the window stage when its staleness is found, rather than at the lanes' entry.
+        for (int first = 0; first <= 13; first++) begin
+            phase = $sformatf("blocks %0d to %0d with five seeds", first, first + 2);
+            words.delete();
+            for (int block = first; block <= first + 2; block++)
+                add_five_seed_block(words, tag, block);
+            tag = (tag + 1) % 128;
+            check_slice_cycles(words);
+        end
+
+        // Shorter and longer runs from block 3, and eight-seed blocks from 3, 7 and 11
+        for (int length = 2; length <= 5; length += (length == 2) ? 2 : 1) begin
+            phase = $sformatf("blocks 3 to %0d with five seeds", 2 + length);
+            words.delete();
+            for (int block = 3; block < 3 + length; block++)
+                add_five_seed_block(words, tag, block);
+            tag = (tag + 1) % 128;
+            check_slice_cycles(words);
+        end
+        for (int first = 3; first <= 11; first += 4) begin
+            phase = $sformatf("blocks %0d to %0d from the eight-seed pattern", first, first + 2);
+            words.delete();
+            for (int block = first; block <= first + 2; block++)
+                add_seed_block(words, tag, block, 8);
+            tag = (tag + 1) % 128;
+            check_slice_cycles(words);
+        end
+
+        // The runs of blocks 3 to 5, 7 to 9 and 11 to 13 among short slices, so the hit maps are
+        // written while they are searched. Reads have priority over writes and the output never
+        // fills, so nothing holds the search and the sum over the slices is exact.
+        phase = "runs of two-pass blocks while slices are stored";
+        words.delete();
+        expected = 0;
+        model_before = model.search_cycles;
+        for (int group = 0; group < 12; group++) begin
+            bit [15:0] slice [$];
+            for (int block = 3; block <= 13; block++)
+                if (block % 4 != 2)
+                    add_five_seed_block(slice, tag, block);
+            expected += rule_slice_cycles(slice, blocks_over);
+            words = {words, slice};
+            tag = (tag + 1) % 128;
+            for (int short_slice = 0; short_slice < 8; short_slice++) begin
+                slice.delete();
+                add_track(slice, tag, 10 + (group * 13 + short_slice * 11) % 100, -(short_slice % 2),
+                          (short_slice % 7) - 3, 0);
+                expected += rule_slice_cycles(slice, blocks_over);
+                words = {words, slice};
+                tag = (tag + 1) % 128;
+            end
+        end
+        send_words(words);
+        close_open_slice();
+        wait_drained(50_000.0);
+        read_status();
+        if (model.search_cycles - model_before != expected)
+            fail($sformatf("the model gives %0d cycles where the rule gives %0d",
+                           model.search_cycles - model_before, expected));
+        note_slice_cycles($sformatf("%0d measured, %0d by the rule over 108 slices",
+                                    status.search_cycles - last_search_cycles, expected),
+                          status.search_cycles - last_search_cycles == expected);
+        last_search_cycles = status.search_cycles;
+
+        check_rule_misses();
+        check_status(1, 0, 0);
         print_latency();
     endtask
 
@@ -1959,6 +2098,7 @@ module lichen_tb;
             "dense": run_dense();
             "burst": run_burst();
             "seeds": run_seeds();
+            "two_pass_runs": run_two_pass_runs();
             "duplicates": run_duplicates();
             "tags": run_tags();
             "resets": run_resets();
@@ -1972,7 +2112,9 @@ module lichen_tb;
             fail($sformatf("%0d segments still expected at the end", model.expected.size()));
         $display("%s: %0d hits sent, %0d segments received, %0d cut segments", test_name, hits_sent,
                  segments_received, cuts_seen);
-        $display("BENCH PASS");
+        // fail() ends the run at the end of the time step, so code after it in that step still runs
+        if (!failed)
+            $display("BENCH PASS");
         $finish;
     end
 
