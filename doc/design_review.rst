@@ -184,14 +184,16 @@ the design was built, after both reviews.
      - Open. Re-reading the held words in the cycles that a second pass
        holds the read stage would keep them fresh at no cost, since reads
        have priority. Not built yet.
-     - ``seeds`` checks the 22 cycles the design gives today
+     - ``seeds`` and ``two_pass_runs`` check the rule's 19 cycles, and
+       fail on the design of abba208 (22)
    * - D2
      - A replay whose stale block is still in the window stage, rather than
        at the lanes' entry, costs four cycles instead of three (under output
        holds, or when blocks 3, 4 and 5 each take two passes).
      - minor
      - Open; a third replay source in the read-address path would fix it.
-     - not covered by a directed run
+     - ``two_pass_runs`` checks the rule's 19 cycles, and fails on the
+       design of abba208 (23)
    * - D3
      - Scan holds trst_n low, so the core side of the TAP handshakes, reset
        from trst_n through its synchronizer's test-mode bypass, could not

@@ -36,7 +36,15 @@ segment can come out.
 
 Each phase ends with a STATUS read through the TAP, compared with the model.
 Where no hold of the output side can have delayed the search,
-``search_cycles`` must equal 16 cycles a slice plus one for each extra pass.
+``search_cycles`` must equal the throughput rule of the requirements: 16
+cycles a slice, and one more for every four seeds of a block beyond its first
+four. The bench counts the seeds from the hits it sends (the merged layer-0
+and layer-1 clusters of each 16-position block), so a slice whose blocks 2, 3
+and 4 hold five to eight seeds each is allowed 16 + 3 = 19 cycles. The model,
+which splits blocks into passes of ``SEED_LANES`` seeds, must give the same
+figure, or the run stops. Where a run checks single slices, it prints each
+one's figure as ``slice cycles PHASE: N measured, M by the rule``, marks a
+miss, and fails once all of them are printed.
 If no block took an extra pass either, ``max_latency`` must equal the latency
 that the read schedule gives (6 for a block that uses its own read, 7 or 8
 for blocks that use held words). Otherwise it must be 10 or less. Every run prints
@@ -100,10 +108,23 @@ Design review document.
        3 match bins 8 and 15. 176 tracks put the layer-2 pair of their bin at
        every window position from 2 to 45, with the one layer-3 hit in each of
        the four places that the bin allows, and a lane-3 seed with a layer-1
-       hit 17 positions below it must give nothing. Slices with runs of
-       two-pass blocks arrive among short slices, so hit maps are stored
-       during replays, and a slice holds fiber runs of 33 to 60.
-     - R5, R3
+       hit 17 positions below it must give nothing. Slices whose blocks 2 to
+       4, 6 to 8 or 10 to 12 hold six or seven seeds each must take the 19
+       cycles of the rule. Slices with runs of two-pass blocks arrive among
+       short slices, so hit maps are stored during replays, and a slice
+       holds fiber runs of 33 to 60.
+     - R5, R3, D1
+   * - ``two_pass_runs``
+     - A run of three five-seed blocks from every block 0 to 13, runs of two,
+       four and five such blocks from block 3, and blocks 3 to 5, 7 to 9 and
+       11 to 13 with six or seven seeds, each slice searched alone and held
+       to the rule (19 cycles for a run of three). Then twelve slices with
+       the runs of blocks 3 to 5, 7 to 9 and 11 to 13, each followed by eight
+       one-track slices, so hit maps are written while the runs are
+       searched. The sum over these 108 slices must equal the rule's (1,836
+       cycles), since reads have priority over writes and the output never
+       fills.
+     - D2, D1
    * - ``duplicates``
      - A track seen by both doublet layers within one block and across a
        block boundary (seeds 78 and 81), tracks across every block boundary
@@ -153,7 +174,8 @@ Design review document.
    * - ``mbist``
      - March C- on all nine macros started through the MBIST register. The
        register must show busy, then done with no fail bit, and traffic
-       must work after the rst_n that follows.
+       must work after the rst_n that follows. The runs with faults are
+       described below.
      -
    * - ``tap_vectors``
      - The vectors in tests/cases/tap_vectors.txt, generated from the BSDL
@@ -186,6 +208,43 @@ reads only the BSDL and stops with an error on a file it cannot read
 completely, including cells with control cells, which these vectors do not
 handle.
 
+MBIST fault runs
+----------------
+
+scripts/mbist_faults.sh (``make mbist-faults``, also in CI) runs MBIST
+through the TAP at the pins, as the ``mbist`` run does, with one fault planted
+in one macro's simulation model (tests/mbist/mbist_fault_tb.v, in Icarus with
+the kit's functional SRAM models). The RTL is not changed. Three faults are
+planted in each of the nine macros in turn:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 82
+
+   * - Fault
+     - How it is planted
+   * - ``stuck0``, ``stuck1``
+     - One cell held at 0 or 1. The bench writes the value back into the
+       model's array 1 ns after every edge of the macro's clock, so the next
+       read sees it whatever was written.
+   * - ``address``
+     - One bit of the model's decoded address forced to 0, so every address
+       with that bit set reads and writes its partner's word.
+
+The cell, the data bit and the address bit differ from macro to macro
+(``+macro=N``, 0 to 7 for hit-map banks 0 to 7 and 8 for the output FIFO
+macro), so that every data group of the MBIST comparators is reached by some
+case. MBIST must finish with the fail bit set and bits 10:2 showing exactly the
+faulty macro. A run without a fault must show none. Three more cases expect
+the wrong result (a fault where there is none, the neighbouring macro, and no
+fault where there is one) and must fail, so the script shows on every run that
+the check can fail. On the frozen RTL (abba208) all 31 cases come out as they
+must, and every macro is reported at the pins by its own bit.
+
+The runs use the RTL's hierarchy to reach the models, so they do not run on
+a netlist. The netlist's MBIST without a fault is covered by sign-off's gate
+simulation of the ``mbist`` run.
+
 Four-state check
 ----------------
 
@@ -212,6 +271,10 @@ Limits
 * The latency figure is held exactly only where no extra pass or hold came
   before the block, because the specification does not fix how a hold
   before a block's read counts.
+* The throughput rule is checked only where nothing holds the search back.
+  Cycles that the output side holds count in ``search_cycles``, so runs of
+  two-pass blocks under output holds (``dense``, ``duplicates``) check the
+  segments and the latency, and only that the search was held.
 * A pass that keeps no segment leaves nothing to compare with the next one.
   No run depends on that reading, because every pair of equal keys in the
   runs lies in neighbouring passes.

@@ -648,6 +648,8 @@ module lichen_tb;
         read_status();
         measured = int'(status.search_cycles - last_search_cycles);
         last_search_cycles = status.search_cycles;
+        if (status.max_latency > 10)
+            fail($sformatf("max_latency %0d over 10", status.max_latency));
         if (model.search_cycles - model_before != expected)
             fail($sformatf("the model gives %0d cycles where the rule gives %0d",
                            model.search_cycles - model_before, expected));
