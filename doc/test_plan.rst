@@ -233,13 +233,17 @@ planted in each of the nine macros in turn:
 
 The cell, the data bit and the address bit differ from macro to macro
 (``+macro=N``, 0 to 7 for hit-map banks 0 to 7 and 8 for the output FIFO
-macro), so that every data group of the MBIST comparators is reached by some
-case. MBIST must finish with the fail bit set and bits 10:2 showing exactly the
+macro), so that the faulty bits of the hit-map banks fall in all four of
+their 16-bit compare groups, though not every group of every macro is
+reached. MBIST must finish with the fail bit set and bits 10:2 showing exactly the
 faulty macro. A run without a fault must show none. Three more cases expect
 the wrong result (a fault where there is none, the neighbouring macro, and no
 fault where there is one) and must fail, so the script shows on every run that
 the check can fail. On the frozen RTL (abba208) all 31 cases come out as they
-must, and every macro is reported at the pins by its own bit.
+must, and every macro is reported at the pins by its own bit. ``-r DIR``
+checks a copy of the RTL in another folder. A copy in which banks 3 and 4
+swap the some-zero flags of their compare groups failed 5 of the 31 cases,
+as it must.
 
 The runs use the RTL's hierarchy to reach the models, so they do not run on
 a netlist. The netlist's MBIST without a fault is covered by sign-off's gate

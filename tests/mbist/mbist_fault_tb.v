@@ -95,8 +95,8 @@ module mbist_fault_tb;
                 expected_macro = NONE;
         end
 
-        // A different cell and address bit in every macro, so that every data group of the
-        // comparators is reached by some case
+        // A different cell and address bit in every macro, so that the hit-map faults fall in all
+        // four 16-bit compare groups
         fault_address = (37 * fault_macro + 5) % 256;
         fault_bit = (fault_macro == 8) ? (11 * fault_macro + 5) % 32 : (13 * fault_macro + 3) % 64;
         address_bit = fault_macro % 8;
