@@ -72,6 +72,11 @@ lines that matter.
        SIGNOFF FAIL in 8 groups; route stops at 3,556 violations, all
        along the pin edges of rows C and D; antenna repair on it went to
        34,620
+   * - `Bench runs on the throughput rule, and MBIST with faults <throughput_rule_bench.rst>`_
+     - bench on the RTL
+     - runs of three two-pass blocks take 22 or 23 cycles against the
+       rule's 19 from every start below block 11; MBIST reports each of
+       the nine macros with a planted fault
 
 Run table
 ---------
