@@ -1322,8 +1322,8 @@ module lichen_tb;
         read_status();
         last_search_cycles = status.search_cycles;
 
-        // Three five-seed blocks from every start. From blocks 3, 7 and 11 the stale block is still
-        // in the window stage when its staleness is found, rather than at the lanes' entry.
+        // Three five-seed blocks from every start. Blocks 3 to 5 leave the stale block in the window
+        // stage rather than at the lanes' entry, and the read schedule repeats from blocks 7 and 11.
         for (int first = 0; first <= 13; first++) begin
             phase = $sformatf("blocks %0d to %0d with five seeds", first, first + 2);
             words.delete();
