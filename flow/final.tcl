@@ -1,4 +1,4 @@
-# Filler cells and the hand-off views of the routed design
+# Filler cells of the routed design
 
 source flow/setup.tcl
 source flow/lib.tcl
@@ -22,17 +22,3 @@ puts "final: $fill_count filler cells"
 write_db [file join $build_dir 6_final.odb]
 write_def [file join $build_dir 6_final.def]
 
-# Hand-off views
-# The SDC is the committed one with the built tree. Extraction comes last,
-# because it drops the router's patches from the database in memory.
-set ::clock_tree_built 1
-read_constraints
-write_verilog [file join $build_dir 6_final.v]
-write_verilog -include_pwr_gnd [file join $build_dir 6_final_power.v]
-write_abstract_lef [file join $build_dir 6_final.lef]
-write_sdc [file join $build_dir 6_final.sdc]
-define_process_corner -ext_model_index 0 nominal
-extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef [file join $build_dir 6_final.spef]
-write_timing_model [file join $build_dir 6_final_slow.lib]
-puts "final: views written"
