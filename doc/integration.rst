@@ -1,8 +1,10 @@
 Integration notes
 =================
 
-These notes are for the module board and its controller. The pins, formats
-and register fields are in doc/interface.rst.
+These notes are for the module board and its controller, for chip
+integration, and for the group that places the analog block. The pins,
+formats and register fields are in doc/interface.rst, and the pad positions in
+doc/pinout.rst.
 
 Clocks and links
 ----------------
@@ -77,9 +79,141 @@ hit_valid is the scan enable, hit_data[15:0] the scan inputs, seg_data[15:0]
 the scan outputs, clk_core the scan clock at up to 20 MHz, and trst_n is held
 low.
 
-Analog pins
------------
+Hand-off views
+--------------
+
+``make views`` writes the views of the final layout into build/views, and
+``make signoff`` builds them as well. They are never committed.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Contents
+   * - lichen_chip.gds
+     - merged layout with pads, seal ring and fill, a copy of the flow's final GDS
+   * - lichen_chip.lef
+     - abstract of the die, with a pin on each bond pad (TopMetal2, 70 um) and
+       the supply pads as ports of VDD, VSS, IOVDD and IOVSS
+   * - lichen_chip.v
+     - final netlist without physical-only cells (filler, decap, antenna
+       diodes, pad fillers, corners and bond pads)
+   * - lichen_chip_physical.v
+     - final netlist with every cell and the supply connections, for LVS
+   * - lichen_chip_MODE.sdc
+     - constraints of each mode (func, scan_shift, scan_capture, mbist, jtag)
+       with the built clock trees propagated
+   * - lichen_chip_CORNER.spef
+     - parasitics at the slow, typ and fast corners
+   * - lichen_chip_CORNER.lib
+     - timing model of the chip at its pins at the slow, typ and fast corners
+   * - lichen_chip_func_model.sdc
+     - the constraints that the timing models were written from
+
+The kit's extraction rules are nominal, so the typ SPEF is the extraction
+itself, and the slow and fast SPEF scale every capacitance by 1.12 and 0.88,
+which is how the sign-off timing takes maximum and minimum RC. Resistance is
+the same in all three.
+
+Each timing model is written in an openroad session that holds only its own
+corner's Liberty, from the functional mode's constraints with two changes. The
+board drivers (``set_driving_cell``) are left out, so the input arcs start at
+the pin and the board's own driver must be added by whoever uses the model.
+The generated clock clk_seg is left out too, so seg_clk appears as an output
+timed from hit_clk, like seg_data and seg_valid. The models keep the 5%
+derates of the sign-off, so they should not be derated again. Supply pins
+are ``pg_pin`` groups with the corner's voltages.
+
+Note that the views are taken from whatever final layout there is. While
+sign-off still lists misses (signoff/pending), the models carry them, for
+example the setup paths that miss at the slow corner.
+
+Analog block
+------------
 
 ana_bias_0, ana_bias_1, ana_vref and ana_temp belong to the SiPM bias-trim
-DAC and temperature sensor, which are placed later in the reserved north-east
-corner. In this design they end on the block's black box.
+DAC and temperature sensor. The analog group places them later in a notch at
+the north-east corner of the core, and until then the chip holds a black box
+there, ``lichen_analog`` (instance u_analog). Its views are:
+
+* views/lichen_analog.lef, with the outline, the pins and the obstructions;
+* views/lichen_analog_slow.lib, views/lichen_analog_typ.lib and
+  views/lichen_analog_fast.lib, with the pins and the area, and no timing arcs;
+* rtl/lichen_analog.v, an empty module with the four analog pins.
+
+The block is 457.44 um square. It is placed unrotated (R0) at (1732.32,
+1731.18) um, so that its north and east edges lie on those of the core. The
+reserved outline is the notch, from (1732.32, 1727.46) to (2189.76, 2188.62)
+um, which is a quarter of the core width grown to whole rows and is therefore
+3.78 um taller than the block. It is a full placement and routing blockage.
+The standard-cell rows stop 10 um short of it on the west and south. No strap
+or ring enters it, and on TopMetal1 and TopMetal2 the keep-out reaches on to
+the pad ring, where the wires of the analog pads run. These coordinates are
+those of the present floorplan, which derives them from the core size, so a
+new floorplan moves them.
+
+.. list-table:: Pins of lichen_analog (positions from the block's lower left corner)
+   :header-rows: 1
+
+   * - Pin
+     - Use
+     - Layer
+     - Shape (um)
+     - Connection
+   * - ana_bias_0
+     - analog, inout
+     - Metal4
+     - 56.18 to 58.18 by 455.44 to 457.44
+     - analog pad ana_bias_0
+   * - ana_bias_1
+     - analog, inout
+     - Metal4
+     - 170.54 to 172.54 by 455.44 to 457.44
+     - analog pad ana_bias_1
+   * - ana_vref
+     - analog, inout
+     - Metal4
+     - 284.90 to 286.90 by 455.44 to 457.44
+     - analog pad ana_vref
+   * - ana_temp
+     - analog, inout
+     - Metal4
+     - 399.26 to 401.26 by 455.44 to 457.44
+     - analog pad ana_temp
+   * - VDD
+     - power
+     - TopMetal2
+     - 0 to 10 by 209 to 219
+     - core VDD
+   * - VSS
+     - ground
+     - TopMetal2
+     - 0 to 10 by 246.8 to 256.8
+     - core VSS
+
+The analog pins sit on the north edge, and each pad stands straight above its
+pin on the north edge of the die. The supply pins face the core on the west
+edge, where a TopMetal2 stub from the core ring's stripe ends exactly on the
+block's outline. The Liberty views give VDD and VSS as ``pg_pin`` at the
+corner's core voltage (1.08, 1.20 and 1.32 V). The Verilog model has no
+supply ports, so u_analog's VDD and VSS appear only in
+lichen_chip_physical.v.
+
+The LEF obstructs every layer over the whole block, except 1 um around each
+analog pin on Metal4 and 5 um around each supply pin on TopMetal2. The chip
+therefore routes nothing over the block, and the block may use every layer
+inside its outline. In the merged GDS the cell ``lichen_analog`` holds only
+the outline, the pin shapes and their labels, and the analog group's layout
+replaces that cell.
+
+These points are open:
+
+* The black box has only the core supply. A supply or ground of the block's
+  own would need new pins on the view and, if it comes from the board, pads
+  that the pad plan does not have.
+* The block's supply current is not known, so the static drop on its supply
+  is not estimated.
+* The analog pins carry a placeholder capacitance of 0.01 pF and no timing,
+  and the analog pads pass them straight through.
+* DRC and LVS of the merged GDS have only been run with the black box, never
+  with the block's own layout.
