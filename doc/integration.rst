@@ -120,13 +120,18 @@ corner's Liberty, from the functional mode's constraints with two changes. The
 board drivers (``set_driving_cell``) are left out, so the input arcs start at
 the pin and the board's own driver must be added by whoever uses the model.
 The generated clock clk_seg is left out too, so seg_clk appears as an output
-timed from hit_clk, like seg_data and seg_valid. The models keep the 5%
-derates of the sign-off, so they should not be derated again. Supply pins
-are ``pg_pin`` groups with the corner's voltages.
+timed from hit_clk, like seg_data and seg_valid. Supply pins are ``pg_pin``
+groups with the corner's voltages.
 
-Note that the views are taken from whatever final layout there is. While
-sign-off still lists misses (signoff/pending), the models carry them, for
-example the setup paths that miss at the slow corner.
+The models hold the delays without the 5% derates of the sign-off, because
+the model writer leaves derates out, so a user of the model applies them. A
+late delay of the model times 1.05 gives what the flat timing of the same
+layout reports (seg_data after hit_clk at 8 pF, for example, at the slow and
+the fast corner).
+
+Note that the views are taken from whatever final layout there is, signed
+off or not. What sign-off still misses is listed in signoff/pending, and the
+port timing in the models is that of the layout as it stands.
 
 Analog block
 ------------
