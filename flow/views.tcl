@@ -77,7 +77,7 @@ if {![info exists ::env(VIEW_CORNER)]} {
     # slow corner's here, so the library becomes a wildcard and the SDC serves
     # every corner.
     set ::clock_tree_built 1
-    foreach mode {func scan_shift scan_capture mbist jtag} {
+    foreach mode $::env(VIEW_MODES) {
         set_mode $mode
         set ::env(SIGNOFF_MODE) $mode
         read_constraints

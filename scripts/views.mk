@@ -26,7 +26,7 @@ VIEW_COMMON := $(VIEWS)/lichen_chip.lef $(VIEWS)/lichen_chip.v $(VIEWS)/lichen_c
 
 $(VIEW_COMMON) &: $(VIEWS)/views.stamp
 	@echo "views: abstract, netlists and SDC"
-	@$(call run,views,env VIEWS_DIR=$(VIEWS) $(OPENROAD) flow/views.tcl)
+	@$(call run,views,env VIEWS_DIR=$(VIEWS) VIEW_MODES="$(VIEW_MODES)" $(OPENROAD) flow/views.tcl)
 
 # Parasitics and timing model of one corner, each in a session of its own
 $(VIEWS)/lichen_chip_%.lib $(VIEWS)/lichen_chip_%.spef: $(VIEWS)/lichen_chip_func_model.sdc
