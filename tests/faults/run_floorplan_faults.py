@@ -12,14 +12,16 @@ import sys
 FAULTS = {
     "cell_in_notch": "notch cells",
     "macro_facing_away": "macro orientation",
+    "macro_out_of_band": "hit-map macros",
     "strap_in_notch": "notch straps",
     "scan_enable_open": "scan stitched",
 }
 
 
 def main():
-    source = "build/flow/3_place.odb"
-    folder = "build/flow/faults"
+    build = os.environ.get("FLOW_BUILD", "build/flow")
+    source = os.path.join(build, "3_place.odb")
+    folder = os.path.join(build, "faults")
     os.makedirs(folder, exist_ok=True)
     caught = 0
     for name, item in FAULTS.items():
@@ -30,7 +32,8 @@ def main():
         if damage.returncode != 0 or not os.path.exists(broken):
             print(f"FAIL {name}: the fault could not be built\n{damage.stdout[-2000:]}{damage.stderr[-2000:]}")
             continue
-        check = subprocess.run([sys.executable, "scripts/check_floorplan.py", "--db", broken],
+        check = subprocess.run([sys.executable, "scripts/check_floorplan.py", "--db", broken,
+                                "--settings", os.path.join(build, "floorplan.settings")],
                                capture_output=True, text=True)
         failed_items = [line[5:].split(":")[0] for line in check.stdout.splitlines() if line.startswith("FAIL ")]
         if check.returncode != 0 and item in failed_items:
