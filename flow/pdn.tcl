@@ -44,8 +44,20 @@ set strap_pitch 75.6
 add_pdn_stripe -grid core_grid -layer Metal1 -width 0.44 -followpins
 add_pdn_stripe -grid core_grid -layer TopMetal1 -width $strap_width -pitch $strap_pitch \
     -offset 13.6 -extend_to_core_ring
+
+# The TopMetal2 straps take an offset that puts the analog block's supply
+# pins, half a pitch apart, midway between two straps, so that the block's
+# 10 um stubs keep the 5 um that wide TopMetal2 needs from them.
+set analog [lindex [insts_of $analog_master] 0]
+set analog_power [lindex [lmap iterm [$analog getITerms] {
+    expr {[$iterm getSigType] eq "POWER" ? [$iterm getBBox] : [continue]}
+}] 0]
+set pin_centre [expr {([$analog_power yMin] + [$analog_power yMax]) / 2.0 / $dbu - $core_y0}]
+set quarter [expr {$strap_pitch / 4.0}]
+set half_pitch [expr {$strap_pitch / 2.0}]
+set top_offset [expr {fmod($pin_centre - $quarter - $strap_width / 2.0 + 10 * $half_pitch, $half_pitch)}]
 add_pdn_stripe -grid core_grid -layer TopMetal2 -width $strap_width -pitch $strap_pitch \
-    -offset 13.6 -extend_to_core_ring
+    -offset $top_offset -extend_to_core_ring
 add_pdn_connect -grid core_grid -layers {Metal1 TopMetal1}
 add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 
@@ -98,6 +110,7 @@ foreach net_name [list $power_net $ground_net] {
 }
 
 set stub_count 0
+set merged_vias 0
 foreach inst [$block getInsts] {
     set master [[$inst getMaster] getName]
     if {$master ni {sg13g2_IOPadVdd sg13g2_IOPadVss}} {
@@ -115,7 +128,8 @@ foreach inst [$block getInsts] {
     if {$master eq "sg13g2_IOPadVdd"} {
         set net [$block findNet $power_net]
         lassign $ring_y($power_net,$side) ring_y0 ring_y1
-        set half [expr {round(20 * $dbu)}]
+        # 28 um keeps the stub below TopMetal2's 30 um width that needs slits.
+        set half [expr {round(14 * $dbu)}]
         if {$side eq "south"} {
             set y0 [expr {[$box yMin] + round(141.5 * $dbu)}]
             set y1 $ring_y1
@@ -140,17 +154,34 @@ foreach inst [$block getInsts] {
         set swire [odb::dbSWire_create $net ROUTED]
         odb::dbSBox_create $swire $top_metal1 [expr {$center_x - $half}] $y0 \
             [expr {$center_x + $half}] $y1 STRIPE
-        odb::dbSBox_create $swire $ring_via $center_x [expr {($ring_y0 + $ring_y1) / 2}] STRIPE
+        set stub_via [odb::dbSBox_create $swire $ring_via $center_x [expr {($ring_y0 + $ring_y1) / 2}] STRIPE]
+
+        # A core strap that meets the ring under the stub brought its own
+        # via array there, whose cuts would merge with the stub's. The stub's
+        # array serves both.
+        foreach other_swire [$net getSWires] {
+            foreach sbox [$other_swire getWires] {
+                if {$sbox eq $stub_via || ![$sbox isVia] || [$sbox xMax] <= [$stub_via xMin]
+                    || [$sbox xMin] >= [$stub_via xMax] || [$sbox yMax] <= [$stub_via yMin]
+                    || [$sbox yMin] >= [$stub_via yMax]} {
+                    continue
+                }
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[[$via getTopLayer] getName] eq "TopMetal2"} {
+                    odb::dbSBox_destroy $sbox
+                    incr merged_vias
+                }
+            }
+        }
     }
     incr stub_count
 }
-puts "pdn: $stub_count supply pad stubs on the south and north edges"
+puts "pdn: $stub_count supply pad stubs on the south and north edges, $merged_vias strap vias under them removed"
 
 # Analog block supply
 # Its VDD and VSS pins sit on TopMetal2 at the block's west edge. A stub
 # from the ring stripe along the notch's west edge ends on the block's
 # outline, so no wire of ours enters the notch.
-set analog [lindex [insts_of $analog_master] 0]
 set analog_supplies {}
 foreach iterm [$analog getITerms] {
     if {[$iterm getSigType] ni {POWER GROUND}} {
@@ -176,15 +207,16 @@ foreach iterm [$analog getITerms] {
     set y1 [expr {$y0 + $ring_dbu}]
     set x0 [$stripe xMin]
     set x1 [$pin xMin]
+    set clearance [expr {round(5.0 * $dbu)}]
     foreach other [$block getNets] {
-        if {![$other isSpecial] || $other eq $net} {
+        if {![$other isSpecial]} {
             continue
         }
         foreach swire [$other getSWires] {
             foreach sbox [$swire getWires] {
                 if {![$sbox isVia] && [$sbox getTechLayer] eq $top_metal2 && [$sbox xMax] > $x0
-                    && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 - 2000 && [$sbox yMin] < $y1 + 2000} {
-                    error "the analog block's [$net getName] stub would meet [$other getName] on TopMetal2"
+                    && [$sbox xMin] < $x1 && [$sbox yMax] > $y0 - $clearance && [$sbox yMin] < $y1 + $clearance} {
+                    error "the analog block's [$net getName] stub would come within 5 um of [$other getName] on TopMetal2"
                 }
             }
         }
