@@ -46,6 +46,7 @@ def outlines(cells):
 # Placed cells by kind, each kept out of the fill by its outline
 placed_cells = set()
 macro_cells = set()
+pad_cells = set()
 for instance in top.each_inst():
     cell = instance.cell
     if cell.name.startswith("VIA_"):
@@ -54,11 +55,15 @@ for instance in top.each_inst():
     if not cell.name.startswith("sg13g2_") or cell.name.startswith("sg13g2_IOPad") \
             or cell.name.startswith("sg13g2_Filler") or cell.name == "sg13g2_Corner":
         macro_cells.add(instance.cell_index)
+        if not cell.name.startswith("RM_IHPSG13_"):
+            pad_cells.add(instance.cell_index)
 
 every_outline = outlines(placed_cells)
 every_outline.merge()
 macro_outline = outlines(macro_cells)
 macro_outline.merge()
+pad_outline = outlines(pad_cells)
+pad_outline.merge()
 
 # Fill area: inside the seal ring and outside the analog block's
 # reservation. Metal also keeps out of the strips between the reservation
@@ -128,11 +133,13 @@ report.append(("Activ, GatPoly", added, time.time() - start))
 # Metal1 to Metal5
 # Metal1 keeps clear of every cell, whose rails run to its edges. The
 # upper metals keep clear of macros and pads only, since the standard
-# cells have no metal above Metal1.
+# cells have no metal above Metal1. The SRAMs have nothing above Metal4,
+# so Metal5 fills over them too, where the macro band would otherwise
+# leave 800 um windows under the coverage minimum.
 metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
 for name, layer in metals:
     start = time.time()
-    keep_out = every_outline if layer == 8 else macro_outline
+    keep_out = every_outline if layer == 8 else pad_outline if layer == 67 else macro_outline
     region = metal_area - keep_out.sized(um(1.0)) - drawn(layer, 0).sized(um(1.0))
     added = fill(name, region, [
         {"pitch": (4.5, 4.5), "shapes": [((layer, 22), (0.0, 0.0, 3.0, 3.0))]},
@@ -141,12 +148,12 @@ for name, layer in metals:
     report.append((name, added, time.time() - start))
 
 # TopMetal1 and TopMetal2
-# Fill squares must be 5 um wide at least (TM1Fil.a, TM2Fil.a) and 3 um
+# They fill over the SRAMs as Metal5 does. Fill squares must be 5 um wide at least (TM1Fil.a, TM2Fil.a) and 3 um
 # apart. At exactly 5 um they are not wide lines, and no square runs 50 um
 # beside another shape, so the wide-line spacing does not apply.
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
     start = time.time()
-    region = metal_area - macro_outline.sized(um(3.5)) - drawn(layer, 0).sized(um(3.5))
+    region = metal_area - pad_outline.sized(um(3.5)) - drawn(layer, 0).sized(um(3.5))
     added = fill(name, region, [
         {"pitch": (8.0, 8.0), "shapes": [((layer, 22), (0.0, 0.0, 5.0, 5.0))]},
     ])
