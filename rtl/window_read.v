@@ -3,9 +3,9 @@
 // turn each seed block into a sorted seed list and the slope-bin tests at every
 // window position, the same for every lane. The read stage runs two blocks ahead
 // of the window stage, and both hold while the pass at the lane entry waits for
-// its second pass or for room in the write stage. A pass that has waited until
-// its latency would pass ten cycles is dropped there, and its block is read
-// again and restarted.
+// its second pass or for room in the write stage. A second pass reads the held
+// words again, and a block whose latency would still pass ten cycles is read
+// again and restarted, from the lane entry or from the window stage.
 module window_read #(
     parameter SEED_LANES = 4
 ) (
@@ -140,6 +140,14 @@ module window_read #(
     wire replay = entry_valid && (entry_age >= 4'd7) && !(enter && entry_last);
     wire entry_free = !entry_valid || (enter && entry_last);
 
+    // Word registers at the macro pins
+    reg  [255:0] word_even;
+    reg  [255:0] word_odd;
+    reg          load_even;
+    reg          load_odd;
+    reg  [3:0]   age_even;
+    reg  [3:0]   age_odd;
+
     // Window stage position
     reg  [6:0]  window_slot;
     reg  [3:0]  window_block;
@@ -150,7 +158,18 @@ module window_read #(
     reg         window_even;
     reg         window_odd;
     wire        window_ready = (landed_count != 2'd0);
-    wire        consume = window_ready && entry_free;
+
+    // Age of the oldest word the block uses
+    wire        even_older = window_even && (!window_odd || (age_even >= age_odd));
+    wire [3:0]  window_age = even_older ? age_even : age_odd;
+
+    // A block that is still in the window stage at age 7 would reach the
+    // lanes too old. Its words are read again at once, from the window stage,
+    // because waiting for the lane entry to find it stale would cost a fourth
+    // cycle.
+    wire        window_stale = window_ready && (window_age >= 4'd7);
+    wire        window_replay = window_stale && !replay;
+    wire        consume = window_ready && !window_stale && entry_free;
 
     // Read stage position
     reg  [6:0] read_slot;
@@ -159,10 +178,10 @@ module window_read #(
     reg        issue_token;
     reg        data_token;
 
-    // The room check and the replay decision come late in the cycle, so both
-    // choices of every next value are formed from registers first and the
-    // decision only selects. A replay reads every word of the waiting block at
-    // once, which takes both banks when the block straddles two words.
+    // The room check and the replay decision come late in the cycle, so every
+    // choice of each next value is formed from registers first and the
+    // decision only selects. A replay reads every word of the restarted block
+    // at once, which takes both banks when the block straddles two words.
     wire [10:0] read_following = {read_slot, read_block} + 11'd1;
     wire [10:0] entry_following = {entry_slot, entry_block} + 11'd1;
     wire [10:0] window_following = {window_slot, window_block} + 11'd1;
@@ -177,8 +196,15 @@ module window_read #(
     // block that used the old one, so reads still in flight when the lanes
     // stall cannot replace a word that a waiting block needs.
     wire        read_room = (read_ahead != 2'd3) || consume;
-    wire        issue_scheduled = read_stored && read_room;
-    wire        issue = replay || issue_scheduled;
+    wire        issue_scheduled = read_stored && read_room && !window_stale;
+    wire        issue = replay || window_replay || issue_scheduled;
+    // A second pass holds the read stage for a cycle, and the blocks behind it
+    // age. We read the held words again in that cycle, which keeps them fresh
+    // for every later block without a replay. The addresses are those of the
+    // last read of each bank, so the registers end up with the same words.
+    // Each repeat read takes a bank cycle from the writes, one for every extra
+    // search cycle, so a bank still has twelve free cycles a slice.
+    wire        reread = enter && !entry_last && !issue_scheduled;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -193,27 +219,36 @@ module window_read #(
             rd_addr_odd <= 8'd0;
         end else begin
             issue_token <= issue;
-            data_token <= issue_token && !replay;
+            data_token <= issue_token && !replay && !window_replay;
             if (replay) begin
                 {read_slot, read_block} <= entry_following;
                 read_ahead <= 2'd1;
                 rd_even <= replay_even;
                 rd_odd <= replay_odd;
+            end else if (window_replay) begin
+                {read_slot, read_block} <= window_following;
+                read_ahead <= 2'd1;
+                rd_even <= window_even;
+                rd_odd <= window_odd;
             end else begin
                 if (issue_scheduled) begin
                     {read_slot, read_block} <= read_following;
                 end
                 read_ahead <= read_ahead + {1'b0, issue_scheduled} - {1'b0, consume};
-                rd_even <= issue_scheduled && schedule_even;
-                rd_odd <= issue_scheduled && schedule_odd;
+                rd_even <= (issue_scheduled && schedule_even) || reread;
+                rd_odd <= (issue_scheduled && schedule_odd) || reread;
             end
             if (replay && replay_even) begin
                 rd_addr_even <= {entry_slot, (entry_block >= 4'd7)};
+            end else if (window_replay && window_even) begin
+                rd_addr_even <= {window_slot, (window_block >= 4'd7)};
             end else if (!replay && issue_scheduled && schedule_even) begin
                 rd_addr_even <= {read_slot, (read_block >= 4'd7)};
             end
             if (replay && replay_odd) begin
                 rd_addr_odd <= {entry_slot, (entry_block >= 4'd11)};
+            end else if (window_replay && window_odd) begin
+                rd_addr_odd <= {window_slot, (window_block >= 4'd11)};
             end else if (!replay && issue_scheduled && schedule_odd) begin
                 rd_addr_odd <= {read_slot, (read_block >= 4'd11)};
             end
@@ -223,13 +258,6 @@ module window_read #(
     // Word registers at the macro pins. Data that were read before a replay
     // still land here, which is harmless because the replay reads every bank
     // that the restarted block uses.
-    reg  [255:0] word_even;
-    reg  [255:0] word_odd;
-    reg          load_even;
-    reg          load_odd;
-    reg  [3:0]   age_even;
-    reg  [3:0]   age_odd;
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             load_even <= 1'b0;
@@ -379,10 +407,6 @@ module window_read #(
     wire [3:0] places_first = seeds_first + seeds_first;
     wire [3:0] places_rest = seeds_rest + seeds_rest;
 
-    // Age of the oldest word the block uses
-    wire       even_older = window_even && (!window_odd || (age_even >= age_odd));
-    wire [3:0] window_age = even_older ? age_even : age_odd;
-
     assign tag_addr = window_slot;
 
     always @(posedge clk or negedge rst_n) begin
@@ -412,7 +436,7 @@ module window_read #(
                 window_even <= uses_even(window_following[3:0]);
                 window_odd <= uses_odd(window_following[3:0]);
             end
-            if (replay) begin
+            if (replay || window_replay) begin
                 landed_count <= 2'd0;
             end else begin
                 landed_count <= landed_count + {1'b0, data_token} - {1'b0, consume};
