@@ -181,16 +181,21 @@ the design was built, after both reviews.
        is replayed, and the slice takes 22 cycles where the requirements'
        rule of one cycle for every further four seeds gives 19.
      - moderate
-     - Open. Re-reading the held words in the cycles that a second pass
-       holds the read stage would keep them fresh at no cost, since reads
-       have priority. Not built yet.
-     - ``seeds`` checks the 22 cycles the design gives today
+     - A first pass that holds the read stage reads the last word of each
+       bank again in that cycle, which keeps the held words fresh for the
+       blocks behind it. Each repeat read comes with an extra search cycle,
+       so a bank keeps twelve free cycles a slice for the writes. Such a
+       slice now takes 19 cycles, with no replay.
+     - ``seeds``
    * - D2
      - A replay whose stale block is still in the window stage, rather than
        at the lanes' entry, costs four cycles instead of three (under output
        holds, or when blocks 3, 4 and 5 each take two passes).
      - minor
-     - Open; a third replay source in the read-address path would fix it.
+     - A block that reaches age 7 in the window stage is replayed from there
+       at once, as a third source of the read address, so every replay costs
+       at most three cycles. With the repeat reads of D1, blocks 3, 4 and 5
+       with two passes each take 19 cycles and are not replayed at all.
      - not covered by a directed run
    * - D3
      - Scan holds trst_n low, so the core side of the TAP handshakes, reset
