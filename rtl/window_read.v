@@ -198,12 +198,15 @@ module window_read #(
     wire        read_room = (read_ahead != 2'd3) || consume;
     wire        issue_scheduled = read_stored && read_room && !window_stale;
     wire        issue = replay || window_replay || issue_scheduled;
+
     // A second pass holds the read stage for a cycle, and the blocks behind it
     // age. We read the held words again in that cycle, which keeps them fresh
     // for every later block without a replay. The addresses are those of the
-    // last read of each bank, so the registers end up with the same words.
-    // Each repeat read takes a bank cycle from the writes, one for every extra
-    // search cycle, so a bank still has twelve free cycles a slice.
+    // last read of each bank, so the registers end up with the same words. A
+    // freed slot may have been written again by then, but no block uses that
+    // bank before its own scheduled read. Each repeat read takes a bank cycle
+    // from the writes, one for every extra search cycle, so a bank still has
+    // twelve free cycles a slice.
     wire        reread = enter && !entry_last && !issue_scheduled;
 
     always @(posedge clk or negedge rst_n) begin
