@@ -162,7 +162,7 @@ block can hold up to eight seeds. Block ``j`` needs positions ``16j - 16`` to
 
 Each layer keeps two word registers at the macro pins, one for its even bank
 and one for its odd bank. Each word is read twice a slice, so that each bank
-reads four times a slice:
+reads four times a slice in a slice without extra passes:
 
 .. list-table:: Read schedule (the same for all four layers)
    :header-rows: 1
@@ -256,13 +256,20 @@ stage. A block that uses its own read has a latency of 6, and the blocks that
 use words read two blocks earlier have 8. Each extra pass of an earlier block
 adds one cycle to the blocks still using held words.
 
+A first pass that holds the read stage for a second pass of its block would
+age the words held for the blocks behind it. In that cycle both banks of
+every layer read their last address again, which gives the registers the same
+words, fresh. A bank then reads once more for each extra pass, so it still has
+twelve free cycles a slice for the hit-map writes. With these repeat reads,
+runs of blocks with more seeds than lanes cost exactly one cycle for each
+further four seeds: blocks 2, 3 and 4 with two passes each take 19 cycles.
+
 A pass enters the lanes only if its latency will not exceed 10. When a pass
-has waited so long that it would, the search reads the block's words again
-and restarts from that block and pass. This replay costs three cycles. It
-happens after the output side has held the search back, and also after runs
-of blocks with more seeds than lanes: when blocks 2, 3 and 4 each take two
-passes, block 4's second pass would reach the lanes with data eight cycles
-old, and it is replayed.
+has waited so long that it would, which happens only after the output side has
+held the search back, the search reads the block's words again and restarts
+from that block and pass. A block that has aged past the limit while still in
+the window stage is read again from there at once. Either replay costs three
+cycles.
 
 Duplicate arbitration
 ~~~~~~~~~~~~~~~~~~~~~
