@@ -20,11 +20,104 @@ foreach tie [list $tie_high $tie_low] {
     repair_tie_fanout -separation 2 [get_lib_pins */$tie_master/$tie_pin]
 }
 
+# Channel logic
+# The cells at the hit-map macros' signal pins go into the channel that the
+# pins face and stay there while the placer places the rest again around
+# them, so that no net from a macro has to cross another macro. The
+# placer's own regions miscount the macros beside a channel (GPL-0305).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+array set floorplan [read_floorplan_settings [file join $build_dir floorplan.settings]]
+set channel_reach 60.0
+set halo [expr {round($floorplan(halo) * $dbu)}]
+set banks {}
+foreach inst [insts_of $hitmap_macro] {
+    lappend banks [list [$inst getName] $inst]
+}
+set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
+set channel_boxes {}
+foreach {bank_even bank_odd} $banks layer {0 1 2 3} {
+    set x0 [expr {[[$bank_even getBBox] xMax] + $halo}]
+    set x1 [expr {[[$bank_odd getBBox] xMin] - $halo}]
+    set y0 [expr {round(($floorplan(band_y0) - $channel_reach) * $dbu)}]
+    set y1 [[$block getCoreArea] yMax]
+    set members {}
+    foreach bank [list $bank_even $bank_odd] {
+        foreach iterm [$bank getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                if {[[[$other getInst] getMaster] isCore]} {
+                    lappend members [$other getInst]
+                }
+            }
+        }
+    }
+    # The registers on the nets of those cells, such as the word registers
+    # behind the read muxes, go with them.
+    set registers {}
+    foreach inst [lsort -unique $members] {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"
+                || [llength [$net getITerms]] > 8} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set register [$other getInst]
+                if {[[$register getMaster] isSequential] && [[$register getMaster] isCore]
+                    && [[$other getMTerm] getName] ni {SCD SCE CLK}} {
+                    lappend registers $register
+                }
+            }
+        }
+    }
+    foreach inst [lsort -unique [concat $members $registers]] {
+        lappend layers_of($inst) $layer
+    }
+    lappend channel_boxes [list $x0 $y0 $x1 $y1]
+}
+
+# A cell at the pins of several layers' banks, such as a shared control
+# driver, stays where the placer puts it.
+set channel_cells {}
+foreach box $channel_boxes layer {0 1 2 3} {
+    set members {}
+    foreach inst [array names layers_of] {
+        if {$layers_of($inst) eq $layer} {
+            lappend members $inst
+        }
+    }
+    lappend channel_cells [list {*}$box $members]
+    puts "place: [llength $members] cells at the pins of layer $layer's banks go into its channel"
+}
+puts "place: [llength [lmap inst [array names layers_of] {expr {[llength $layers_of($inst)] > 1 ? $inst : [continue]}}]] cells at the pins of several layers stay free"
+
 # Placement
 # Timing-driven mode stays off on this kit. The density of 0.60 leaves the
 # channels room for repair buffers and the clock tree.
 set place_density 0.60
 global_placement -density $place_density -pad_left 1 -pad_right 1
+
+foreach channel $channel_cells {
+    lassign $channel x0 y0 x1 y1 members
+    foreach inst $members {
+        set master [$inst getMaster]
+        lassign [$inst getLocation] x y
+        set x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+        set y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+        $inst setLocation $x $y
+        $inst setPlacementStatus FIRM
+    }
+}
+global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
+foreach channel $channel_cells {
+    foreach inst [lindex $channel 4] {
+        $inst setPlacementStatus PLACED
+    }
+}
 
 # Flops beside their pads
 # The overflow and tdo budgets leave little beyond the pad itself, so the
@@ -32,7 +125,6 @@ global_placement -density $place_density -pad_left 1 -pad_right 1
 # pads move to the core edge at the pad, and the west link mux moves to the
 # hit_clk pad, where the overflow flops' clock branch starts. This runs
 # before the chains are stitched, so that they see the new places.
-set block [ord::get_db_block]
 
 # Gates from a net to a pin, at most depth deep, ending with the pin; empty
 # when the pin is not reached
