@@ -13,21 +13,20 @@ def judge(data, report):
     notch, _ = layout_data.notch_box(data)
     cells = data["cells"]
 
-    # Decap and spare cells take row space like logic, so they count, and only
-    # fill cells are left out.
-    standard = [cell for cell in cells if layout_data.is_standard(cell) and not layout_data.is_fill(cell)]
+    # Filler and decap are left out, as in sign-off's cell area. Spares, ties
+    # and antenna diodes count like logic.
+    counted = [cell for cell in cells if layout_data.is_logic(cell)]
     macros = [cell for cell in cells if cell["type"].startswith("BLOCK") and cell["master"] != ANALOG_MACRO]
-    cell_area = sum(area(cell["box"]) for cell in standard)
-    decap_area = sum(area(cell["box"]) for cell in standard if layout_data.is_decap(cell))
+    cell_area = sum(area(cell["box"]) for cell in counted)
+    decap_area = sum(area(cell["box"]) for cell in cells if layout_data.is_standard(cell) and layout_data.is_decap(cell))
     macro_area = sum(area(cell["box"]) for cell in macros)
     free_area = area(core) - area(notch)
     utilization = (cell_area + macro_area) / free_area
-    without_decap = (cell_area - decap_area + macro_area) / free_area
     report.check("utilization", utilization <= UTILIZATION_LIMIT,
-                 f"{100 * utilization:.2f}% (cells {cell_area:.0f} um2 of which decap {decap_area:.0f}, "
+                 f"{100 * utilization:.2f}% ({len(counted)} standard cells {cell_area:.0f} um2, "
                  f"{len(macros)} macros {macro_area:.0f} um2, core outside the notch {free_area:.0f} um2, "
-                 f"{100 * without_decap:.2f}% without decap, limit {100 * UTILIZATION_LIMIT:.0f}%)")
-    unplaced = [cell["name"] for cell in standard + macros
+                 f"limit {100 * UTILIZATION_LIMIT:.0f}%; decap {decap_area:.0f} um2 not counted)")
+    unplaced = [cell["name"] for cell in counted + macros
                 if cell["status"] not in ("PLACED", "FIRM", "FIXED", "LOCKED")]
     report.check("all placed", not unplaced, f"{len(unplaced)} cells or macros unplaced {unplaced[:3]}")
 

@@ -32,6 +32,7 @@ FAULTS = [
     ("notch_wire", "notch_wire.tcl", "db", ["scripts/check_notch.py", "--db"], "notch wires"),
     ("notch_strap", "../floorplan/strap_in_notch.tcl", "db", ["scripts/check_notch.py", "--db"], "notch straps"),
     ("notch_gds", "notch_gds.py", "gds", ["scripts/check_notch.py", "--db", "{db}", "--gds"], "GDS notch"),
+    ("utilization_decap", "utilization_decap.tcl", "db", ["scripts/check_utilization.py", "--db"], None),
     ("utilization_over", "utilization_over.tcl", "db", ["scripts/check_utilization.py", "--db"], "utilization"),
     ("bsdl_ports_swapped", "bsdl_ports_swapped.py", "bsdl",
      ["scripts/check_bsdl_netlist.py", "--netlist", "{netlist}", "--bsdl"], "cells"),
