@@ -72,6 +72,11 @@ lines that matter.
        SIGNOFF FAIL in 8 groups; route stops at 3,556 violations, all
        along the pin edges of rows C and D; antenna repair on it went to
        34,620
+   * - `Standard-cell area by stage <area_by_stage.rst>`_
+     - every stage, second full run
+     - counted area grows 50.4 % over synthesis: clock trees 19.6, hold
+       10.8, repair 9.5, spares 5.1, diodes 3.5, ties 1.4 points; decap
+       773,256 um2 apart
 
 Run table
 ---------

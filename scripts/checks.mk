@@ -18,7 +18,7 @@ FAULT_GDS ?= $(FINAL_GDS)
 OWN_CHECKS := own-spares own-decap own-tm2-spacing own-notch own-utilization own-bsdl own-scan-shift own-clock-slew
 SIGNOFF_CHECKS += own-checks
 
-.PHONY: own-checks own-checks-faults own-netlist $(OWN_CHECKS)
+.PHONY: own-checks own-checks-faults own-netlist area-by-stage $(OWN_CHECKS)
 
 # Running a check with its log kept
 # $(call own_check,NAME,COMMAND)
@@ -76,3 +76,8 @@ own-netlist:
 # Fault cases: each check must fail on a broken copy of its input
 own-checks-faults:
 	@$(call own_check,faults,$(PYTHON) tests/faults/run_own_faults.py --db $(FAULT_DB) --gds $(FAULT_GDS))
+
+# Standard-cell area that each stage adds, by class, for the run record
+area-by-stage:
+	@mkdir -p $(CHECKS_BUILD)
+	@$(PYTHON) scripts/area_by_stage.py --build $(or $(BUILD),build/flow) --out $(CHECKS_BUILD)/area_by_stage.rst
