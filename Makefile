@@ -77,7 +77,7 @@ $(BUILD)/2_pdn.odb: $(BUILD)/pdn.stamp
 global-place: $(BUILD)/3_1_gpl.odb
 
 $(BUILD)/gpl.stamp: $(BUILD)/2_pdn.odb FORCE
-	@$(STAMP) $(BUILD)/2_pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(SDC_FILES) $(LIBRARY) -- "$(KIT)"
+	@$(STAMP) $(BUILD)/2_pdn.odb flow/global_place.tcl flow/ties.tcl flow/scan_chains.tcl $(SDC_FILES) $(LIBRARY) -- "$(KIT)"
 
 $(BUILD)/3_1_gpl.odb: $(BUILD)/gpl.stamp
 	@echo "global placement"
