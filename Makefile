@@ -175,7 +175,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/final.stamp: $(BUILD)/5_3_eco.odb FORCE
-	@$(STAMP) $(BUILD)/5_3_eco.odb flow/final.tcl $(LIBRARY) -- "$(KIT)"
+	@$(STAMP) $(BUILD)/5_3_eco.odb flow/final.tcl flow/decap.tcl $(LIBRARY) -- "$(KIT)"
 
 $(BUILD)/6_final.odb: $(BUILD)/final.stamp
 	@echo "filler cells"

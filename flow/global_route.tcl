@@ -190,6 +190,7 @@ check_placement -verbose
 check_antennas -report_file [file join $build_dir 5_1_grt_antennas.rpt]
 
 source flow/decap.tcl
+place_decap
 
 global_connect
 check_supplies

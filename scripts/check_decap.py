@@ -44,14 +44,23 @@ def judge(data, report):
                  f"{len(loose)} unplaced, {len(unpowered)} off the VDD and VSS nets {unpowered[:3]}")
 
     # Tiles of 100 um on the die's grid, as the flow's decap step uses, each
-    # cell counted in the tile that holds its centre
-    with_logic = {tile_of(cell["box"], die) for cell in logic}
-    with_decap = {tile_of(cell["box"], die) for cell in decaps}
-    bare = sorted(with_logic - with_decap)
-    examples = [f"({die[0] + x * TILE:.0f}, {die[1] + y * TILE:.0f})" for x, y in bare[:4]]
-    report.check("decap tiles", with_logic and not bare,
-                 f"{len(bare)} of {len(with_logic)} {TILE:.0f} um tiles with placed logic hold no decap, "
-                 f"lower left corners {examples}")
+    # cell counted in the tile that holds its centre. Every tile with logic
+    # needs decap of at least the area share of its own logic.
+    tile_logic = {}
+    tile_decap = {}
+    for cell in logic:
+        key = tile_of(cell["box"], die)
+        tile_logic[key] = tile_logic.get(key, 0.0) + area(cell["box"])
+    for cell in decaps:
+        key = tile_of(cell["box"], die)
+        tile_decap[key] = tile_decap.get(key, 0.0) + area(cell["box"])
+    shares = {key: tile_decap.get(key, 0.0) / value for key, value in tile_logic.items()}
+    thin = sorted((share, key) for key, share in shares.items() if share < AREA_SHARE)
+    examples = [f"({die[0] + x * TILE:.0f}, {die[1] + y * TILE:.0f}) {100 * share:.1f}%" for share, (x, y) in thin[:4]]
+    lowest = min(shares.values()) if shares else 0.0
+    report.check("decap tiles", shares and not thin,
+                 f"{len(thin)} of {len(shares)} {TILE:.0f} um tiles with placed logic hold decap under "
+                 f"{100 * AREA_SHARE:.0f}% of their logic, lowest {100 * lowest:.2f}%, lower left corners {examples}")
 
 
 def main():

@@ -25,6 +25,7 @@ FAULTS = [
     ("spare_gap", "spare_gap.tcl", "with_spares", ["scripts/check_spares.py", "--db"], "flop reach"),
     ("with_decap", "with_decap.tcl", "db", ["scripts/check_decap.py", "--db"], None),
     ("decap_tile_empty", "decap_tile_empty.tcl", "with_decap", ["scripts/check_decap.py", "--db"], "decap tiles"),
+    ("decap_tile_thin", "decap_tile_thin.tcl", "with_decap", ["scripts/check_decap.py", "--db"], "decap tiles"),
     ("decap_short", "decap_short.tcl", "with_decap", ["scripts/check_decap.py", "--db"], "decap area"),
     ("tm2_wide_close", "tm2_wide_close.tcl", "db", ["scripts/check_tm2_spacing.py", "--db"], "TM2.bR"),
     ("tm2_wide_close_gds", "tm2_wide_close_gds.py", "gds", ["scripts/check_tm2_spacing.py", "--gds"], "TM2.bR"),
