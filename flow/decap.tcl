@@ -2,9 +2,9 @@
 # Decap goes in twice. Before detailed routing every 100 um tile of logic
 # gets at least decap_minimum of its logic area, and the tiles beside the
 # macros' pin edges and the output pad drivers get half of their free sites.
-# No tile gives decap more than about half of its free sites, because decap
-# in three quarters of every gap left the routed repair no room, and its
-# legalization moved 12,999 cells. After the routed repair, every gap span
+# Otherwise no tile gives decap more than about half of its free sites,
+# because decap in three quarters of every gap left the routed repair no
+# room, and its legalization moved 12,999 cells. After the routed repair, every gap span
 # clear of Metal1 and Via1 takes decap and the rest goes to filler, so decap
 # carries most of the Activ, GatPoly and Metal1 density.
 
@@ -118,7 +118,7 @@ proc tile_areas {logic_name decap_name} {
 
 # Places a decap cell at the west end of a gap's free part
 proc add_decap {master y orient x} {
-    global decap_count
+    global decap_count decap_added
     set block [ord::get_db_block]
     while {[$block findInst "decap_$decap_count"] ne "NULL"} {
         incr decap_count
@@ -128,13 +128,14 @@ proc add_decap {master y orient x} {
     $inst setLocation $x $y
     $inst setPlacementStatus FIRM
     incr decap_count
+    incr decap_added
     return $inst
 }
 
 # Areas beside the SRAM pin edges and the core-side drivers of the output
 # pads, as {x0 y0 x1 y1} in database units
 proc decap_hot_boxes {} {
-    global decap_pin_depth decap_driver_reach
+    global decap_pin_depth decap_driver_reach sram_masters
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set depth [expr {round($decap_pin_depth * $dbu)}]
@@ -142,7 +143,7 @@ proc decap_hot_boxes {} {
     set boxes {}
     foreach inst [$block getInsts] {
         set master [$inst getMaster]
-        if {[$master isBlock]} {
+        if {[$master getName] in $sram_masters} {
             set pins {}
             foreach iterm [$inst getITerms] {
                 if {[$iterm getSigType] in {SIGNAL CLOCK} && [$iterm getNet] ne "NULL"} {
@@ -237,12 +238,13 @@ proc fill_tile {key goal share} {
 
 # Decap before detailed routing
 proc place_decap {} {
-    global decap_minimum decap_target decap_free_share decap_count tile_gaps tile_decap tile_used
+    global decap_minimum decap_target decap_free_share decap_count decap_added tile_gaps tile_decap tile_used
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set rows [$block getRows]
     set row_height [[[lindex $rows 0] getBBox] dy]
     set decap_count 0
+    set decap_added 0
     array unset tile_gaps
     array unset tile_decap
     array unset tile_used
@@ -315,7 +317,7 @@ proc place_decap {} {
         incr hot_logic [info exists logic($key)]
     }
     puts [format "decap: %d cells, %.0f um2, %.2f %% of %.0f um2 of standard cells, %d tiles of logic (%d beside pin edges and pad drivers), lowest tile %.2f %%" \
-        $decap_count $decap_total [expr {100.0 * $decap_total / $logic_total}] $logic_total \
+        $decap_added $decap_total [expr {100.0 * $decap_total / $logic_total}] $logic_total \
         [array size logic] $hot_logic [expr {100.0 * $lowest}]]
     # A tile that is full even when packed is a placement fault. The stage
     # goes on and the decap check fails on it.

@@ -77,6 +77,13 @@ lines that matter.
      - counted area grows 50.4 % over synthesis: clock trees 19.6, hold
        10.8, repair 9.5, spares 5.1, diodes 3.5, ties 1.4 points; decap
        773,256 um2 apart
+   * - `Tie cells shared at the macro pins <tie_sharing.rst>`_
+     - global placement trial
+     - 1,249 tie cells to 174, at most 8 pins a tie
+   * - `Decap by tile, before and after routing <decap_tiles.rst>`_
+     - global route and final stage trials
+     - 4% in every tile of logic but two 96% full ones; routed gaps take
+       299,465 um2 more, clear of Metal1 and Via1
 
 Run table
 ---------
