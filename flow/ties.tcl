@@ -2,8 +2,8 @@
 # Synthesis maps every constant onto one tie-high and one tie-low cell, and
 # the tie-high net reached 2,330 pins across the die (the SRAMs' mask and
 # delay pins among them), which detailed routing could not converge on. A
-# tie cell for every load then put 1,245 ties along the macros' pin edges,
-# 1,120 of them at the mask pins (A_BM, A_BIST_BM, B_BIST_BM). So the
+# tie cell for every load then put 1,243 ties along the macros' pin edges,
+# 1,152 of them at the mask pins (A_BM, A_BIST_BM, B_BM, B_BIST_BM). So the
 # constant pins of one macro share a tie cell, at most tie_fanout pins that
 # lie within tie_reach um of each other along the pin edge. Standard-cell
 # loads are not placed yet and keep a tie of their own, which placement puts

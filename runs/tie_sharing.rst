@@ -4,8 +4,8 @@ Tie cells shared at the macro pins
 Synthesis maps every constant onto one tie-high and one tie-low cell, and
 global placement gave each constant load a tie cell of its own
 (``repair_tie_fanout``). Nearly all of these loads are SRAM pins: 1,167
-tie-high and 98 tie-low loads, of which 1,243 are macro pins and 1,120 the
-mask pins (``A_BM``, ``A_BIST_BM``, ``B_BIST_BM``). Every one of those ties
+tie-high and 98 tie-low loads, of which 1,243 are macro pins and 1,152 the
+mask pins (``A_BM``, ``A_BIST_BM``, ``B_BM``, ``B_BIST_BM``). Every one of those ties
 was placed along a pin edge, in the rows that the pin registers and the
 repair buffers also need.
 
