@@ -124,10 +124,12 @@ def main():
     parser.add_argument("--jobs", type=int, default=2, help="databases read at once")
     args = parser.parse_args()
 
+    # A build that stopped early gives the stages it reached.
     stages = [(stage, what, os.path.join(args.build, stage + ".odb")) for stage, what in STAGES]
-    missing = [path for _, _, path in stages if not os.path.exists(path)]
-    if missing:
-        print(f"FAIL input: missing {', '.join(missing)}")
+    missing = [stage for stage, _, path in stages if not os.path.exists(path)]
+    stages = [entry for entry in stages if os.path.exists(entry[2])]
+    if not stages or stages[0][0] != STAGES[0][0]:
+        print(f"FAIL input: no {STAGES[0][0]}.odb in {args.build}")
         return 1
     try:
         with concurrent.futures.ThreadPoolExecutor(max_workers=args.jobs) as pool:
@@ -183,6 +185,8 @@ def main():
              "", table(header, rows), "",
              "At the last stage, against the counted area of the synthesized netlist:", "",
              table(["Class", "Cells", "Area (um2)", "Growth (%)"], totals), ""]
+    if missing:
+        text += [f"Not built: {', '.join(missing)}.", ""]
     if unknown:
         listed = ", ".join(f"{head} ({count})" for head, count in sorted(unknown.items()))
         text += [f"Top-level cells counted as logic, by name prefix: {listed}.", ""]
