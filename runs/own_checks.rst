@@ -70,3 +70,10 @@ Fault cases
 Every check failed on the item that its fault breaks, and the spare and
 decap checks passed on the test inputs with spares and decap added
 (``own check faults: 20 of 20 as expected``).
+
+The utilization check now leaves decap out and the decap check holds every
+tile to 4% of its own logic. Two cases came with them: decap as large as the
+utilization fault's buffers, on which the utilization check must pass, and
+one tile's decap halved, on which the decap check must fail on its tiles.
+On ``3_place.odb`` of the second full run all of them behaved as they must
+(``own check faults: 22 of 22 as expected``, 2.5 minutes).
