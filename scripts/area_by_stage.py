@@ -30,10 +30,10 @@ CLASSES = ["logic", "clock gates", "repair buffers", "clock tree", "hold and del
            "antenna diodes", "lockup latches"]
 APART = ["decap", "filler"]
 
-# Instance names that the tools give, by the prefix before the first digit
-# or underscore. The project's own clock tree cells are all named clk*.
-REPAIR_PREFIXES = {"fanout", "rebuffer", "wire", "max", "load", "split", "buffer", "input", "output", "clone",
-                   "gate", "segment_drive", "overflow_driver"}
+# Instance names that the resizer and our clock tree stage give, by their
+# leading words. The pad drivers count as repair buffers, and every cell
+# that our clock tree stage adds to a clock net is named clk*.
+REPAIR_PREFIXES = {"fanout", "rebuffer", "wire", "max", "load", "split", "segment_drive", "overflow_driver"}
 HOLD_PREFIXES = {"hold", "segment_hold", "reset_delay", "release_delay"}
 CLOCK_TREE = re.compile(r"^clk")
 PREFIX = re.compile(r"^([A-Za-z]+(?:_[A-Za-z]+)*?)(?=[_\d]|$)")
