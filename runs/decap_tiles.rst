@@ -69,7 +69,34 @@ step.
      - 6%, 71%
      - 3.0%, 5.1%
 
-The highest shares of free sites are the packed tiles. ``add_routed_decap``
+The highest shares of free sites are the packed tiles. The global route
+stage itself, run from ``4_2_scan_hold.odb`` with the new step (two threads,
+25 minutes), placed the same decap, packed the same five tiles and rerouted
+them in its own session. Its timing matches the run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Global route stage
+     - Old decap
+     - New decap
+   * - Decap
+     - 773,256 um2 (77.3%)
+     - 153,478 um2 (15.3%)
+   * - Worst setup slack, slow corner
+     - -5.814 ns
+     - -5.815 ns
+   * - Setup TNS
+     - -797.1 ns
+     - -786.4 ns
+   * - Worst hold slack, fast corner
+     - -3.788 ns
+     - -3.788 ns
+   * - Tiles under 4% of their logic
+     - 11
+     - 2
+
+ ``add_routed_decap``
 ran on ``5_3_eco.odb`` of the same run, which still holds the old decap in
 three quarters of every gap. In 9 s it added 28,276 cells (299,465 um2) in
 the quarter gaps, and filler cells fell from 55,525 to 26,320.
@@ -82,5 +109,4 @@ What was not run
 No detailed route has run with the new decap, so the router's violations,
 the routed repair's room and the final decap share are not known. The fill
 densities on the merged GDS, which decap carries, have not been measured
-with it. The incremental reroute after packing has only run in a session
-that read the saved database, not after the stage's own global route.
+with it.
