@@ -248,3 +248,11 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 3,556 router violations; sign-off DRC 42,984 (660 without the
        fill width)
      - 1,000,830 (sign-off)
+   * - 9a6c95f build from 4_2_scan_hold, decap by tile (trial)
+     - global route
+     - -5.82 (routed estimate, after repair)
+     - -786
+     - -0.73 (slow), -3.79 (fast, two corners loaded)
+     - 1 edge before repair, 0 after
+     - n/a
+     - 1,000,830 (decap apart, 153,478)
