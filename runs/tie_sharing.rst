@@ -61,5 +61,31 @@ as before. Measured on ``3_1_gpl.odb``:
 
 Placement moved some shared ties a little away from the middle of their
 pins, so the farthest load ends 58 um from its tie, not 50. The worst setup
-slack before repair stays as in the run (-359.8 ns). Detailed placement,
-routing and their effect on the pin edges have not been run with the change.
+slack before repair stays as in the run (-359.8 ns).
+
+The placement stage (design repair and detailed placement) then ran on the
+trial's database in 48 s. Repair left the tie nets alone, the placement
+passed ``check_placement``, and the ties stayed within 61 um of their loads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - After detailed placement
+     - One tie a load
+     - Shared at macro pins
+   * - Buffers from design repair
+     - 5,030 in 1,108 nets
+     - 5,021 in 1,105 nets
+   * - Design area
+     - 1,767,452 um2
+     - 1,759,444 um2
+   * - Mean, farthest load to tie distance
+     - 14.7 um, 29.7 um
+     - 28.7 um, 61.2 um
+   * - Worst setup slack, TNS (before setup repair)
+     - -6.428 ns, -1,520 ns
+     - -6.764 ns, -1,649 ns
+
+The slack before setup repair moves with any change to global placement, and
+the later stages, detailed routing among them, have not been run with the
+change.
