@@ -77,7 +77,7 @@ $(BUILD)/2_pdn.odb: $(BUILD)/pdn.stamp
 global-place: $(BUILD)/3_1_gpl.odb
 
 $(BUILD)/gpl.stamp: $(BUILD)/2_pdn.odb FORCE
-	@$(STAMP) $(BUILD)/2_pdn.odb flow/global_place.tcl flow/scan_chains.tcl $(SDC_FILES) $(LIBRARY) -- "$(KIT)"
+	@$(STAMP) $(BUILD)/2_pdn.odb flow/global_place.tcl flow/ties.tcl flow/scan_chains.tcl $(SDC_FILES) $(LIBRARY) -- "$(KIT)"
 
 $(BUILD)/3_1_gpl.odb: $(BUILD)/gpl.stamp
 	@echo "global placement"
@@ -175,7 +175,7 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 final: $(BUILD)/6_final.gds
 
 $(BUILD)/final.stamp: $(BUILD)/5_3_eco.odb FORCE
-	@$(STAMP) $(BUILD)/5_3_eco.odb flow/final.tcl $(LIBRARY) -- "$(KIT)"
+	@$(STAMP) $(BUILD)/5_3_eco.odb flow/final.tcl flow/decap.tcl $(LIBRARY) -- "$(KIT)"
 
 $(BUILD)/6_final.odb: $(BUILD)/final.stamp
 	@echo "filler cells"

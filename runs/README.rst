@@ -77,6 +77,18 @@ lines that matter.
      - runs of three two-pass blocks take 22 or 23 cycles against the
        rule's 19 from every start below block 11; MBIST reports each of
        the nine macros with a planted fault
+   * - `Standard-cell area by stage <area_by_stage.rst>`_
+     - every stage, second full run
+     - counted area grows 50.4 % over synthesis: clock trees 19.6, hold
+       10.8, repair 9.5, spares 5.1, diodes 3.5, ties 1.4 points; decap
+       773,256 um2 apart
+   * - `Tie cells shared at the macro pins <tie_sharing.rst>`_
+     - global placement trial
+     - 1,249 tie cells to 174, at most 8 pins a tie
+   * - `Decap by tile, before and after routing <decap_tiles.rst>`_
+     - global route and final stage trials
+     - 4% in every tile of logic but two 96% full ones; routed gaps take
+       299,465 um2 more, clear of Metal1 and Via1
 
 Run table
 ---------
@@ -241,3 +253,11 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 3,556 router violations; sign-off DRC 42,984 (660 without the
        fill width)
      - 1,000,830 (sign-off)
+   * - 9a6c95f build from 4_2_scan_hold, decap by tile (trial)
+     - global route
+     - -5.82 (routed estimate, after repair)
+     - -786
+     - -0.73 (slow), -3.79 (fast, two corners loaded)
+     - 1 edge before repair, 0 after
+     - n/a
+     - 1,000,830 (decap apart, 153,478)
