@@ -8,9 +8,11 @@ read_db [file join $build_dir 5_3_eco.odb]
 source $platform_dir/setRC.tcl
 set_thread_count $threads
 
-# Filler cells
-# Plain fill only. Decap is already in place from before detailed routing,
-# and decap added after routing can break Metal1 spacing to the wires.
+# Decap in the routed gaps, then filler cells
+# Decap goes only into gaps with no signal Metal1 or Via1 near them, since
+# decap added after routing can break Metal1 spacing to the wires.
+source flow/decap.tcl
+add_routed_decap
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect

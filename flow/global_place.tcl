@@ -11,14 +11,8 @@ read_constraints
 set_dont_use $dont_use_cells
 
 # Tie cells
-# Synthesis maps every constant onto one tie-high and one tie-low cell, and
-# the tie-high net reached 2,330 pins across the die (the SRAMs' mask and
-# delay pins among them), which detailed routing could not converge on.
-# Each load gets a tie cell of its own, which placement puts beside it.
-foreach tie [list $tie_high $tie_low] {
-    lassign $tie tie_master tie_pin
-    repair_tie_fanout -separation 2 [get_lib_pins */$tie_master/$tie_pin]
-}
+source flow/ties.tcl
+tie_constants
 
 # Channel logic
 # The cells at the hit-map macros' signal pins go into the channel that the
