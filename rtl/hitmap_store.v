@@ -1,8 +1,9 @@
 // The hit-map ring keeps 128 slots in arrival order in eight single-port banks,
 // word w of layer L in bank 2L + (w mod 2) at address {slot, w[1]}. A slot is
 // taken when a slice closes, and its cluster words are written as they come,
-// each bank group in the cycles that the search leaves free. A slot becomes
-// complete once the last word of both groups is written.
+// each bank group in the cycles that the search leaves free, until the last
+// word of both groups is in. Every net at a macro pin is driven by logic of the
+// macro's own layer, which sits in that layer's channel of the macro band.
 module hitmap_store (
     input  wire         clk,
     input  wire         rst_n,
@@ -22,16 +23,18 @@ module hitmap_store (
     output wire [6:0]   tag_data,
     input  wire         slot_free,
     input  wire         rd_even,
-    input  wire [7:0]   rd_addr_even,
     input  wire         rd_odd,
-    input  wire [7:0]   rd_addr_odd,
+    input  wire [3:0]   rd_even_layer,
+    input  wire [31:0]  rd_addr_even,
+    input  wire [3:0]   rd_odd_layer,
+    input  wire [31:0]  rd_addr_odd,
     output wire [511:0] bank_dout,
-    input  wire         bist_en,
-    input  wire         bist_enable,
-    input  wire         bist_write,
-    input  wire         bist_read,
-    input  wire [7:0]   bist_addr,
-    input  wire [63:0]  bist_din
+    input  wire         bist_en_next,
+    input  wire         bist_op_next,
+    input  wire         bist_read_next,
+    input  wire [7:0]   bist_addr_next,
+    input  wire         bist_data_next,
+    output wire [7:0]   bist_fail
 );
 
     // slot allocation
@@ -162,65 +165,136 @@ module hitmap_store (
         end
     end
 
-    // map registers
-    wire         even_clk;
-    wire         odd_clk;
-    reg  [255:0] even_data;
-    reg  [255:0] odd_data;
+    // MBIST operation registers of each layer
+    // MBIST sends only the next operation into the band. Each layer registers
+    // it in its own channel, in the same cycle as the controller's copy for
+    // the output FIFO macro, and checks its two macros there. The copies are
+    // kept, because synthesis would otherwise merge them into one register
+    // whose nets run into every channel.
+    wire [3:0]  layer_bist_en;
+    wire [3:0]  layer_bist_enable;
+    wire [3:0]  layer_bist_write;
+    wire [3:0]  layer_bist_read;
+    wire [31:0] layer_bist_addr;
+    wire [3:0]  layer_bist_data;
+    wire [3:0]  layer_check;
+    wire [3:0]  layer_check_expect;
 
-    clock_gate u_even_gate (
-        .clk         (clk),
-        .enable      (even_load),
-        .test_enable (test_enable),
-        .gclk        (even_clk)
-    );
+    genvar layer;
+    generate
+        for (layer = 0; layer < 4; layer = layer + 1) begin : g_layer
+            (* keep *) reg       op_en;
+            (* keep *) reg       op_enable;
+            (* keep *) reg       op_write;
+            (* keep *) reg       op_read;
+            (* keep *) reg [7:0] op_addr;
+            (* keep *) reg       op_data;
+            (* keep *) reg       check_data;
+            (* keep *) reg       check_expect;
+            (* keep *) reg       check_groups;
+            (* keep *) reg       group_expect;
 
-    clock_gate u_odd_gate (
-        .clk         (clk),
-        .enable      (odd_load),
-        .test_enable (test_enable),
-        .gclk        (odd_clk)
-    );
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    op_en <= 1'b0;
+                    op_enable <= 1'b0;
+                    op_write <= 1'b0;
+                    op_read <= 1'b0;
+                    op_addr <= 8'd0;
+                    op_data <= 1'b0;
+                end else begin
+                    op_en <= bist_en_next;
+                    if (bist_op_next) begin
+                        op_enable <= 1'b1;
+                        op_write <= !bist_read_next;
+                        op_read <= bist_read_next;
+                        op_addr <= bist_addr_next;
+                        op_data <= bist_data_next;
+                    end else begin
+                        op_enable <= 1'b0;
+                        op_write <= 1'b0;
+                        op_read <= 1'b0;
+                    end
+                end
+            end
 
-    always @(posedge even_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            even_data <= 256'd0;
-        end else begin
-            even_data <= map_word;
+            // compare timing, as in the controller
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    check_data <= 1'b0;
+                    check_expect <= 1'b0;
+                    check_groups <= 1'b0;
+                    group_expect <= 1'b0;
+                end else begin
+                    check_data <= op_read;
+                    check_expect <= op_data;
+                    check_groups <= check_data;
+                    group_expect <= check_expect;
+                end
+            end
+
+            assign layer_bist_en[layer] = op_en;
+            assign layer_bist_enable[layer] = op_enable;
+            assign layer_bist_write[layer] = op_write;
+            assign layer_bist_read[layer] = op_read;
+            assign layer_bist_addr[8*layer +: 8] = op_addr;
+            assign layer_bist_data[layer] = op_data;
+            assign layer_check[layer] = check_groups;
+            assign layer_check_expect[layer] = group_expect;
         end
-    end
+    endgenerate
 
-    always @(posedge odd_clk or negedge rst_n) begin
-        if (!rst_n) begin
-            odd_data <= 256'd0;
-        end else begin
-            odd_data <= map_word;
-        end
-    end
-
-    // banks, search reads first
-    wire [7:0] even_addr = rd_even ? rd_addr_even : {even_slot, even_second};
-    wire [7:0] odd_addr = rd_odd ? rd_addr_odd : {odd_slot, odd_second};
-
+    // banks, each with its own write data register and clock gate
+    // A shared gated clock would fan out into all four channels, so every
+    // bank's 64 data bits get a gate of their own beside them.
     genvar bank;
     generate
         for (bank = 0; bank < 8; bank = bank + 1) begin : g_bank
+            localparam LAYER = bank / 2;
             localparam ODD_BANK = (bank % 2 == 1);
 
-            sram_hitmap u_sram (
+            wire        read = ODD_BANK ? rd_odd_layer[LAYER] : rd_even_layer[LAYER];
+            wire [7:0]  read_addr = ODD_BANK ? rd_addr_odd[8*LAYER +: 8] : rd_addr_even[8*LAYER +: 8];
+            wire        write_pending = ODD_BANK ? odd_full : even_full;
+            wire [7:0]  write_addr = ODD_BANK ? {odd_slot, odd_second} : {even_slot, even_second};
+            wire        data_clk;
+            reg  [63:0] write_data;
+
+            clock_gate u_data_gate (
                 .clk         (clk),
-                .enable      (ODD_BANK ? (rd_odd || odd_full) : (rd_even || even_full)),
-                .write       (ODD_BANK ? odd_write : even_write),
-                .read        (ODD_BANK ? rd_odd : rd_even),
-                .addr        (ODD_BANK ? odd_addr : even_addr),
-                .din         (ODD_BANK ? odd_data[64 * (bank / 2) +: 64] : even_data[64 * (bank / 2) +: 64]),
-                .dout        (bank_dout[64 * bank +: 64]),
-                .bist_en     (bist_en),
-                .bist_enable (bist_enable),
-                .bist_write  (bist_write),
-                .bist_read   (bist_read),
-                .bist_addr   (bist_addr),
-                .bist_din    (bist_din)
+                .enable      (ODD_BANK ? odd_load : even_load),
+                .test_enable (test_enable),
+                .gclk        (data_clk)
+            );
+
+            always @(posedge data_clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    write_data <= 64'd0;
+                end else begin
+                    write_data <= map_word[64*LAYER +: 64];
+                end
+            end
+
+            sram_hitmap u_sram (
+                .clk           (clk),
+                .rst_n         (rst_n),
+                .read          (read),
+                .read_addr     (read_addr),
+                .write_pending (write_pending),
+                .write_addr    (write_addr),
+                .din           (write_data),
+                .dout          (bank_dout[64 * bank +: 64]),
+                .bist_en       (layer_bist_en[LAYER]),
+                .bist_enable   (layer_bist_enable[LAYER]),
+                .bist_write    (layer_bist_write[LAYER]),
+                .bist_read     (layer_bist_read[LAYER]),
+                .bist_addr     (layer_bist_addr[8*LAYER +: 8]),
+                .bist_din      ({64{layer_bist_data[LAYER]}}),
+                .check         (layer_check[LAYER]),
+                .check_expect  (layer_check_expect[LAYER]),
+                .fail          (bist_fail[bank])
             );
         end
     endgenerate

@@ -202,16 +202,24 @@ module lichen_core #(
     wire [6:0]   tag_data;
     wire         slot_free;
     wire         rd_even;
-    wire [7:0]   rd_addr_even;
     wire         rd_odd;
-    wire [7:0]   rd_addr_odd;
+    wire [3:0]   rd_even_layer;
+    wire [31:0]  rd_addr_even;
+    wire [3:0]   rd_odd_layer;
+    wire [31:0]  rd_addr_odd;
     wire [511:0] bank_dout;
     wire         bist_en;
     wire         bist_enable;
     wire         bist_write;
     wire         bist_read;
     wire [7:0]   bist_addr;
-    wire [63:0]  bist_din;
+    wire [31:0]  bist_din;
+    wire         bist_en_next;
+    wire         bist_op_next;
+    wire         bist_read_next;
+    wire [7:0]   bist_addr_next;
+    wire         bist_data_next;
+    wire [7:0]   hitmap_fail;
 
     hitmap_store u_hitmap_store (
         .clk            (clk_core),
@@ -232,16 +240,18 @@ module lichen_core #(
         .tag_data       (tag_data),
         .slot_free      (slot_free),
         .rd_even        (rd_even),
-        .rd_addr_even   (rd_addr_even),
         .rd_odd         (rd_odd),
+        .rd_even_layer  (rd_even_layer),
+        .rd_addr_even   (rd_addr_even),
+        .rd_odd_layer   (rd_odd_layer),
         .rd_addr_odd    (rd_addr_odd),
         .bank_dout      (bank_dout),
-        .bist_en        (bist_en),
-        .bist_enable    (bist_enable),
-        .bist_write     (bist_write),
-        .bist_read      (bist_read),
-        .bist_addr      (bist_addr),
-        .bist_din       (bist_din)
+        .bist_en_next   (bist_en_next),
+        .bist_op_next   (bist_op_next),
+        .bist_read_next (bist_read_next),
+        .bist_addr_next (bist_addr_next),
+        .bist_data_next (bist_data_next),
+        .bist_fail      (hitmap_fail)
     );
 
     // window search
@@ -273,8 +283,10 @@ module lichen_core #(
         .tag_data         (tag_data),
         .slot_free        (slot_free),
         .rd_even          (rd_even),
-        .rd_addr_even     (rd_addr_even),
         .rd_odd           (rd_odd),
+        .rd_even_layer    (rd_even_layer),
+        .rd_addr_even     (rd_addr_even),
+        .rd_odd_layer     (rd_odd_layer),
         .rd_addr_odd      (rd_addr_odd),
         .bank_dout        (bank_dout),
         .free_places      (free_places),
@@ -401,7 +413,7 @@ module lichen_core #(
         .bist_write    (bist_write),
         .bist_read     (bist_read),
         .bist_addr     (bist_addr),
-        .bist_din      (bist_din[31:0]),
+        .bist_din      (bist_din),
         .bist_dout     (segment_bist_dout)
     );
 
@@ -540,20 +552,25 @@ module lichen_core #(
     );
 
     mbist u_mbist (
-        .clk           (clk_core),
-        .rst_n         (core_rst_n),
-        .start         (mbist_start),
-        .busy          (mbist_busy),
-        .done          (mbist_done),
-        .fail          (mbist_fail),
-        .bist_en       (bist_en),
-        .bist_enable   (bist_enable),
-        .bist_write    (bist_write),
-        .bist_read     (bist_read),
-        .bist_addr     (bist_addr),
-        .bist_din      (bist_din),
-        .hitmap_dout   (bank_dout),
-        .segment_dout  (segment_bist_dout)
+        .clk            (clk_core),
+        .rst_n          (core_rst_n),
+        .start          (mbist_start),
+        .busy           (mbist_busy),
+        .done           (mbist_done),
+        .fail           (mbist_fail),
+        .bist_en        (bist_en),
+        .bist_enable    (bist_enable),
+        .bist_write     (bist_write),
+        .bist_read      (bist_read),
+        .bist_addr      (bist_addr),
+        .bist_din       (bist_din),
+        .bist_en_next   (bist_en_next),
+        .bist_op_next   (bist_op_next),
+        .bist_read_next (bist_read_next),
+        .bist_addr_next (bist_addr_next),
+        .bist_data_next (bist_data_next),
+        .hitmap_fail    (hitmap_fail),
+        .segment_dout   (segment_bist_dout)
     );
 
 endmodule

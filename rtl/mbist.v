@@ -1,10 +1,10 @@
 // We run March C- on all nine macros at once through their BIST ports, in six
 // elements: up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0 and down r0. One
-// operation a cycle is issued from flops to the eight hit-map banks, which
-// share one set of BIST inputs, and to the output FIFO macro, which takes the
-// low 32 data bits. Read data are reduced to some-zero and all-zeros flags in
-// the cycle after the read, checked against the background for each macro in
-// the next, and collected into every macro's own fail bit in the third.
+// operation a cycle goes out to the output FIFO macro from flops here and to
+// the macro band as the next operation, which each layer registers in its own
+// channel in the same cycle. Read data are reduced to some-zero and all-zeros
+// flags in the cycle after the read and checked against the background in the
+// next, beside each macro, and its fail bit is collected here in the third.
 module mbist (
     input  wire         clk,
     input  wire         rst_n,
@@ -17,12 +17,16 @@ module mbist (
     output reg          bist_write,
     output reg          bist_read,
     output reg  [7:0]   bist_addr,
-    output wire [63:0]  bist_din,
-    input  wire [511:0] hitmap_dout,
+    output wire [31:0]  bist_din,
+    output wire         bist_en_next,
+    output wire         bist_op_next,
+    output wire         bist_read_next,
+    output wire [7:0]   bist_addr_next,
+    output wire         bist_data_next,
+    input  wire [7:0]   hitmap_fail,
     input  wire [31:0]  segment_dout
 );
 
-    genvar bank;
     genvar group;
 
     // sequence position
@@ -45,10 +49,10 @@ module mbist (
     reg         check_expect;
     reg         check_groups;
     reg         group_expect;
-    reg  [35:0] group_some_zero;
-    reg  [35:0] group_zeros;
+    reg  [3:0]  group_some_zero;
+    reg  [3:0]  group_zeros;
     reg         check_macros;
-    reg  [8:0]  macro_fail;
+    reg         segment_fail;
     reg  [8:0]  fail_seen;
     wire        pipeline_empty = !sequencing && !bist_read && !check_data && !check_groups && !check_macros;
 
@@ -94,7 +98,10 @@ module mbist (
         end
     end
 
-    // operation registers at the macro pins
+    // Operation registers at the output FIFO macro's pins. They and the
+    // compare timing below are kept apart from the band's copies, which
+    // synthesis would otherwise take for them.
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             bist_enable <= 1'b0;
@@ -115,39 +122,38 @@ module mbist (
         end
     end
 
-    assign bist_din = {64{bist_data}};
+    assign bist_din = {32{bist_data}};
 
-    // The macros' clock-to-output takes most of the cycle, so each group of
-    // read data only registers whether some bit reads zero and whether all
-    // read zero, two gate levels from the pins. The first flag is kept in that
-    // sense because its last gate then has no stack of four series
-    // transistors to drive the wire to its register. The expected background
-    // is applied in the next cycle, once for each macro, so that no group
-    // register shares a load with another macro's. The hit-map banks are
-    // checked in 16-bit groups, and the output FIFO macro, whose outputs come
-    // about 0.25 ns later from further away, in 8-bit groups.
-    wire [35:0] some_zero;
-    wire [35:0] all_zeros;
+    // next operation for the band
+    assign bist_en_next = busy ? !pipeline_empty : start;
+    assign bist_op_next = sequencing;
+    assign bist_read_next = op_read;
+    assign bist_addr_next = address;
+    assign bist_data_next = op_data;
+
+    // The output FIFO macro's outputs come late and from afar, so each 8-bit
+    // group only registers whether some bit reads zero and whether all read
+    // zero, and the expected background is applied in the next cycle. The
+    // hit-map banks are checked the same way beside their pins.
+    wire [3:0] some_zero;
+    wire [3:0] all_zeros;
 
     generate
-        for (group = 0; group < 32; group = group + 1) begin : g_bank_group
-            assign some_zero[group] = ~&hitmap_dout[16*group +: 16];
-            assign all_zeros[group] = ~|hitmap_dout[16*group +: 16];
-        end
         for (group = 0; group < 4; group = group + 1) begin : g_segment_group
-            assign some_zero[32 + group] = ~&segment_dout[8*group +: 8];
-            assign all_zeros[32 + group] = ~|segment_dout[8*group +: 8];
+            assign some_zero[group] = ~&segment_dout[8*group +: 8];
+            assign all_zeros[group] = ~|segment_dout[8*group +: 8];
         end
     endgenerate
 
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_data <= 1'b0;
             check_expect <= 1'b0;
             check_groups <= 1'b0;
             group_expect <= 1'b0;
-            group_some_zero <= 36'd0;
-            group_zeros <= 36'd0;
+            group_some_zero <= 4'd0;
+            group_zeros <= 4'd0;
         end else begin
             check_data <= bist_read;
             check_expect <= bist_data;
@@ -158,36 +164,24 @@ module mbist (
         end
     end
 
-    // mismatch by macro, banks 0 to 7 and then the output FIFO macro
-    wire [8:0] macro_mismatch;
-
-    generate
-        for (bank = 0; bank < 9; bank = bank + 1) begin : g_bank
-            wire [3:0] some_zero_groups = group_some_zero[4*bank +: 4];
-            wire [3:0] zero_groups = group_zeros[4*bank +: 4];
-
-            assign macro_mismatch[bank] = check_groups && (group_expect ? (|some_zero_groups) : !(&zero_groups));
-        end
-    endgenerate
-
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             check_macros <= 1'b0;
-            macro_fail <= 9'd0;
+            segment_fail <= 1'b0;
         end else begin
             check_macros <= check_groups;
-            macro_fail <= macro_mismatch;
+            segment_fail <= check_groups && (group_expect ? (|group_some_zero) : !(&group_zeros));
         end
     end
 
-    // fail bits
+    // fail bits, banks 0 to 7 and then the output FIFO macro
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             fail_seen <= 9'd0;
         end else if (!busy) begin
             fail_seen <= 9'd0;
         end else begin
-            fail_seen <= fail_seen | macro_fail;
+            fail_seen <= fail_seen | {segment_fail, hitmap_fail};
         end
     end
 

@@ -17,9 +17,11 @@ module window_read #(
     input  wire [6:0]               tag_data,
     output reg                      slot_free,
     output reg                      rd_even,
-    output reg  [7:0]               rd_addr_even,
     output reg                      rd_odd,
-    output reg  [7:0]               rd_addr_odd,
+    output wire [3:0]               rd_even_layer,
+    output wire [31:0]              rd_addr_even,
+    output wire [3:0]               rd_odd_layer,
+    output wire [31:0]              rd_addr_odd,
     input  wire [511:0]             bank_dout,
     input  wire [7:0]               free_places,
     output wire [3:0]               reserve_count,
@@ -141,8 +143,8 @@ module window_read #(
     wire entry_free = !entry_valid || (enter && entry_last);
 
     // Word registers at the macro pins
-    reg  [255:0] word_even;
-    reg  [255:0] word_odd;
+    wire [255:0] word_even;
+    wire [255:0] word_odd;
     reg          load_even;
     reg          load_odd;
     reg  [3:0]   age_even;
@@ -209,6 +211,24 @@ module window_read #(
     // twelve free cycles a slice.
     wire        reread = enter && !entry_last && !issue_scheduled;
 
+    // Read address of each bank group, taken from the first choice that reads it
+    wire       take_even = (replay && replay_even) || (window_replay && window_even)
+        || (!replay && issue_scheduled && schedule_even);
+    wire       take_odd = (replay && replay_odd) || (window_replay && window_odd)
+        || (!replay && issue_scheduled && schedule_odd);
+    wire [7:0] next_addr_even = (replay && replay_even) ? {entry_slot, (entry_block >= 4'd7)}
+        : (window_replay && window_even) ? {window_slot, (window_block >= 4'd7)}
+        : {read_slot, (read_block >= 4'd7)};
+    wire [7:0] next_addr_odd = (replay && replay_odd) ? {entry_slot, (entry_block >= 4'd11)}
+        : (window_replay && window_odd) ? {window_slot, (window_block >= 4'd11)}
+        : {read_slot, (read_block >= 4'd11)};
+    wire       next_rd_even = replay ? replay_even
+        : window_replay ? window_even
+        : (issue_scheduled && schedule_even) || reread;
+    wire       next_rd_odd = replay ? replay_odd
+        : window_replay ? window_odd
+        : (issue_scheduled && schedule_odd) || reread;
+
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             read_slot <= 7'd0;
@@ -216,76 +236,143 @@ module window_read #(
             read_ahead <= 2'd0;
             issue_token <= 1'b0;
             data_token <= 1'b0;
-            rd_even <= 1'b0;
-            rd_addr_even <= 8'd0;
-            rd_odd <= 1'b0;
-            rd_addr_odd <= 8'd0;
         end else begin
             issue_token <= issue;
             data_token <= issue_token && !replay && !window_replay;
             if (replay) begin
                 {read_slot, read_block} <= entry_following;
                 read_ahead <= 2'd1;
-                rd_even <= replay_even;
-                rd_odd <= replay_odd;
             end else if (window_replay) begin
                 {read_slot, read_block} <= window_following;
                 read_ahead <= 2'd1;
-                rd_even <= window_even;
-                rd_odd <= window_odd;
             end else begin
                 if (issue_scheduled) begin
                     {read_slot, read_block} <= read_following;
                 end
                 read_ahead <= read_ahead + {1'b0, issue_scheduled} - {1'b0, consume};
-                rd_even <= (issue_scheduled && schedule_even) || reread;
-                rd_odd <= (issue_scheduled && schedule_odd) || reread;
-            end
-            if (replay && replay_even) begin
-                rd_addr_even <= {entry_slot, (entry_block >= 4'd7)};
-            end else if (window_replay && window_even) begin
-                rd_addr_even <= {window_slot, (window_block >= 4'd7)};
-            end else if (!replay && issue_scheduled && schedule_even) begin
-                rd_addr_even <= {read_slot, (read_block >= 4'd7)};
-            end
-            if (replay && replay_odd) begin
-                rd_addr_odd <= {entry_slot, (entry_block >= 4'd11)};
-            end else if (window_replay && window_odd) begin
-                rd_addr_odd <= {window_slot, (window_block >= 4'd11)};
-            end else if (!replay && issue_scheduled && schedule_odd) begin
-                rd_addr_odd <= {read_slot, (read_block >= 4'd11)};
             end
         end
     end
 
+    // Read registers of each layer
+    // Every layer has its own copy of the read strobes and addresses, which
+    // sits in its channel and drives only that layer's macro pins. The copies
+    // are kept, since synthesis would merge them back into one register whose
+    // nets fan out into all four channels. rd_even and rd_odd are a fifth copy
+    // for the write control and the word ages below the band.
+    (* keep *)
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            rd_even <= 1'b0;
+            rd_odd <= 1'b0;
+        end else begin
+            rd_even <= next_rd_even;
+            rd_odd <= next_rd_odd;
+        end
+    end
+
+    generate
+        for (layer = 0; layer < 4; layer = layer + 1) begin : g_read_layer
+            (* keep *) reg       read_even;
+            (* keep *) reg       read_odd;
+            (* keep *) reg [7:0] address_even;
+            (* keep *) reg [7:0] address_odd;
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    read_even <= 1'b0;
+                    read_odd <= 1'b0;
+                    address_even <= 8'd0;
+                    address_odd <= 8'd0;
+                end else begin
+                    read_even <= next_rd_even;
+                    read_odd <= next_rd_odd;
+                    if (take_even) begin
+                        address_even <= next_addr_even;
+                    end
+                    if (take_odd) begin
+                        address_odd <= next_addr_odd;
+                    end
+                end
+            end
+
+            assign rd_even_layer[layer] = read_even;
+            assign rd_odd_layer[layer] = read_odd;
+            assign rd_addr_even[8*layer +: 8] = address_even;
+            assign rd_addr_odd[8*layer +: 8] = address_odd;
+        end
+    endgenerate
+
     // Word registers at the macro pins. Data that were read before a replay
     // still land here, which is harmless because the replay reads every bank
-    // that the restarted block uses.
+    // that the restarted block uses. Each layer loads from its own read
+    // strobes, so no load enable crosses between channels.
+    (* keep *)
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             load_even <= 1'b0;
             load_odd <= 1'b0;
-            word_even <= 256'd0;
-            word_odd <= 256'd0;
-            age_even <= AGE_LIMIT;
-            age_odd <= AGE_LIMIT;
         end else begin
             load_even <= rd_even;
             load_odd <= rd_odd;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            age_even <= AGE_LIMIT;
+            age_odd <= AGE_LIMIT;
+        end else begin
             if (load_even) begin
-                word_even <= {bank_dout[447:384], bank_dout[319:256], bank_dout[191:128], bank_dout[63:0]};
                 age_even <= 4'd2;
             end else if (age_even != AGE_LIMIT) begin
                 age_even <= age_even + 4'd1;
             end
             if (load_odd) begin
-                word_odd <= {bank_dout[511:448], bank_dout[383:320], bank_dout[255:192], bank_dout[127:64]};
                 age_odd <= 4'd2;
             end else if (age_odd != AGE_LIMIT) begin
                 age_odd <= age_odd + 4'd1;
             end
         end
     end
+
+    generate
+        for (layer = 0; layer < 4; layer = layer + 1) begin : g_word_layer
+            (* keep *) reg load_even_layer;
+            (* keep *) reg load_odd_layer;
+            reg [63:0]     held_even;
+            reg [63:0]     held_odd;
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    load_even_layer <= 1'b0;
+                    load_odd_layer <= 1'b0;
+                end else begin
+                    load_even_layer <= rd_even_layer[layer];
+                    load_odd_layer <= rd_odd_layer[layer];
+                end
+            end
+
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    held_even <= 64'd0;
+                    held_odd <= 64'd0;
+                end else begin
+                    if (load_even_layer) begin
+                        held_even <= bank_dout[128*layer +: 64];
+                    end
+                    if (load_odd_layer) begin
+                        held_odd <= bank_dout[128*layer + 64 +: 64];
+                    end
+                end
+            end
+
+            assign word_even[64*layer +: 64] = held_even;
+            assign word_odd[64*layer +: 64] = held_odd;
+        end
+    endgenerate
 
     // Windows of the block. Layers 0 and 1 are needed only at positions 13
     // to 34, for the seeds and their partners.
