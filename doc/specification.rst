@@ -545,6 +545,9 @@ MBIST runs March C- (up w0; up r0,w1; up r1,w0; down r0,w1; down r1,w0;
 down r0) on all nine macros at once through their BIST ports. They all hold
 256 words, so one address counter serves them. The two-port macro is tested
 through port A; its port B read path is covered by the functional runs.
+MBIST sends only the next operation into the macro band. Each layer registers
+it in its own channel and compares the read data of its two macros there, and
+one fail bit a macro comes back, so no BIST net runs between channels.
 
 Spares and decap
 ~~~~~~~~~~~~~~~~
