@@ -30,6 +30,7 @@ foreach inst [insts_of $hitmap_macro] {
 }
 set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
 set channel_boxes {}
+set neighbour_layers {}
 foreach {bank_even bank_odd} $banks layer {0 1 2 3} {
     set x0 [expr {[[$bank_even getBBox] xMax] + $halo}]
     set x1 [expr {[[$bank_odd getBBox] xMin] - $halo}]
@@ -74,8 +75,10 @@ foreach {bank_even bank_odd} $banks layer {0 1 2 3} {
     lappend channel_boxes [list $x0 $y0 $x1 $y1]
 }
 
-# A cell at the pins of several layers' banks, such as a shared control
-# driver, stays where the placer puts it.
+# A cell at the pins of several layers' banks, or one that drives or reads
+# the channel cells of several layers, such as a shared write address
+# register, goes below the band, since a net between two channels runs down
+# one and up the other anyway.
 set channel_cells {}
 foreach box $channel_boxes layer {0 1 2 3} {
     set members {}
@@ -87,7 +90,42 @@ foreach box $channel_boxes layer {0 1 2 3} {
     lappend channel_cells [list {*}$box $members]
     puts "place: [llength $members] cells at the pins of layer $layer's banks go into its channel"
 }
-puts "place: [llength [lmap inst [array names layers_of] {expr {[llength $layers_of($inst)] > 1 ? $inst : [continue]}}]] cells at the pins of several layers stay free"
+set shared {}
+foreach inst [array names layers_of] {
+    if {[llength $layers_of($inst)] > 1} {
+        lappend shared $inst
+    }
+}
+array set member_layer {}
+foreach inst [array names layers_of] {
+    if {[llength $layers_of($inst)] == 1} {
+        set member_layer($inst) $layers_of($inst)
+    }
+}
+foreach inst [array names member_layer] {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"
+            || [llength [$net getITerms]] > 16} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {[info exists member_layer($neighbour)] || ![[$neighbour getMaster] isCore]} {
+                continue
+            }
+            dict lappend neighbour_layers $neighbour $member_layer($inst)
+        }
+    }
+}
+dict for {inst layers} $neighbour_layers {
+    if {[llength [lsort -unique $layers]] > 1} {
+        lappend shared $inst
+    }
+}
+set shared [lsort -unique $shared]
+set below_band [expr {round(($floorplan(band_y0) - $channel_reach - $floorplan(halo)) * $dbu)}]
+puts "place: [llength $shared] cells shared by several layers' channels go below the band"
 
 # Placement
 # Timing-driven mode stays off on this kit. The density of 0.60 leaves the
@@ -106,11 +144,14 @@ foreach channel $channel_cells {
         $inst setPlacementStatus FIRM
     }
 }
+foreach inst $shared {
+    lassign [$inst getLocation] x y
+    $inst setLocation $x [expr {min($y, $below_band - [[$inst getMaster] getHeight])}]
+    $inst setPlacementStatus FIRM
+}
 global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
-foreach channel $channel_cells {
-    foreach inst [lindex $channel 4] {
-        $inst setPlacementStatus PLACED
-    }
+foreach inst [concat $shared {*}[lmap channel $channel_cells {lindex $channel 4}]] {
+    $inst setPlacementStatus PLACED
 }
 
 # Flops beside their pads
