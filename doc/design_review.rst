@@ -213,13 +213,26 @@ the design was built, after both reviews.
        east link branch (3.3 to 3.6 ns of insertion) behind a weak gate and
        465 um of wire to the pad.
      - serious
-     - Open. The pad moves to the west end of the south edge, nearest the
-       hit_clk pad, the flag flop and its pad driver are placed beside it,
-       and the flop gets a short branch of its own from the west link mux.
-       It still misses by 0.62 ns after the clock tree, since the 16 mA pad
-       takes 3.58 ns at 5 pF. A kit mux as the EXTEST select would gain
-       0.20 ns, and removing the select 0.37 ns at most.
-     - sign-off timing, func mode; signoff/pending
+     - Open. The pad sits at the west end of the south edge, nearest the
+       hit_clk pad, and the flag flop (``u_core.u_flag_out.u_pad_flop``)
+       and the EXTEST select (``u_core.u_boundary_scan.u_overflow_select``)
+       are kit cells placed beside it, the flop on a short branch of its
+       own from the west link mux. The select is an ``sg13g2_mux2_2`` in
+       place of the ``o21ai_1`` that synthesis chose. The 16 mA pad stays,
+       because at 5 pF it is the kit's fastest output pad (3.40 ns at the
+       slow corner, against 3.54 ns for 30 mA and 5.31 ns for 4 mA).
+
+       The budget leaves 10 - 4.5 - 0.30 = 5.20 ns. From the slow-corner
+       Liberty with the 5% derate, the board driver and the hit_clk pad
+       take 0.44 ns, the west mux and the branch 0.74 ns, the flop 0.39 ns,
+       the mux 0.30 ns and the pad at 5 pF 3.67 ns: 5.55 ns, so the flag is
+       expected to miss by 0.35 ns after the clock tree (0.33 ns with the
+       flow's buffer ahead of the pad). An ``sg13g2_mux2_2`` as the west
+       link mux would gain 0.04 ns, a flag flop left out of scan 0.06 ns,
+       and a flag branch taken straight from the hit_clk pad, which leaves
+       the flag flops unclocked in scan, 0.23 ns more.
+     - sign-off timing, func mode; signoff/pending; run record "Overflow
+       and TDO beside their pads"
    * - D6
      - rst_n is timed twice at the reset synchronizers: removal against the
        balanced core tree (4.3 to 4.7 ns of insertion) needs delay in front

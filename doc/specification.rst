@@ -386,22 +386,29 @@ drives only the west mux and one buffer to the east branch, so its edge stays
 sharp.
 
 The overflow flop sits beside its pad, so its budget is mostly the two pads
-and the distance between them. At the slow corner with the 5% derate the
-hit_clk pad takes 0.44 ns, the west mux and the 1 mm branch to the overflow
-pad 0.83 ns, the flop 0.47 ns, the EXTEST mux and the pad driver 0.57 ns and
-the 16 mA pad at 5 pF 3.58 ns. That is 5.89 ns against the 5.2 ns that the
-budget leaves after uncertainty, so the flag misses by about 0.7 ns after the
-clock tree stage. A flop at the hit_clk pad instead, with the driver sending
-the data the 1 mm, does worse (about 1.1 ns short), because the pad then sees
-the wire's slow edge.
+and the distance between them. The flop and the EXTEST select in front of the
+pad are kit cells (an ``sg13g2_dfrbpq_2`` and an ``sg13g2_mux2_2``), so that
+the flow finds them by name and synthesis cannot map the select to a weak
+gate. At the slow corner with the 5% derate the board driver and the hit_clk
+pad take 0.44 ns, the west mux and the 1 mm branch to the overflow pad
+0.74 ns, the flop 0.39 ns, the select 0.30 ns and the 16 mA pad at 5 pF
+3.67 ns. That is 5.55 ns against the 5.2 ns that the budget leaves after
+uncertainty, so the flag is expected to miss by about 0.35 ns after the clock
+tree stage. The 16 mA pad is the kit's fastest at this load, and the 30 mA
+pad is faster only from about 8 pF. A flop at the hit_clk pad instead, with
+the driver sending the data the 1 mm, does worse (about 1.1 ns short),
+because the pad then sees the wire's slow edge.
 
 TDO changes on the falling edge of TCK. Its output budget is counted against
 the next rising edge, at which the next chip on the module samples it. The
 TDO and TDO enable flops sit beside the tdo pad, one slot from the tck pad,
 and take their clock from an inverter at the tck pad, off the TCK tree. Even
 so the budget leaves 1.0 ns after uncertainty, while the falling edge through
-the tck pad takes 1.07 ns, the inverter and flop 0.51 ns and the tristate pad
-at 5 pF 3.76 ns, so tdo misses by about 4.3 ns at the slow corner.
+the board driver and the tck pad takes 1.08 ns, the inverter, the flop and
+its output inverter 0.52 ns and the 16 mA three-state pad at 5 pF 3.74 ns,
+so tdo misses by about 4.3 ns at the slow corner. The 16 mA three-state pad
+is the kit's fastest at 5 pF (the 30 mA one takes 0.14 ns more), and the two
+pads alone would miss by 3.8 ns.
 
 Crossings
 ~~~~~~~~~

@@ -87,7 +87,16 @@ module boundary_scan (
     endgenerate
 
     assign seg_valid_pin = extest ? cell_update[28] : seg_valid_func;
-    assign overflow_pin = extest ? cell_update[37] : overflow_func;
+
+    // The overflow select is a kit mux of the larger size, since its delay
+    // counts against the flag's output budget (design review D5). Inferred,
+    // it mapped to an o21ai that has no stronger size.
+    sg13g2_mux2_2 u_overflow_select (
+        .A0 (overflow_func),
+        .A1 (cell_update[37]),
+        .S  (extest),
+        .X  (overflow_pin)
+    );
 
     // seg_clk carries clk_link, so its multiplexer is a clock cell
     clock_mux u_seg_clk_mux (

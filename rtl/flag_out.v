@@ -3,7 +3,7 @@ module flag_out (
     input  wire clk_link,
     input  wire link_rst_n,
     input  wire flag_core,
-    output reg  flag_pin
+    output wire flag_pin
 );
 
     wire flag_link;
@@ -15,12 +15,13 @@ module flag_out (
         .q     (flag_link)
     );
 
-    always @(posedge clk_link or negedge link_rst_n) begin
-        if (!link_rst_n) begin
-            flag_pin <= 1'b0;
-        end else begin
-            flag_pin <= flag_link;
-        end
-    end
+    // The pad flop is a kit cell, so that the flow finds it by name and
+    // places it beside the overflow pad (design review D5).
+    sg13g2_dfrbpq_2 u_pad_flop (
+        .CLK     (clk_link),
+        .RESET_B (link_rst_n),
+        .D       (flag_link),
+        .Q       (flag_pin)
+    );
 
 endmodule

@@ -114,3 +114,53 @@ What failed or went unchecked
 * clk_core slack moved with the new placement (worst window_read path
   -0.55 to -0.93 ns), and only two netlists were compared.
 * The jtag and mbist modes and routing were not run with this change.
+
+Kit cells at the overflow pad
+-----------------------------
+
+The EXTEST select and the flag flop are now kit cells in the RTL
+(``u_core.u_boundary_scan.u_overflow_select``, an ``sg13g2_mux2_2``, and
+``u_core.u_flag_out.u_pad_flop``). We timed the change on the clock tree
+database of the full run of 9a6c95f, which missed by 0.591 ns, by putting
+the mux in place of the ``inv_8``, ``o21ai_1`` and ``buf_8`` in a session of
+its own (slow corner, placement parasitics). The other rows add their change
+to the one above, and none of them is built.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Change (slow corner)
+     - overflow setup (ns)
+   * - none (9a6c95f after the clock tree)
+     - -0.591
+   * - ``sg13g2_mux2_2`` select driving the pad
+     - -0.351
+   * - the same with the flow's ``sg13g2_buf_8`` ahead of the pad
+     - -0.331
+   * - ``sg13g2_mux2_2`` as the west link mux
+     - -0.294
+   * - plain ``sg13g2_dfrbpq_2`` flag flop, out of scan
+     - -0.230
+   * - flag branch from the hit_clk pad, not the west mux
+     - +0.004
+
+The path with the select alone::
+
+    0.297 ^ hit_clk (board driver, sg13g2_buf_4)
+    0.441 ^ u_pad_hit_clk/p2c
+    0.699 ^ u_core.u_link_west_clock_mux.u_cell/X (sg13g2_mux2_1)
+    1.183 ^ flag flop CLK, after clkflag_0 and clkflag_1
+    1.576 ^ flag flop Q (sg13g2_sdfrbpq_2 after scan insertion)
+    1.878 ^ exp_select/X (sg13g2_mux2_2)
+    5.551 ^ u_pad_overflow/pad (sg13g2_IOPadOut16mA, 5 pF), against 5.200
+
+The 16 mA pad keeps its place. At 5 pF and the slow corner its Liberty table
+gives 3.40 ns for a sharp input edge, the 30 mA pad 3.54 ns and the 4 mA pad
+5.31 ns. The mux's edge (0.23 ns) costs the pad about 0.09 ns of that, which
+the flow's ``buf_8`` mostly wins back.
+
+The last row leaves the flag's three flops without a clock in the scan
+modes, because the tester holds hit_clk low, so they would leave the chains.
+Even with every row the flag closes by only 4 ps. The RTL change has not been
+run through the flow yet, the other rows are not built, and every figure
+rests on placement parasitics.

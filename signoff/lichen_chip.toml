@@ -176,7 +176,7 @@ reason = "rst_n is asserted at once and released through a two-flop reset synchr
 
 [[crossing]]
 scheme = "other"
-from = ["clk_core", "hit_clk", "hit_data", "hit_valid", "rst_n", "*flag_out.flag_pin", "*seg_tx.seg_data_out", "*seg_tx.seg_valid_out"]
+from = ["clk_core", "hit_clk", "hit_data", "hit_valid", "rst_n", "*flag_out.u_pad_flop", "*seg_tx.seg_data_out", "*seg_tx.seg_valid_out"]
 to = ["*boundary_scan.cell_shift"]
 reason = "the boundary register samples the pins and the values bound for the output pads at Capture-DR as they stand, as IEEE 1149.1 intends, and the result leaves only through TDO"
 
