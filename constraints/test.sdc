@@ -41,7 +41,9 @@ if {$scan} {
 
 # test clock muxes
 # check_setup counts both clocks at the link flops even with the select held, so the clk_core input of
-# each mux is cut outside the scan modes.
+# each mux is cut outside the scan modes. The kit cell is found inside its wrapper, whatever its size.
 if {!$scan} {
-    set_disable_timing -from A1 -to X [get_cells -filter "ref_name == sg13g2_mux2_1" *u_link_*_clock_mux*]
+    foreach wrapper {u_link_west_clock_mux u_link_east_clock_mux} {
+        set_disable_timing -from A1 -to X [get_cells *.$wrapper.u_cell]
+    }
 }
