@@ -218,19 +218,24 @@ the design was built, after both reviews.
        and the EXTEST select (``u_core.u_boundary_scan.u_overflow_select``)
        are kit cells placed beside it, the flop on a short branch of its
        own from the west link mux. The select is an ``sg13g2_mux2_2`` in
-       place of the ``o21ai_1`` that synthesis chose. The 16 mA pad stays,
-       because at 5 pF it is the kit's fastest output pad (3.40 ns at the
-       slow corner, against 3.54 ns for 30 mA and 5.31 ns for 4 mA).
+       place of the ``o21ai_1`` that synthesis chose. The flop is an
+       ``sg13g2_dfrbpq_1``, which scan insertion turns into an
+       ``sdfrbpq_1``, since the larger size would become the slower
+       ``sdfrbp_2``. The 16 mA pad stays, because at 5 pF it is the kit's
+       fastest output pad (3.40 ns at the slow corner, against 3.54 ns for
+       30 mA and 5.31 ns for 4 mA).
 
-       The budget leaves 10 - 4.5 - 0.30 = 5.20 ns. From the slow-corner
-       Liberty with the 5% derate, the board driver and the hit_clk pad
-       take 0.44 ns, the west mux and the branch 0.74 ns, the flop 0.39 ns,
-       the mux 0.30 ns and the pad at 5 pF 3.67 ns: 5.55 ns, so the flag is
-       expected to miss by 0.35 ns after the clock tree (0.33 ns with the
-       flow's buffer ahead of the pad). An ``sg13g2_mux2_2`` as the west
-       link mux would gain 0.04 ns, a flag flop left out of scan 0.06 ns,
-       and a flag branch taken straight from the hit_clk pad, which leaves
-       the flag flops unclocked in scan, 0.23 ns more.
+       The budget leaves 10 - 4.5 - 0.30 = 5.20 ns. Built through the
+       clock tree on this RTL and timed from the slow-corner Liberty with
+       the 5% derate, the board driver and the hit_clk pad take 0.44 ns,
+       the west mux and the branch 0.75 ns, the flop 0.40 ns, the mux and
+       the flow's buffer ahead of the pad 0.39 ns and the pad at 5 pF
+       3.57 ns. That is 5.55 ns, so the flag misses by 0.35 ns (0.59 ns
+       before). An ``sg13g2_mux2_2`` as the west link mux would gain
+       0.05 ns, the flag flop left out of scan 0.07 ns, and a flag branch
+       taken straight from the hit_clk pad, which leaves the flag flops
+       unclocked in scan, 0.23 ns more. Together they still leave
+       -0.01 ns.
      - sign-off timing, func mode; signoff/pending; run record "Overflow
        and TDO beside their pads"
    * - D6

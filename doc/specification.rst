@@ -387,13 +387,13 @@ sharp.
 
 The overflow flop sits beside its pad, so its budget is mostly the two pads
 and the distance between them. The flop and the EXTEST select in front of the
-pad are kit cells (an ``sg13g2_dfrbpq_2`` and an ``sg13g2_mux2_2``), so that
+pad are kit cells (an ``sg13g2_dfrbpq_1`` and an ``sg13g2_mux2_2``), so that
 the flow finds them by name and synthesis cannot map the select to a weak
 gate. At the slow corner with the 5% derate the board driver and the hit_clk
 pad take 0.44 ns, the west mux and the 1 mm branch to the overflow pad
-0.74 ns, the flop 0.39 ns, the select 0.30 ns and the 16 mA pad at 5 pF
-3.67 ns. That is 5.55 ns against the 5.2 ns that the budget leaves after
-uncertainty, so the flag is expected to miss by about 0.35 ns after the clock
+0.75 ns, the flop 0.40 ns, the select and the pad driver 0.39 ns and the
+16 mA pad at 5 pF 3.57 ns. That is 5.55 ns against the 5.2 ns that the budget
+leaves after uncertainty, so the flag misses by about 0.35 ns after the clock
 tree stage. The 16 mA pad is the kit's fastest at this load, and the 30 mA
 pad is faster only from about 8 pF. A flop at the hit_clk pad instead, with
 the driver sending the data the 1 mm, does worse (about 1.1 ns short),

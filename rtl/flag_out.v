@@ -16,8 +16,10 @@ module flag_out (
     );
 
     // The pad flop is a kit cell, so that the flow finds it by name and
-    // places it beside the overflow pad (design review D5).
-    sg13g2_dfrbpq_2 u_pad_flop (
+    // places it beside the overflow pad (design review D5). It takes the
+    // smaller size because scan insertion turns it into sdfrbpq_1, while
+    // the larger one would become the slower sdfrbp_2.
+    sg13g2_dfrbpq_1 u_pad_flop (
         .CLK     (clk_link),
         .RESET_B (link_rst_n),
         .D       (flag_link),

@@ -50,8 +50,8 @@ lines that matter.
      - clk_core -1.75 to -0.10 ns after repair
    * - `Overflow and TDO beside their pads <pad_side_timing.rst>`_
      - clock tree stage
-     - overflow -4.64 to -0.69 ns, tdo -7.40 to -4.34 ns; the kit mux
-       as EXTEST select -0.59 to -0.35 ns on 9a6c95f's clock tree database
+     - overflow -4.64 to -0.69 ns, tdo -7.40 to -4.34 ns; with the flop
+       and EXTEST select as kit cells, overflow -0.59 to -0.35 ns
    * - `First detailed route <detailed_route_first.rst>`_
      - detailed route
      - stopped at 15,589 violations after six rounds; tie net of 2,330 pins

@@ -120,47 +120,60 @@ Kit cells at the overflow pad
 
 The EXTEST select and the flag flop are now kit cells in the RTL
 (``u_core.u_boundary_scan.u_overflow_select``, an ``sg13g2_mux2_2``, and
-``u_core.u_flag_out.u_pad_flop``). We timed the change on the clock tree
-database of the full run of 9a6c95f, which missed by 0.591 ns, by putting
-the mux in place of the ``inv_8``, ``o21ai_1`` and ``buf_8`` in a session of
-its own (slow corner, placement parasitics). The other rows add their change
-to the one above, and none of them is built.
+``u_core.u_flag_out.u_pad_flop``). We first timed the select on the clock
+tree database of the full run of 9a6c95f, which missed by 0.591 ns, by
+putting the mux in place of the ``inv_8``, ``o21ai_1`` and ``buf_8`` in a
+session of its own: -0.351 ns with the mux driving the pad, -0.331 ns with
+the flow's ``buf_8`` kept ahead of it.
+
+The RTL was then built from synthesis through the clock tree stage with
+the flow as it stands (slow corner, placement parasitics). With an
+``sg13g2_dfrbpq_2`` as the flop the flag missed by 0.391 ns, because scan
+insertion turned it into an ``sdfrbp_2`` (0.46 ns from clock to Q). An
+``sg13g2_dfrbpq_1`` becomes an ``sdfrbpq_1``, which the repair at placement
+sized to ``sdfrbpq_2``, and the flag misses by 0.350 ns::
+
+    0.297 ^ hit_clk (board driver, sg13g2_buf_4)
+    0.442 ^ u_pad_hit_clk/p2c
+    0.711 ^ u_core.u_link_west_clock_mux.u_cell/X (sg13g2_mux2_1)
+    1.193 ^ u_core.u_flag_out.u_pad_flop/CLK, after clkflag_0 and clkflag_1
+    1.591 ^ u_core.u_flag_out.u_pad_flop/Q (sg13g2_sdfrbpq_2)
+    1.793 ^ u_core.u_boundary_scan.u_overflow_select/X (sg13g2_mux2_2)
+    1.978 ^ overflow_driver8042/X (sg13g2_buf_8)
+    5.550 ^ u_pad_overflow/pad (sg13g2_IOPadOut16mA, 5 pF), against 5.200
+
+The further changes below were timed on that database by editing it in a
+session of its own. Each row adds its change to the one above, and none of
+them is built.
 
 .. list-table::
    :header-rows: 1
 
    * - Change (slow corner)
      - overflow setup (ns)
-   * - none (9a6c95f after the clock tree)
-     - -0.591
-   * - ``sg13g2_mux2_2`` select driving the pad
-     - -0.351
-   * - the same with the flow's ``sg13g2_buf_8`` ahead of the pad
-     - -0.331
+   * - none (this RTL after the clock tree)
+     - -0.350
    * - ``sg13g2_mux2_2`` as the west link mux
-     - -0.294
-   * - plain ``sg13g2_dfrbpq_2`` flag flop, out of scan
-     - -0.230
+     - -0.302
+   * - plain ``sg13g2_dfrbpq_1`` flag flop, out of scan
+     - -0.235
    * - flag branch from the hit_clk pad, not the west mux
-     - +0.004
-
-The path with the select alone::
-
-    0.297 ^ hit_clk (board driver, sg13g2_buf_4)
-    0.441 ^ u_pad_hit_clk/p2c
-    0.699 ^ u_core.u_link_west_clock_mux.u_cell/X (sg13g2_mux2_1)
-    1.183 ^ flag flop CLK, after clkflag_0 and clkflag_1
-    1.576 ^ flag flop Q (sg13g2_sdfrbpq_2 after scan insertion)
-    1.878 ^ exp_select/X (sg13g2_mux2_2)
-    5.551 ^ u_pad_overflow/pad (sg13g2_IOPadOut16mA, 5 pF), against 5.200
+     - -0.008
 
 The 16 mA pad keeps its place. At 5 pF and the slow corner its Liberty table
 gives 3.40 ns for a sharp input edge, the 30 mA pad 3.54 ns and the 4 mA pad
-5.31 ns. The mux's edge (0.23 ns) costs the pad about 0.09 ns of that, which
-the flow's ``buf_8`` mostly wins back.
+5.31 ns. The mbist mode gives the same figure as func, the boundary cell
+reaches the pad in the jtag mode with 14.36 ns to spare, overflow hold at the
+fast corner stays at +1.80 ns, and tdo is unchanged (-4.33 ns at the slow
+corner).
 
-The last row leaves the flag's three flops without a clock in the scan
-modes, because the tester holds hit_clk low, so they would leave the chains.
-Even with every row the flag closes by only 4 ps. The RTL change has not been
-run through the flow yet, the other rows are not built, and every figure
-rests on placement parasitics.
+What failed or went unchecked
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+* The flag still misses by 0.35 ns, and even every row above leaves it
+  8 ps short. The last row leaves the flag's three flops without a clock in
+  the scan modes, because the tester holds hit_clk low, so they would leave
+  the chains.
+* The build stopped after the clock tree. Routing, the typical corner, the
+  scan modes and sign-off's crossings check, which now names the flop
+  ``*flag_out.u_pad_flop``, were not run on it.
