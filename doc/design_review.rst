@@ -219,8 +219,8 @@ the design was built, after both reviews.
        are kit cells placed beside it, the flop on a short branch of its
        own from the west link mux. The select is an ``sg13g2_mux2_2`` in
        place of the ``o21ai_1`` that synthesis chose. The flop is an
-       ``sg13g2_dfrbpq_1``, which scan insertion turns into an
-       ``sdfrbpq_1``, since the larger size would become the slower
+       ``sg13g2_dfrbpq_1``, because scan insertion turns it into an
+       ``sdfrbpq_1`` but turns the larger size into the slower
        ``sdfrbp_2``. The 16 mA pad stays, because at 5 pF it is the kit's
        fastest output pad (3.40 ns at the slow corner, against 3.54 ns for
        30 mA and 5.31 ns for 4 mA).
