@@ -1310,6 +1310,9 @@ module lichen_tb;
         print_latency();
     endtask
 
+    localparam int HELD_WORD_BLOCKS [3] = '{15, 5, 8};
+    localparam int HELD_WORD_LATENCY [3] = '{7, 8, 8};
+
     task automatic run_two_pass_runs();
         bit [15:0] words [$];
         int tag;
@@ -1317,6 +1320,30 @@ module lichen_tb;
         longint model_before;
         string blocks_over;
         tag = 20;
+
+        // Blocks that use only held words, each alone in its slice, so the latency figure is
+        // that block's: 7 for block 15 (odd word of block 14), then 8 for block 5 (odd word of
+        // block 3). The figure is a maximum, so rst_n clears it before block 8, whose oldest
+        // word is the odd one of block 6 beside the even one of block 7.
+        foreach (HELD_WORD_BLOCKS[i]) begin
+            int block;
+            block = HELD_WORD_BLOCKS[i];
+            phase = $sformatf("latency of block %0d", block);
+            if (block == 8) begin
+                reset_chip_core(RST_MIN_NS);
+                link_quiet(4);
+            end
+            words.delete();
+            add_track(words, tag, 8 * block + 2, 0, 1, 0);
+            tag = (tag + 1) % 128;
+            send_words(words);
+            close_open_slice();
+            wait_drained(20_000.0);
+            read_status();
+            check_status(1, 0, 0);
+            expect_equal("max_latency", status.max_latency, HELD_WORD_LATENCY[i]);
+        end
+
         rule_misses = 0;
         phase = "before runs of two-pass blocks";
         read_status();
