@@ -115,7 +115,11 @@ Design review document.
        holds fiber runs of 33 to 60.
      - R5, R3, D1
    * - ``two_pass_runs``
-     - A run of three five-seed blocks from every block 0 to 13, runs of two,
+     - First, single slices whose only segment comes from one block that
+       uses held words: block 15 must give a latency of 7, then block 5 a
+       latency of 8, and after an rst_n block 8 must give 8 (its oldest
+       word is the odd one read at block 6). Then a run of three five-seed
+       blocks from every block 0 to 13, runs of two,
        four and five such blocks from block 3, and blocks 3 to 5, 7 to 9 and
        11 to 13 with six or seven seeds, each slice searched alone and held
        to the rule (19 cycles for a run of three). Then twelve slices with
@@ -289,3 +293,59 @@ Limits
 * Hits lost while clk_core is stopped are not counted, because each loss
   crosses into clk_core as a toggle and pairs of toggles cancel. No run
   stops the core clock.
+
+Surviving mutants
+-----------------
+
+Sign-off's mutant check leaves two mutants that no sequence at the pins can
+tell apart from the design. We keep them as survivors rather than bend a
+test around them.
+
+**Survivor 8, the CONFIG load in the core.** The mutant holds the
+synchronized toggle at 1 in ``config_toggle_core != config_seen``, so the
+core copy of CONFIG loads in every cycle while ``config_seen`` is 0 and
+never while it is 1, apart from resets. After an odd number of updates the core copy then takes
+the new value at the first clk_core edge after Update-DR instead of the
+third, and after an even number it takes it at the fourth edge instead of
+the third. Between updates the TAP-side register does not change, so
+loading it again gives the same value, and every reset loads the copy as the
+design does. The interface document lets the core copy follow within six
+core cycles of Update-DR, so a test that holds the chip to that bound must
+accept both the first and the fourth edge. What the compare protects is the
+crossing. It makes the core load the 12 bits only after the toggle has
+passed the synchronizer, when they have settled. A zero-delay RTL
+simulation cannot show a bus sampled while it changes, so no bench run can
+see the difference, and the crossing is judged by its structure instead
+(specification, "Crossings").
+
+**Survivor 27, the partner range of lane 3.** The mutant inverts
+``reach[1]`` (offset at least 1) of lane 3 in one term, the lower bound of
+partner entry 7, which is the layer-1 cluster at block offset 4 seen by a
+layer-0 seed. The term decides only for a layer-0 seed in lane 3 at an
+offset of 0 to 7 with a layer-1 cluster at offset 4 and none lower in its
+partner range. The clustering rules never give that. Lane 3 holds the fourth seed
+of a pass, so three seeds lie below it, and no block holds more than four
+seeds in offsets 0 to 7, so lane 3 never gets an eighth seed there. Two
+clusters of one layer are exactly four positions apart only when both are
+single fibers, which puts them at even positions in layer 0 and at odd
+positions in layer 1. Every other pair is at least five apart. A layer-1
+cluster at the even offset 4 therefore has no other layer-1 cluster from
+offset 0 to 8. A layer-0 seed at offset 3 to 7 has at most one other
+layer-0 cluster below it in the block, at least four positions down. Below
+such a seed lie at most two seeds, the layer-1 cluster at 4 and that one
+layer-0 cluster, never three. For example, layer-0 clusters at 2 and 6 with
+the layer-1 cluster at 4 put the seed at 6 in lane 2. The term is kept
+because one module serves every lane, but in lane 3 it is redundant.
+
+The same bit in partner entry 0 (a layer-1 cluster at block offset -3) is
+reachable, and the ``seeds`` run has blocks whose lane-3 seed at offset 14
+has its only layer-1 neighbour there, where nothing may come out.
+
+**Survivor 102, caught since.** The mutant stopped the age of the odd word
+register at its load value of 2, so a block whose oldest word is odd
+(blocks 5, 8, 13 and 15) reported a latency shorter than the read schedule
+gives. In every earlier run the maximum of 8 also came from blocks whose
+oldest word is even (4, 9 or 12), so the figure hid the error. The
+``two_pass_runs`` run now starts with slices whose only segment comes from block 15, then
+block 5, then, after an rst_n, block 8, and the mutant fails at the first of
+these with a latency of 6 where the read schedule gives 7.
