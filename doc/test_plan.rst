@@ -344,8 +344,9 @@ has its only layer-1 neighbour there, where nothing may come out.
 **Survivor 102, caught since.** The mutant stopped the age of the odd word
 register at its load value of 2, so a block whose oldest word is odd
 reported a latency shorter than the read schedule gives: 6 for blocks 5, 13
-and 15 and 7 for block 8, where 8, 8, 7 and 8 are right. In every earlier run the maximum of 8 also came from blocks whose
-oldest word is even (4, 9 or 12), so the figure hid the error. The
-``two_pass_runs`` run now starts with slices whose only segment comes from block 15, then
-block 5, then, after an rst_n, block 8, and the mutant fails at the first of
-these with a latency of 6 where the read schedule gives 7.
+and 15 and 7 for block 8, where 8, 8, 7 and 8 are right. In every earlier
+run the maximum of 8 also came from blocks whose oldest word is even (4, 9
+or 12), so the figure hid the error. The ``two_pass_runs`` run now starts
+with slices whose only segment comes from block 15, then block 5, then,
+after an rst_n, block 8, and the mutant fails at the first of these with a
+latency of 6 where the read schedule gives 7.
