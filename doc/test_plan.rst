@@ -297,9 +297,11 @@ Limits
 Surviving mutants
 -----------------
 
-Sign-off's mutant check leaves two mutants that no sequence at the pins can
-tell apart from the design. We keep them as survivors rather than bend a
-test around them.
+Sign-off's mutant check leaves three mutants that no sequence at the pins
+can tell apart from the design. We keep them as survivors rather than bend a
+test around them. The numbers are those of the mutant run on the commit that
+added this section. They move when the RTL changes, so each mutant is also
+named by its change.
 
 **Survivor 8, the CONFIG load in the core.** The mutant holds the
 synchronized toggle at 1 in ``config_toggle_core != config_seen``, so the
@@ -318,7 +320,7 @@ simulation cannot show a bus sampled while it changes, so no bench run can
 see the difference, and the crossing is judged by its structure instead
 (specification, "Crossings").
 
-**Survivor 27, the partner range of lane 3.** The mutant inverts
+**Survivor 28, the partner range of lane 3.** The mutant inverts
 ``reach[1]`` (offset at least 1) of lane 3 in one term, the lower bound of
 partner entry 7, which is the layer-1 cluster at block offset 4 seen by a
 layer-0 seed. The term decides only for a layer-0 seed in lane 3 at an
@@ -341,7 +343,21 @@ The same bit in partner entry 0 (a layer-1 cluster at block offset -3) is
 reachable, and the ``seeds`` run has blocks whose lane-3 seed at offset 14
 has its only layer-1 neighbour there, where nothing may come out.
 
-**Survivor 102, caught since.** The mutant stopped the age of the odd word
+**Survivor 101, the odd word register of layer 0.** The mutant holds
+``load_odd_layer`` of layer 0 at 1, so the register loads the output of
+bank 1 in every cycle instead of in the cycle after each read of that bank.
+The macro keeps its output from one read to the next, and a write leaves it
+alone because the bank's read enable is low during writes. The register
+therefore holds the same word as in the design from the first read of bank
+1 after rst_n onwards. Before that read it holds whatever the macro last
+read (the previous traffic, or the MBIST run) where the design holds zeros,
+but no block uses an odd word before its own scheduled read, since block 3
+reads word 1 into the odd register before any block selects it. With the
+kit's model, and in silicon, the load enable is redundant for the function.
+Sign-off's proof cannot settle this, because
+it cuts the macro out and treats its output as a free input.
+
+**Mutant 103, caught since.** The mutant stopped the age of the odd word
 register at its load value of 2, so a block whose oldest word is odd
 reported a latency shorter than the read schedule gives: 6 for blocks 5, 13
 and 15 and 7 for block 8, where 8, 8, 7 and 8 are right. In every earlier
