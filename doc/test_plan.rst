@@ -306,16 +306,16 @@ named by its change.
 **Survivor 8, the CONFIG load in the core.** The mutant holds the
 synchronized toggle at 1 in ``config_toggle_core != config_seen``, so the
 core copy of CONFIG loads in every cycle while ``config_seen`` is 0 and
-never while it is 1, apart from resets. After an odd number of updates the core copy then takes
-the new value at the first clk_core edge after Update-DR instead of the
-third, and after an even number it takes it at the fourth edge instead of
-the third. Between updates the TAP-side register does not change, so
-loading it again gives the same value, and every reset loads the copy as the
-design does. The interface document lets the core copy follow within six
-core cycles of Update-DR, so a test that holds the chip to that bound must
-accept both the first and the fourth edge. What the compare protects is the
-crossing. It makes the core load the 12 bits only after the toggle has
-passed the synchronizer, when they have settled. A zero-delay RTL
+never while it is 1, apart from resets. After an odd number of updates the
+core copy then takes the new value at the first clk_core edge after
+Update-DR instead of the third, and after an even number it takes it at the
+fourth edge instead of the third. Between updates the TAP-side register does
+not change, so loading it again gives the same value, and every reset loads
+the copy as the design does. The interface document lets the core copy
+follow within six core cycles of Update-DR, so a test that holds the chip to
+that bound must accept both the first and the fourth edge. What the compare
+protects is the crossing. It makes the core load the 12 bits only after the
+toggle has passed the synchronizer, when they have settled. A zero-delay RTL
 simulation cannot show a bus sampled while it changes, so no bench run can
 see the difference, and the crossing is judged by its structure instead
 (specification, "Crossings").
@@ -325,37 +325,37 @@ see the difference, and the crossing is judged by its structure instead
 partner entry 7, which is the layer-1 cluster at block offset 4 seen by a
 layer-0 seed. The term decides only for a layer-0 seed in lane 3 at an
 offset of 0 to 7 with a layer-1 cluster at offset 4 and none lower in its
-partner range. The clustering rules never give that. Lane 3 holds the fourth seed
-of a pass, so three seeds lie below it, and no block holds more than four
-seeds in offsets 0 to 7, so lane 3 never gets an eighth seed there. Two
+partner range. The clustering rules never give that. Lane 3 holds the fourth
+seed of a pass, so three seeds lie below it, and no block holds more than
+four seeds in offsets 0 to 7, so lane 3 never gets an eighth seed there. Two
 clusters of one layer are exactly four positions apart only when both are
 single fibers, which puts them at even positions in layer 0 and at odd
 positions in layer 1. Every other pair is at least five apart. A layer-1
 cluster at the even offset 4 therefore has no other layer-1 cluster from
-offset 0 to 8. A layer-0 seed at offset 3 to 7 has at most one other
-layer-0 cluster below it in the block, at least four positions down. Below
-such a seed lie at most two seeds, the layer-1 cluster at 4 and that one
-layer-0 cluster, never three. For example, layer-0 clusters at 2 and 6 with
-the layer-1 cluster at 4 put the seed at 6 in lane 2. The term is kept
-because one module serves every lane, but in lane 3 it is redundant.
+offset 0 to 8. A layer-0 seed at offset 3 to 7 has at most one other layer-0
+cluster below it in the block, at least four positions down. Below such a
+seed lie at most two seeds, the layer-1 cluster at 4 and that one layer-0
+cluster, never three. For example, layer-0 clusters at 2 and 6 with the
+layer-1 cluster at 4 put the seed at 6 in lane 2. The term is kept because
+one module serves every lane, but in lane 3 it is redundant.
 
 The same bit in partner entry 0 (a layer-1 cluster at block offset -3) is
 reachable, and the ``seeds`` run has blocks whose lane-3 seed at offset 14
 has its only layer-1 neighbour there, where nothing may come out.
 
 **Survivor 101, the odd word register of layer 0.** The mutant holds
-``load_odd_layer`` of layer 0 at 1, so the register loads the output of
-bank 1 in every cycle instead of in the cycle after each read of that bank.
-The macro keeps its output from one read to the next, and a write leaves it
+``load_odd_layer`` of layer 0 at 1, so the register loads the output of bank
+1 in every cycle instead of in the cycle after each read of that bank. The
+macro keeps its output from one read to the next, and a write leaves it
 alone because the bank's read enable is low during writes. The register
-therefore holds the same word as in the design from the first read of bank
-1 after rst_n onwards. Before that read it holds whatever the macro last
-read (the previous traffic, or the MBIST run) where the design holds zeros,
-but no block uses an odd word before its own scheduled read, since block 3
-reads word 1 into the odd register before any block selects it. With the
-kit's model, and in silicon, the load enable is redundant for the function.
-Sign-off's proof cannot settle this, because
-it cuts the macro out and treats its output as a free input.
+therefore holds the same word as in the design from the first read of bank 1
+after rst_n onwards. Before that read it holds whatever the macro last read
+(the previous traffic, or the MBIST run) where the design holds zeros, but
+no block uses an odd word before its own scheduled read, since block 3 reads
+word 1 into the odd register before any block selects it. With the kit's
+model, and in silicon, the load enable is redundant for the function.
+Sign-off's proof cannot settle this, because it cuts the macro out and
+treats its output as a free input.
 
 **Mutant 103, caught since.** The mutant stopped the age of the odd word
 register at its load value of 2, so a block whose oldest word is odd
