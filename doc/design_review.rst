@@ -272,3 +272,73 @@ the design was built, after both reviews.
        pin diodes did not cure it.
      - sign-off routing, drc and lvs; run record "Detailed routing over
        the macro rows"
+
+Review of the second floorplan and the clock trees
+--------------------------------------------------
+
+After the first full run the floorplan, the clock trees, the decap plan and
+the die outline were revised, and the revision was reviewed once more from
+the requirements and the plan. Status is that of the commit that carries
+this table, and the figures name their run.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 35 8 32 20
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix or status
+     - Covered by
+   * - F1
+     - With 5% decap added after the last repair, Activ, GatPoly and Metal1
+       reach 30.4%, 12.3% and 26.6% before fill, and the fill adds only
+       2.8, 2.6 and 5.2 points, so three global minimums fail. Decap after
+       routing also breaks Metal1 spacing.
+     - serious
+     - Decap is placed at global route, 5% of each 100 um tile's logic and
+       never more than half of a gap, more beside the macros' pin edges and
+       the output pad drivers. After the routed repair the gaps clear of
+       signal Metal1 and Via1 take more. Utilization leaves decap and filler
+       out. Metal5 and TopMetal fill now also lies over the SRAMs, which have
+       nothing above Metal4. Not yet through sign-off DRC on the second
+       floorplan.
+     - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;
+       scripts/check_utilization.py; run record "Decap by tile"
+   * - F2
+     - A 0.8 ns early SRAM clock leaves -0.05 ns of write hold at A_DIN and
+       A_BIST_DIN at the slow corner, and a pin register 0.3 ns early
+       within the skew target leaves -0.35 ns, on about 1,090 inputs.
+     - serious
+     - Open: the clock trees of the second floorplan are not built yet.
+     - hold at the slow and fast corners on every macro input after the
+       clock tree, with the count of hold buffers there
+   * - F3
+     - Balancing seg_tx's output flops among themselves leaves them about
+       1.5 ns from the mean arrival of clk_link's registers, most of which
+       sit on the west branch, so sign-off's port skew fails.
+     - serious
+     - Open: seg_tx's output flops go under sign-off's [[timing.offset]]
+       cases, with the reason, once their own branch is built.
+     - sign-off clocks group on the final layout
+   * - F4
+     - 25% of growth behind the die left 9.4 points for the trees, repair
+       and hold, where the first pass spent at least 28.
+     - serious
+     - The die is set at 2,600 um (the goal's limit), the core at 1,879.68
+       by 1,874.88 um. Utilization counts macros and every standard cell
+       but filler and decap, as sign-off does; the placed second floorplan
+       reads 47.7% (floorplan check). The area each stage adds is recorded
+       by class.
+     - scripts/check_utilization.py; sign-off's goal on die_area_um2; run
+       record "Standard-cell area by stage"
+   * - F5
+     - All 372 pins of the two-port macro lie on one edge and B_DOUT drives
+       only 64 fF; with that edge toward the write stage, port B's 42 link
+       nets run about 860 um round the macro.
+     - moderate
+     - The macro is turned with its pin edge to the west, toward the write
+       stage, and its back to the segment pads. Port B's read registers are
+       not yet held at the pins by placement.
+     - sign-off electrical check on B_DOUT and setup on the clk_link read
+       path
