@@ -29,15 +29,27 @@ foreach inst [insts_of $hitmap_macro] {
     lappend banks [list [$inst getName] $inst]
 }
 set banks [lmap entry [lsort -dictionary -index 0 $banks] {lindex $entry 1}]
+# Port B's read registers and the rest of the two-port macro's pin logic
+# sit in a strip along its pin edge, the fifth group.
+set groups {}
+foreach {bank_even bank_odd} $banks {
+    lappend groups [list [list $bank_even $bank_odd] [expr {[[$bank_even getBBox] xMax] + $halo}] \
+        [expr {round(($floorplan(band_y0) - $channel_reach) * $dbu)}] \
+        [expr {[[$bank_odd getBBox] xMin] - $halo}] [[$block getCoreArea] yMax]]
+}
+set segment_sram [first_inst_of $segment_macro]
+set segment_strip 80.0
+set segment_box [$segment_sram getBBox]
+lappend groups [list [list $segment_sram] \
+    [expr {[$segment_box xMin] - $halo - round($segment_strip * $dbu)}] [$segment_box yMin] \
+    [expr {[$segment_box xMin] - $halo}] [$segment_box yMax]]
+
 set channel_boxes {}
 set neighbour_layers {}
-foreach {bank_even bank_odd} $banks layer {0 1 2 3} {
-    set x0 [expr {[[$bank_even getBBox] xMax] + $halo}]
-    set x1 [expr {[[$bank_odd getBBox] xMin] - $halo}]
-    set y0 [expr {round(($floorplan(band_y0) - $channel_reach) * $dbu)}]
-    set y1 [[$block getCoreArea] yMax]
+foreach group $groups layer {0 1 2 3 4} {
+    lassign $group macros x0 y0 x1 y1
     set members {}
-    foreach bank [list $bank_even $bank_odd] {
+    foreach bank $macros {
         foreach iterm [$bank getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
@@ -80,7 +92,7 @@ foreach {bank_even bank_odd} $banks layer {0 1 2 3} {
 # register, goes below the band, since a net between two channels runs down
 # one and up the other anyway.
 set channel_cells {}
-foreach box $channel_boxes layer {0 1 2 3} {
+foreach box $channel_boxes layer {0 1 2 3 4} {
     set members {}
     foreach inst [array names layers_of] {
         if {$layers_of($inst) eq $layer} {
@@ -88,7 +100,11 @@ foreach box $channel_boxes layer {0 1 2 3} {
         }
     }
     lappend channel_cells [list {*}$box $members]
-    puts "place: [llength $members] cells at the pins of layer $layer's banks go into its channel"
+    if {$layer < 4} {
+        puts "place: [llength $members] cells at the pins of layer $layer's banks go into its channel"
+    } else {
+        puts "place: [llength $members] cells at the two-port macro's pins go into the strip along its pins"
+    }
 }
 set shared {}
 foreach inst [array names layers_of] {
