@@ -1,6 +1,7 @@
 # Repair of what remains on the routed design
-# Only the nets of new, resized or moved cells lose their wires and are
-# routed again, so the rest of the routing stays as it is.
+# Only new and resized cells move, and only the nets whose pins changed or
+# moved lose their wires and are routed again, so the rest of the routing
+# stays as it is.
 
 source flow/setup.tcl
 source flow/lib.tcl
@@ -14,16 +15,54 @@ read_constraints
 set_dont_use $dont_use_cells
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+
+proc router_violations {report} {
+    if {![file exists $report]} {
+        return 0
+    }
+    set file [open $report]
+    set count [regexp -all -line {^\s*violation type} [read $file]]
+    close $file
+    return $count
+}
+
+proc repair_figures {label} {
+    puts [format "eco: %s, setup WNS %.3f ns TNS %.1f ns (slow), hold WNS %.3f ns TNS %.1f ns (fast),\
+        %d slew, %d load and %d fanout misses" $label \
+        [worst_slack -corner slow -max] [total_negative_slack -corner slow -max] \
+        [worst_slack -corner fast -min] [total_negative_slack -corner fast -min] \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
+}
+
+# Master, place and pin nets of every cell
+proc cell_state {inst} {
+    set nets {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        lappend nets [expr {$net eq "NULL" ? "" : [$net getName]}]
+    }
+    return [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient] $nets]
+}
 
 # Extracted parasitics
+# Placement estimates are made first and then overwritten by the SPEF, so
+# that every net keeps its extracted parasitics and a net that the repair
+# creates or changes gets an estimate. With the SPEF alone such nets had no
+# wire at all (EST-0027), and the hold repair put delay cells on the reset
+# tree that drove 0.6 to 0.8 pF once routed.
+estimate_parasitics -placement
 foreach corner {slow fast} {
     read_spef -corner $corner [file join $build_dir 5_2_route.spef]
 }
 report_timing_summary [file join $build_dir 5_3_before_eco_timing.rpt]
+repair_figures "before repair"
+set violations_before [router_violations [file join $build_dir 5_2_route_drc.rpt]]
 
 # Cells as routed
 foreach inst [$block getInsts] {
-    set before([$inst getName]) [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    set before([$inst getName]) [cell_state $inst]
 }
 
 # Repair
@@ -52,6 +91,70 @@ foreach net [$block getNets] {
 }
 puts "eco: [llength $sealed] nets with a dont_touch load kept out of the repair"
 
+# Decap cells in each row, for the legalization below
+proc decap_rows {} {
+    global block row_height
+    set rows [dict create]
+    foreach inst [$block getInsts] {
+        if {[string match sg13g2_decap_* [[$inst getMaster] getName]]} {
+            dict lappend rows [expr {[lindex [$inst getLocation] 1] / $row_height}] $inst
+        }
+    }
+    return $rows
+}
+
+# Decap removed where a cell needs room
+# Decap fills the west three quarters of every gap between the cells (FIRM,
+# so the placer cannot push it), and with the routed cells locked a grown
+# flop or a new buffer then finds no gap wide enough within the placer's
+# reach (DPL-0036 on 33 cells in the trial). The decap that overlaps each
+# cell, widened by margin um and the cell's own width on both sides and by
+# the given number of rows, is removed.
+proc free_room {cells margin rows} {
+    global block dbu row_height decaps decap_removed decap_removed_area
+    foreach inst $cells {
+        set box [$inst getBBox]
+        set width [expr {[$box xMax] - [$box xMin]}]
+        set x0 [expr {[$box xMin] - $width - round($margin * $dbu)}]
+        set x1 [expr {[$box xMax] + $width + round($margin * $dbu)}]
+        set row [expr {[$box yMin] / $row_height}]
+        for {set r [expr {$row - $rows}]} {$r <= $row + $rows} {incr r} {
+            if {![dict exists $decaps $r]} {
+                continue
+            }
+            set kept {}
+            foreach decap [dict get $decaps $r] {
+                set decap_box [$decap getBBox]
+                if {[$decap_box xMax] > $x0 && [$decap_box xMin] < $x1} {
+                    set decap_removed_area [expr {$decap_removed_area + [$decap_box getDX] * [$decap_box getDY]}]
+                    odb::dbInst_destroy $decap
+                    incr decap_removed
+                } else {
+                    lappend kept $decap
+                }
+            }
+            dict set decaps $r $kept
+        }
+    }
+}
+
+# Cells that the placer could not place, read from its report
+proc unplaced_cells {report cells} {
+    if {![file exists $report]} {
+        return $cells
+    }
+    set file [open $report]
+    set text [read $file]
+    close $file
+    set found {}
+    foreach inst $cells {
+        if {[string first [string map {\\ \\\\} [$inst getName]] $text] >= 0} {
+            lappend found $inst
+        }
+    }
+    return [expr {[llength $found] > 0 ? $found : $cells}]
+}
+
 # The incremental router has stopped with GRT-0229 during repair_timing on
 # this design. If it does, the routed database goes on unrepaired, and the
 # log says so.
@@ -59,32 +162,138 @@ if {[catch {
     global_route -start_incremental
     repair_design -match_cell_footprint
     set_false_path -setup -to [get_ports tdo]
-    repair_timing -setup -match_cell_footprint -repair_tns 100 -max_utilization 70
+    # No buffer is removed, because the incremental router cannot merge the
+    # routes of the two nets (GRT-0703) when they are detailed wires.
+    repair_timing -setup -skip_buffer_removal -match_cell_footprint -repair_tns 100 -max_utilization 70
     unset_path_exceptions -setup -to [get_ports tdo]
+    # Removal at the reset pins is left to the clock tree stage's delay
+    # cells. Hold buffers on the reset tree cost its recovery up to 11.5 ns.
+    set reset_pins [get_pins -quiet {*/RESET_B */SET_B}]
     set_false_path -hold -to [get_ports {seg_data[*] seg_valid}]
+    set_false_path -hold -to $reset_pins
     repair_timing -hold -hold_margin 0.05 -match_cell_footprint -max_utilization 70 -max_buffer_percent 5
     unset_path_exceptions -hold -to [get_ports {seg_data[*] seg_valid}]
+    unset_path_exceptions -hold -to $reset_pins
     foreach net $sealed {
         $net setDoNotTouch 0
     }
-    detailed_placement
-    check_placement -verbose
+    repair_figures "after repair, changed nets estimated"
 
-    # Wires of the touched nets
-    set changed {}
+    # New and resized cells
+    set placed_cells {}
+    set added 0
+    set resized 0
     foreach inst [$block getInsts] {
         set name [$inst getName]
-        set now [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
-        if {![info exists before($name)] || $before($name) ne $now} {
-            lappend changed $inst
+        if {![info exists before($name)]} {
+            incr added
+        } elseif {[lindex $before($name) 0] ne [[$inst getMaster] getName]} {
+            incr resized
+        } else {
+            continue
+        }
+        lappend placed_cells $inst
+        set start($name) [$inst getLocation]
+    }
+    puts "eco: $added cells added, $resized resized"
+
+    # Legalization with every other cell locked
+    # Each try removes decap around the cells that are still unplaced and
+    # lets them move further. The last two are the placer's default reach
+    # and the 1 mm search that the global route stage uses for a repeater
+    # dropped in the notch.
+    set locked {}
+    foreach inst [$block getInsts] {
+        if {![info exists start([$inst getName])] && [$inst getPlacementStatus] in {PLACED FIRM}} {
+            lappend locked [list $inst [$inst getPlacementStatus]]
+            $inst setPlacementStatus LOCKED
         }
     }
-    set touched {}
-    foreach inst $changed {
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial]} {
-                dict set touched [$net getName] $net
+    puts "eco: [llength $locked] cells locked"
+    set decaps [decap_rows]
+    set decap_removed 0
+    set decap_removed_area 0
+    set placer_report [file join $build_dir 5_3_eco_placement.json]
+    set unplaced $placed_cells
+    set placed 0
+    foreach {margin rows reach} {0 0 {20 8} 5 1 {40 16} 20 3 {100 40} 20 3 {240 378} 20 3 {1000 1000}} {
+        free_room $unplaced $margin $rows
+        file delete -force $placer_report
+        if {![catch {detailed_placement -max_displacement $reach -report_file_name $placer_report} message]} {
+            set placed 1
+            break
+        }
+        set unplaced [unplaced_cells $placer_report $unplaced]
+        puts "eco: [llength $unplaced] cells unplaced within $reach um"
+    }
+    foreach entry $locked {
+        [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+    }
+    puts [format "eco: %d decap cells removed, %.1f um2" $decap_removed [expr {$decap_removed_area / double($dbu * $dbu)}]]
+    if {!$placed} {
+        error "legalization failed ($message)"
+    }
+    check_placement -verbose
+
+    # Cells moved by legalization
+    set moved 0
+    set moved_other 0
+    set worst_move 0.0
+    set far_moves {}
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {[info exists start($name)]} {
+            lassign $start($name) x y
+            lassign [$inst getLocation] x1 y1
+            set distance [expr {(abs($x1 - $x) + abs($y1 - $y)) / double($dbu)}]
+            if {$distance > 0} {
+                incr moved
+                set worst_move [expr {max($worst_move, $distance)}]
+            }
+            if {$distance > 50} {
+                lappend far_moves [list $distance $inst $x $y]
+            }
+        } elseif {[info exists before($name)] && [lindex $before($name) 1] ne [$inst getLocation]} {
+            incr moved_other
+        }
+    }
+    puts [format "eco: legalization moved %d new or resized cells, at most %.1f um, and %d others" \
+        $moved $worst_move $moved_other]
+
+    # Cells moved far, and whether the repair left them on a row
+    foreach entry [lrange [lsort -real -decreasing -index 0 $far_moves] 0 19] {
+        lassign $entry distance inst x y
+        set where "off the rows"
+        foreach row [$block getRows] {
+            set box [$row getBBox]
+            if {$x >= [$box xMin] && $x < [$box xMax] && $y >= [$box yMin] && $y < [$box yMax]} {
+                set where "on a row"
+                break
+            }
+        }
+        puts [format "legalize: %s (%s) %.1f um from %.1f %.1f, %s" [$inst getName] [[$inst getMaster] getName] \
+            $distance [expr {$x / double($dbu)}] [expr {$y / double($dbu)}] $where]
+    }
+    puts "eco: [llength $far_moves] cells moved more than 50 um"
+
+    # Wires of the nets whose pins changed or moved
+    set changed 0
+    set touched [dict create]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        set now [cell_state $inst]
+        if {[info exists before($name)] && $before($name) eq $now} {
+            continue
+        }
+        incr changed
+        set names [lindex $now 3]
+        if {[info exists before($name)]} {
+            lappend names {*}[lindex $before($name) 3]
+        }
+        foreach net_name $names {
+            set net [$block findNet $net_name]
+            if {$net_name ne "" && $net ne "NULL" && ![$net isSpecial]} {
+                dict set touched $net_name $net
             }
         }
     }
@@ -95,28 +304,49 @@ if {[catch {
         }
     }
     global_route -end_incremental -allow_congestion
-    puts "eco: [llength $changed] cells changed, [dict size $touched] nets to route again"
-
-    if {[llength $changed] > 0} {
-        set eco_iters [expr {[info exists ::env(ROUTE_REPAIR_ITERS)] ? $::env(ROUTE_REPAIR_ITERS) : 64}]
-        detailed_route \
-            -droute_end_iter $eco_iters -verbose 1 \
-            -output_drc [file join $build_dir 5_3_eco_drc.rpt]
-        set antenna_nets [check_antennas -report_file [file join $build_dir 5_3_eco_antennas.rpt]]
-        puts "eco: $antenna_nets nets over the antenna ratio after routing"
-    }
-
+    puts "eco: $changed cells changed in master, place or pins, [dict size $touched] nets to route again"
 } message]} {
     puts "eco: repair stopped ($message), the routed database is kept as it is"
     file copy -force [file join $build_dir 5_2_route.odb] [file join $build_dir 5_3_eco.odb]
     exit 0
 }
 
+# Route of the touched nets
+set eco_iters [expr {[info exists ::env(ROUTE_REPAIR_ITERS)] ? $::env(ROUTE_REPAIR_ITERS) : 64}]
+set drc_report [file join $build_dir 5_3_eco_drc.rpt]
+file delete -force $drc_report
+detailed_route \
+    -droute_end_iter $eco_iters -verbose 1 \
+    -output_drc $drc_report
+
+# Antennas
+# As in the route stage, diodes go in only on a clean route, once, and the
+# nets they join are routed again.
+if {[router_violations $drc_report] == 0 && [check_antennas] > 0} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 10
+    check_placement -verbose
+    detailed_route \
+        -droute_end_iter $eco_iters -verbose 1 \
+        -output_drc $drc_report
+}
+set antenna_nets [check_antennas -report_file [file join $build_dir 5_3_eco_antennas.rpt]]
+puts "eco: router violations $violations_before before, [router_violations $drc_report] after,\
+    $antenna_nets nets over the antenna ratio"
+
 global_connect
 check_supplies
 write_db [file join $build_dir 5_3_eco.odb]
 
-# Timing on the placement estimates of the changed nets
+# Timing on the extracted ECO route
+# Extraction drops the router's patches from the database in memory, so it
+# comes after the database is written.
+define_process_corner -ext_model_index 0 nominal
+extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+write_spef [file join $build_dir 5_3_eco.spef]
+foreach corner {slow fast} {
+    read_spef -corner $corner [file join $build_dir 5_3_eco.spef]
+}
+repair_figures "after the ECO route, extracted"
 check_constrained [file join $build_dir 5_3_eco_check_setup.rpt]
 report_timing_summary [file join $build_dir 5_3_eco_timing.rpt]
 foreach corner {slow fast} {

@@ -72,6 +72,11 @@ lines that matter.
        SIGNOFF FAIL in 8 groups; route stops at 3,556 violations, all
        along the pin edges of rows C and D; antenna repair on it went to
        34,620
+   * - `Routed repair <routed_eco.rst>`_
+     - routed repair on the second full run's route
+     - only new and resized cells moved (2,386, 3,979 decap cells freed);
+       hold delay cells on the reset tree cost recovery 11.5 ns, fixed by
+       estimates for the changed nets
 
 Run table
 ---------
@@ -236,3 +241,11 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 3,556 router violations; sign-off DRC 42,984 (660 without the
        fill width)
      - 1,000,830 (sign-off)
+   * - 2dc3af4 route, routed repair (b8198f3 with the new stage)
+     - routed repair, extracted
+     - -8.19 (after the ECO route; -11.53 recovery)
+     - -48,917 (all groups)
+     - -3.90 (fast, ``seg_data`` port, left out of repair)
+     - n/a
+     - 18,132 router violations (3,556 before)
+     - not read
