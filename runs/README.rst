@@ -75,8 +75,9 @@ lines that matter.
    * - `Routed repair <routed_eco.rst>`_
      - routed repair on the second full run's route
      - only new and resized cells moved (2,386, 3,979 decap cells freed);
-       hold delay cells on the reset tree cost recovery 11.5 ns, fixed by
-       estimates for the changed nets
+       hold delay cells on the reset tree cost recovery 11.5 ns; estimates
+       for the changed nets and no hold repair at reset pins, run through
+       legalization only
 
 Run table
 ---------

@@ -166,9 +166,57 @@ Fixes after the run
 
   The setup repair now runs with ``-skip_buffer_removal``.
 
-A run of the stage with these fixes, stopped after legalization, was
-still in the setup repair when this record was written. With estimates the
-repair is slower, since every move re-estimates the nets it touches.
+The stage with these fixes was run once more on the same route and
+stopped after legalization (a copy of the script with an exit there). The
+setup repair took 9 minutes instead of 3, since every move now
+re-estimates the nets that it touches::
+
+    eco: after repair, changed nets estimated, setup WNS -4.308 ns TNS -244.8 ns (slow), hold WNS -3.899 ns TNS -375.9 ns (fast), 226 slew, 97 load and 2 fanout misses
+    eco: 2073 cells added, 913 resized
+    eco: 3925 decap cells removed, 43765.1 um2
+    eco: legalization moved 2707 new or resized cells, at most 278.5 um, and 0 others
+    eco: 283 cells moved more than 50 um
+
+.. list-table::
+   :header-rows: 1
+
+   * - Repair step
+     - First run (SPEF only)
+     - With estimates for changed nets
+   * - ``repair_design``
+     - 119 buffers, 129 resized
+     - 119 buffers, 118 resized
+   * - Setup repair, WNS in its own view (ns)
+     - -6.06 to -4.87
+     - -5.95 to -2.68 (``seg_data[0]``)
+   * - Setup repair, TNS (ns)
+     - -1,198 to -805
+     - -1,108 to -411
+   * - Setup repair, cells
+     - 1,725 resized, 821 pin swaps
+     - 1,034 resized, 643 buffers, 273 pin swaps
+   * - Hold repair
+     - 1,287 buffers, -1.20 to -0.035 ns
+     - 237 buffers, -1.18 to +0.050 ns
+   * - Legalization, unplaced after tries 1 to 3
+     - 662, 249, 37
+     - 788, 274, 18
+   * - Farthest move (um)
+     - 303.6
+     - 278.5
+
+The hold TNS of -375.9 ns left after this repair is mostly removal at the
+reset pins, which the hold repair no longer touches. The 18 cells that
+needed the default reach were 6 flops sized up to ``sg13g2_sdfrbpq_2``, 8
+buffers sized up to ``sg13g2_buf_8`` or ``sg13g2_buf_16``, 3 new
+``sg13g2_buf_16`` and one hold cell. The farthest moves name the cause.
+The flops sit in the dense block of ``u_window_read`` registers (x = 1,000
+to 1,330 um, y = 570 to 990 um), where many neighbours grew at once, and
+some hold cells were dropped at SRAM pins over the macros, off the rows::
+
+    legalize: u_core.u_window_read.word_odd\[41\]$_DFFE_PN0P_ (sg13g2_sdfrbpq_2) 278.5 um from 1123.2 585.9, on a row
+    legalize: hold16717 (sg13g2_dlygate4sd3_1) 254.2 um from 1935.4 1920.2, off the rows
+    legalize: hold15839 (sg13g2_dlygate4sd3_1) 185.0 um from 1397.2 1116.9, off the rows
 
 Router violations
 -----------------
@@ -215,13 +263,18 @@ the antenna ratio, against 288 before.
 What was not checked
 --------------------
 
-* The fixes above have not run to the end of the stage. No route has
-  been made with them, so the setup figures after an ECO route with
-  estimates for the new nets are not known.
+* The fixes above ran only through legalization. No route has been made
+  with them, so the setup figures after an ECO route with estimates for
+  the new nets are not known.
+* Removal at the reset pins (most of the -375.9 ns of hold TNS with both
+  corners loaded) has not been compared with sign-off, which times one
+  corner at a time.
 * The run ended with its figures and the database written, and then
   failed, because the script was edited while OpenROAD was still reading
   it (``invalid command name "enna"`` past the end of the run's own
   script). Make then deleted ``5_3_eco.odb``.
-* 37 cells needed the placer's default reach, and one moved 303.6 um.
-  Such moves lengthen the wires of the nets they drive.
+* 18 to 37 cells needed the placer's default reach, and 283 moved more
+  than 50 um, up to 278.5 um. Such moves lengthen the wires of the nets
+  they drive. The new floorplan leaves about half of each tile's free
+  sites without decap, which should keep them short.
 * The antenna repair after a clean ECO route has not run.
