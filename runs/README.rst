@@ -90,6 +90,12 @@ lines that matter.
      - global route and final stage trials
      - 4% in every tile of logic but two 96% full ones; routed gaps take
        299,465 um2 more, clear of Metal1 and Via1
+   * - `Routed repair <routed_eco.rst>`_
+     - routed repair on the second full run's route
+     - only new and resized cells moved (2,386, 3,979 decap cells freed);
+       hold delay cells on the reset tree cost recovery 11.5 ns; estimates
+       for the changed nets and no hold repair at reset pins, run through
+       legalization only
 
 Run table
 ---------
@@ -262,3 +268,11 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 1 edge before repair, 0 after
      - n/a
      - 1,000,830 (decap apart, 153,478)
+   * - 2dc3af4 route, routed repair (b8198f3 with the new stage)
+     - routed repair, extracted
+     - -8.19 (after the ECO route; -11.53 recovery)
+     - -48,917 (all groups)
+     - -3.90 (fast, ``seg_data`` port, left out of repair)
+     - n/a
+     - 18,132 router violations (3,556 before)
+     - not read
