@@ -71,9 +71,25 @@ if {[dict size $scan_out_mux] != $chain_count} {
 # a chain changes branch at most twice and needs at most two lockup latches.
 # Tcl's lsort keeps the west-to-east order within a branch.
 set branch_rank [dict create west 0 clk_core 1 east 2]
+# The flops of a macro channel join the northernmost chains after the
+# flops below the band, channel by channel from west to east, each channel
+# up its west half and down its east half. A chain then enters and leaves
+# every channel at its foot and never links two channels across the macros
+# between them. channel_boxes comes from the placement stage.
+set channel_foot [expr {round(($floorplan(band_y0) - $channel_reach) * $dbu)}]
+set channel_order 100000000
 set by_y {}
 foreach inst $scan_flops {
     lassign [location $inst] x y
+    foreach box [lrange $channel_boxes 0 3] index {0 1 2 3} {
+        lassign $box x0 y0 x1 y1
+        if {$x >= $x0 && $x <= $x1 && $y >= $y0} {
+            set serpentine [expr {$x < ($x0 + $x1) / 2 ? $y : 2 * $y1 - $y}]
+            set x [expr {$channel_order * (1 + $index) + $serpentine}]
+            set y $channel_foot
+            break
+        }
+    }
     lappend by_y [list $y $x $inst]
 }
 set by_y [lsort -integer -index 0 $by_y]
