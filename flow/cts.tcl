@@ -20,11 +20,12 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_slew_limit 0.150
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
 
+
 # SRAM clock pins off the tree
-# The tree builder would give the macros a tree of their own and clock
-# them well ahead of the registers that take their read data. Their pins
-# are taken off here and hung on the register tree below, each beside the
-# leaf buffers of the flops that shared their net.
+# The macros' clock pins are taken off their nets here. Port A's pins get a
+# branch of their own from the clk_core pad below, and port B's are hung on
+# the link register tree beside the registers at their pins.
+
 set macro_pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ni $sram_masters} {
@@ -56,6 +57,7 @@ if {[llength $clock_buffers] > 0} {
 }
 puts "cts: [llength $clock_buffers] buffers removed from the clock nets"
 
+
 # Pad-side flops off the tree
 # The overflow flag's flops and the TDO flops sit beside their pads, far
 # from the rest of their trees, and the tree builder would balance the whole
@@ -78,26 +80,6 @@ foreach iterm [concat $flag_pins $tdo_pins] {
 }
 puts "cts: [llength $flag_pins] overflow flops and [llength $tdo_pins] TDO flops taken off the tree"
 
-# Reset synchronizers off the tree
-# rst_n is timed at its pin, and on the balanced trees removal at the core
-# and east link synchronizers needed so much delay in front of them that
-# the crossing's bound of one period failed. Their clock pins are taken off
-# here and get short branches of their own from their tree's root.
-array set sync_pins {}
-set sync_count 0
-foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isSequential]} {
-        continue
-    }
-    if {[string match "*u_core_reset_sync.*" [$inst getName]]
-        || [string match "*u_link_east_reset_sync.*" [$inst getName]]} {
-        set iterm [$inst findITerm CLK]
-        lappend sync_pins([[$iterm getNet] getFirstOutput]) $iterm
-        $iterm disconnect
-        incr sync_count
-    }
-}
-puts "cts: $sync_count reset synchronizer flops taken off the tree"
 
 # The tree builder moves clock muxes toward their sinks, and it took the west
 # link mux some 400 um away from the hit_clk pad. It is held where placement
@@ -108,56 +90,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Trees
-# The kit's fanout limit of 8 holds on clock nets too, so clusters have at
-# most 8 sinks and the root is buffered every 100 um.
-repair_clock_inverters
-clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
-    -sink_clustering_max_diameter 50 -distance_between_buffers 100 \
-    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
-    -balance_levels -repair_clock_nets -apply_ndr none
 
-# West link branch straight from the pad
-# The tree builder balances the west and east link muxes as two sinks of
-# the hit_clk pad's net, which puts the far east side's delay in front of
-# hit_rx. The west mux is moved back onto the pad's own net, and the
-# buffers that fed it alone are removed, so the hit inputs keep their hold
-# margin. The two branches share no timed path.
-set west_mux ""
-foreach inst [$block getInsts] {
-    if {[string match "*u_link_west_clock_mux*" [$inst getName]]} {
-        set west_mux $inst
-    }
-}
-set pad_net [[[pad_of_port hit_clk] findITerm p2c] getNet]
-set west_input [$west_mux findITerm A0]
-set net [$west_input getNet]
-set dropped 0
-if {$net ne $pad_net} {
-    $west_input disconnect
-    $west_input connect $pad_net
-    while {$net ne $pad_net && [llength [$net getITerms]] == 1} {
-        set driver [[$net getFirstOutput] getInst]
-        if {![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
-            break
-        }
-        set upstream [[$driver findITerm A] getNet]
-        odb::dbInst_destroy $driver
-        odb::dbNet_destroy $net
-        set net $upstream
-        incr dropped
-    }
-}
-puts "cts: west link mux on the hit_clk pad's net, $dropped buffers removed"
-
-# Branches of the pad-side flops
-# The overflow flops hang on buffers from the west link mux, spread along
-# the west edge down to the overflow pad, and the TDO flops on an inverter
-# at the tck pad, since they take the falling edge. Each pad then drives
-# only the cell at its side and one buffer to the rest of its tree, which
-# makes its own edge sharper.
-proc pin_point {iterm} {
-    set core [[ord::get_db_block] getCoreArea]
+# Procedures of the hand-built branches
+proc pin_point {iterm} {    set core [[ord::get_db_block] getCoreArea]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -217,6 +152,326 @@ proc buffer_other_loads {driver keep cell name} {
     return [[[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getFirstOutput] getInst]
 }
 
+# Core tree
+# We build the clk_core tree ourselves instead of leaving it to the tree
+# builder, which put the clock gates on a tree of their own, ran the plain
+# registers 2.4 ns ahead of the gated ones and reached 5 ns of insertion
+# once balanced with delay cells. Sinks are grouped by recursive bisection
+# into clusters of at most 8 (the kit's fanout limit), level by level, with
+# a buffer at each cluster's centre. A clock gate drives its own registers
+# through the same clustering and enters the plain tree at the level that
+# its subtree's depth leaves free, so it stands where a buffer of the plain
+# tree would. The registers at each SRAM's pins form one local branch, which
+# enters the tree in the same way. A trunk carries the clock from the pad to
+# the top cluster, and the SRAM clock pins take it from the pad's own net.
+proc item_of {iterm} {
+    return [concat [pin_point $iterm] [list $iterm]]
+}
+
+# Clusters of at most size items, none wider than span (dbu)
+proc bisect {items size span} {
+    set xs [lmap item $items {lindex $item 0}]
+    set ys [lmap item $items {lindex $item 1}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {[llength $items] == 1 || ([llength $items] <= $size && max($width, $height) <= $span)} {
+        return [list $items]
+    }
+    set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
+    set parts [expr {int(ceil([llength $sorted] / double($size)))}]
+    set half [expr {max(1, round([llength $sorted] * ($parts / 2) / double($parts)))}]
+    if {$parts == 1} {
+        set half [expr {[llength $sorted] / 2}]
+    }
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
+        [bisect [lrange $sorted $half end] $size $span]]
+}
+
+# One buffer for each cluster, at its centre; returns the buffers' inputs
+set ::tree_cells {}
+proc drive_clusters {items size span master prefix} {
+    set block [ord::get_db_block]
+    set next {}
+    foreach cluster [bisect $items $size $span] {
+        set x [expr {round([tcl::mathop::+ 0 {*}[lmap item $cluster {lindex $item 0}]] / double([llength $cluster]))}]
+        set y [expr {round([tcl::mathop::+ 0 {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
+        set name "${prefix}_[llength $::tree_cells]"
+        set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
+        set net [odb::dbNet_create $block "${name}_net"]
+        $net setSigType CLOCK
+        [$inst findITerm X] connect $net
+        foreach item $cluster {
+            [lindex $item 2] disconnect
+            [lindex $item 2] connect $net
+        }
+        $inst setLocation $x $y
+        $inst setPlacementStatus PLACED
+        lappend ::tree_cells $inst
+        lappend next [list $x $y [$inst findITerm A]]
+    }
+    return $next
+}
+
+# Cluster limits by level above the registers: width in um, sinks and buffer
+# The top levels branch in two or four, so that no buffer drives more than
+# about 1 mm of wire.
+set level_limits {
+    {80 8 sg13g2_buf_8}
+    {200 8 sg13g2_buf_16}
+    {500 8 sg13g2_buf_16}
+    {1000 4 sg13g2_buf_16}
+    {100000 2 sg13g2_buf_16}
+}
+proc level_limit {level} {
+    global level_limits dbu
+    lassign [lindex $level_limits [expr {min($level, [llength $level_limits] - 1)}]] span size master
+    return [list [expr {round($span * $dbu)}] $size $master]
+}
+
+# Subtree over items up to at most 8 of them; returns them and the depth
+proc subtree {items prefix} {
+    set depth 0
+    while {1} {
+        lassign [level_limit $depth] span size master
+        if {[llength [bisect $items 8 $span]] == 1} {
+            return [list $items $depth]
+        }
+        set items [drive_clusters $items $size $span $master $prefix]
+        incr depth
+    }
+}
+
+set core_net [[[pad_of_port clk_core] findITerm p2c] getNet]
+
+# Sinks of the core clock: registers, clock gates and the rest
+set plain {}
+set gates {}
+set others {}
+foreach iterm [$core_net getITerms] {
+    if {![$iterm isInputSignal]} {
+        continue
+    }
+    set master [[$iterm getInst] getMaster]
+    if {[string match "sg13g2_slgcp_*" [$master getName]]} {
+        lappend gates [$iterm getInst]
+    } elseif {[$master isSequential]} {
+        lappend plain $iterm
+    } else {
+        lappend others $iterm
+    }
+}
+
+# Registers at the SRAM pins
+# Startpoints of each macro's inputs and endpoints of its outputs on the
+# plain core net, which the gated ones are not.
+set plain_names [dict create]
+foreach iterm $plain {
+    dict set plain_names [string map {\\ ""} [[$iterm getInst] getName]] $iterm
+}
+set channel_of [dict create]
+set channel 0
+foreach entry $macro_pins {
+    lassign $entry iterm net_name
+    if {$net_name ne [$core_net getName] || [[$iterm getMTerm] getName] ne "A_CLK"} {
+        continue
+    }
+    set macro [[$iterm getInst] getName]
+    set inputs [get_pins -quiet "$macro/A_DIN* $macro/A_BIST_DIN* $macro/A_ADDR* $macro/A_BIST_ADDR* $macro/A_BM* $macro/A_BIST_BM* $macro/A_WEN $macro/A_MEN $macro/A_REN $macro/A_BIST_WEN $macro/A_BIST_MEN $macro/A_BIST_REN"]
+    set outputs [get_pins -quiet "$macro/A_DOUT*"]
+    set names {}
+    foreach pin [get_fanin -to $inputs -startpoints_only -flat] {
+        lappend names [string map {\\ ""} [file dirname [get_full_name $pin]]]
+    }
+    foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
+        lappend names [string map {\\ ""} [file dirname [get_full_name $pin]]]
+    }
+    set count 0
+    foreach name [lsort -unique $names] {
+        if {[dict exists $plain_names $name] && ![dict exists $channel_of $name]} {
+            dict set channel_of $name $channel
+            incr count
+        }
+    }
+    set channel_macro($channel) $macro
+    puts "cts: $macro, $count pin registers on one local branch"
+    incr channel
+}
+
+foreach iterm [$core_net getITerms] {
+    if {[$iterm isInputSignal]} {
+        $iterm disconnect
+    }
+}
+
+# Link and test clock trees
+# The core clock's sinks are off its net by now, so the tree builder sees
+# only the link and test clocks. The kit's fanout limit of 8 holds on clock
+# nets too, so clusters have at most 8 sinks and the root is buffered every
+# 100 um.
+repair_clock_inverters
+clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
+    -sink_clustering_max_diameter 50 -distance_between_buffers 100 \
+    -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -repair_clock_nets -apply_ndr none
+
+
+# Gated subtrees, each gate moved to the centre of what it drives
+set entries {}
+set branch_entries {}
+foreach gate $gates {
+    set output [[$gate findITerm GCLK] getNet]
+    set items {}
+    foreach iterm [$output getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend items [item_of $iterm]
+        }
+    }
+    lassign [subtree $items clkgated] top depth
+    foreach item $top {
+        [lindex $item 2] disconnect
+        [lindex $item 2] connect $output
+    }
+    if {[$gate getPlacementStatus] ni {FIRM LOCKED COVER}} {
+        set x [expr {round([tcl::mathop::+ 0 {*}[lmap item $top {lindex $item 0}]] / double([llength $top]))}]
+        set y [expr {round([tcl::mathop::+ 0 {*}[lmap item $top {lindex $item 1}]] / double([llength $top]))}]
+        $gate setLocation $x $y
+    }
+    set clock_pin [$gate findITerm CLK]
+    dict lappend entries [expr {$depth + 1}] [item_of $clock_pin]
+    lappend branch_entries [list $clock_pin [$gate getName]]
+}
+
+# The link clock muxes' test inputs and the rest stand where a leaf buffer would.
+foreach iterm $others {
+    dict lappend entries 1 [item_of $iterm]
+}
+
+# Local branches of the SRAM pin registers
+set registers {}
+array set channel_items {}
+foreach iterm $plain {
+    set name [string map {\\ ""} [[$iterm getInst] getName]]
+    if {[dict exists $channel_of $name]} {
+        lappend channel_items([dict get $channel_of $name]) [item_of $iterm]
+    } else {
+        lappend registers [item_of $iterm]
+    }
+}
+foreach index [lsort -integer [array names channel_items]] {
+    lassign [subtree $channel_items($index) clkpins] top depth
+    lassign [level_limit $depth] span size master
+    set top [drive_clusters $top 8 [expr {1 << 30}] $master clkpins]
+    set entry [lindex $top 0]
+    dict lappend entries [expr {$depth + 1}] $entry
+    lappend branch_entries [list [lindex $entry 2] $channel_macro($index)]
+}
+
+# Plain tree, level by level
+set level 0
+set items $registers
+while {1} {
+    if {[dict exists $entries $level]} {
+        lappend items {*}[dict get $entries $level]
+        dict unset entries $level
+    }
+    lassign [level_limit $level] span size master
+    if {[dict size $entries] == 0 && [llength [bisect $items $size $span]] == 1} {
+        break
+    }
+    set items [drive_clusters $items $size $span $master clkcore]
+    incr level
+}
+
+# Trunk from the pad, a buffer every 600 um
+set box [[[pad_of_port clk_core] findITerm p2c] getBBox]
+set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
+set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
+set x1 [expr {[tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
+set y1 [expr {[tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
+set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
+set trunk_cells [lrepeat [expr {max(1, int(ceil($length / 600.0)))}] sg13g2_buf_16]
+set trunk [hang_branch $core_net [lmap item $items {lindex $item 2}] $trunk_cells clktrunk]
+puts [format "cts: clk_core tree of %d levels, %d buffers, %d clock gates and %d local SRAM branches, trunk of %d buffers over %.0f um" \
+    $level [llength $::tree_cells] [llength $gates] [array size channel_items] [llength $trunk] $length]
+
+
+# SRAM clock branch
+# Port A of every macro takes clk_core from the pad's own net, through
+# buffers every 600 um, while the registers at its pins sit on a local
+# branch at the foot of the balanced tree. The offset between the two must
+# be at least 1.1 ns at the slow corner. It covers the macros' input hold
+# (1.03 to 1.09 ns for rising data at A_DIN and A_BIST_DIN) with the 5%
+# derates, so that no input needs a delay cell, and it adds to the read's
+# slack. Write setup keeps about 5 ns. The macros are split into groups of
+# at most 8 by position, each group behind one buffer at the pad.
+set sram_groups [dict create]
+foreach entry $macro_pins {
+    lassign $entry iterm net_name
+    if {$net_name eq [$core_net getName]} {
+        dict lappend sram_groups [[$iterm getInst] getName] $iterm
+    }
+}
+set sram_cells {}
+set sram_macros [lsort -command {apply {{a b} {
+    expr {[lindex [[[ord::get_db_block] findInst $a] getLocation] 0] - [lindex [[[ord::get_db_block] findInst $b] getLocation] 0]}
+}}} [dict keys $sram_groups]]
+set group_count [expr {int(ceil([llength $sram_macros] / 8.0))}]
+set group_size [expr {int(ceil([llength $sram_macros] / double(max(1, $group_count))))}]
+for {set group 0} {$group < $group_count} {incr group} {
+    set root [odb::dbInst_create $block [$db findMaster sg13g2_buf_16] clksram_root_$group]
+    set root_net [odb::dbNet_create $block clksram_root_${group}_net]
+    $root_net setSigType CLOCK
+    [$root findITerm A] connect $core_net
+    [$root findITerm X] connect $root_net
+    lassign [pin_point [$core_net getFirstOutput]] x y
+    $root setLocation $x $y
+    $root setPlacementStatus PLACED
+    lappend sram_cells $root
+    foreach macro [lrange $sram_macros [expr {$group * $group_size}] [expr {($group + 1) * $group_size - 1}]] {
+        set pins [dict get $sram_groups $macro]
+        lassign [pin_point [lindex $pins 0]] x1 y1
+        set length [expr {(abs($x1 - $x) + abs($y1 - $y)) / double($dbu)}]
+        set cells [lrepeat [expr {max(1, int(ceil($length / 600.0)))}] sg13g2_buf_16]
+        lappend sram_cells {*}[hang_branch $root_net $pins $cells clksram_[llength $sram_cells]]
+    }
+}
+puts "cts: [dict size $sram_groups] SRAM clock branches from the clk_core pad, [llength $sram_cells] buffers"
+
+
+# West link branch straight from the pad
+# The tree builder balances the west and east link muxes as two sinks of
+# the hit_clk pad's net, which puts the far east side's delay in front of
+# hit_rx. The west mux is moved back onto the pad's own net, and the
+# buffers that fed it alone are removed, so the hit inputs keep their hold
+# margin. The two branches share no timed path.
+set west_mux ""
+foreach inst [$block getInsts] {
+    if {[string match "*u_link_west_clock_mux*" [$inst getName]]} {
+        set west_mux $inst
+    }
+}
+set pad_net [[[pad_of_port hit_clk] findITerm p2c] getNet]
+set west_input [$west_mux findITerm A0]
+set net [$west_input getNet]
+set dropped 0
+if {$net ne $pad_net} {
+    $west_input disconnect
+    $west_input connect $pad_net
+    while {$net ne $pad_net && [llength [$net getITerms]] == 1} {
+        set driver [[$net getFirstOutput] getInst]
+        if {![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+            break
+        }
+        set upstream [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $net
+        set net $upstream
+        incr dropped
+    }
+}
+puts "cts: west link mux on the hit_clk pad's net, $dropped buffers removed"
+
+
 # Overflow branch, west tree behind a buffer, hit_clk pad
 # The two buffers at the west mux are of the smaller size, which loads the
 # mux less and gives the overflow flag 0.09 ns.
@@ -257,10 +512,12 @@ foreach iterm $tdo_pins {
 }
 puts "cts: [llength $flag_pins] overflow flops on the west link mux, [llength $tdo_pins] TDO flops on the tck pad, [llength $pad_side_cells] cells"
 
-# SRAM clock pins onto the register tree
+
+# SRAM port B pins onto the link register tree
 # Each pin set of a macro gets its own buffer, of the same type as the
 # nearest leaf buffer of its former net and driven from that buffer's
-# input, so that the macro is clocked with the registers at its pins.
+# input, so that the read port is clocked with the registers at its pins.
+
 proc leaf_driver {clock_pin} {
     set net [$clock_pin getNet]
     if {$net eq "NULL"} {
@@ -273,6 +530,9 @@ proc leaf_driver {clock_pin} {
 set hung 0
 foreach entry $macro_pins {
     lassign $entry iterm net_name sinks
+    if {$net_name eq [$core_net getName]} {
+        continue
+    }
     set macro [$iterm getInst]
     set key "[$macro getName] $net_name"
     lappend pins_of($key) $iterm
@@ -343,115 +603,161 @@ foreach key [lsort [array names pins_of]] {
     puts "cts: [lindex $key 0] [llength $pins] pins on $name beside [$chosen getName]"
     incr hung
 }
+
 # Branch balance
-# The tree builder balances each clock gate's tree on its own and places
-# the gates on a tree of their own, and it left the registers behind a gate
-# up to 2.4 ns later than those on the plain register tree. Each branch of
-# a clock root (the plain tree, or one clock gate) gets delay cells ahead
-# of it until its latest register is within 0.2 ns of the latest branch at
-# the slow corner. The west link branch is a root of its own and is left
-# alone, so its short insertion stays short.
+# Each clock gate and each local SRAM branch is moved up the plain tree
+# while its registers come later than the plain registers' mean at the slow
+# corner, and gets a buffer ahead of it while they come earlier. The SRAM
+# branches aim at their macros' offset instead, where that is later.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
 
-proc clock_branch_of {clock_pin} {
-    set gate ""
-    set entry $clock_pin
-    set net [$clock_pin getNet]
-    for {set depth 0} {$depth < 40} {incr depth} {
-        set driver [$net getFirstOutput]
-        if {$driver eq "NULL"} {
-            return ""
-        }
-        set inst [$driver getInst]
-        switch -glob [[$inst getMaster] getName] {
-            sg13g2_buf_* - sg13g2_dlygate* {
-                set entry [$inst findITerm A]
-                set net [$entry getNet]
-            }
-            sg13g2_slgcp_* {
-                if {$gate eq ""} {
-                    set gate $inst
-                    set gate_entry [$inst findITerm CLK]
+# Register clock pins below a pin of the tree
+proc registers_below {iterm} {
+    set found {}
+    set queue [list [$iterm getInst]]
+    while {[llength $queue] > 0} {
+        set queue [lassign $queue inst]
+        set master [[$inst getMaster] getName]
+        if {[string match "sg13g2_buf_*" $master] || [string match "sg13g2_slgcp_*" $master]} {
+            set output [expr {[string match "sg13g2_buf_*" $master] ? "X" : "GCLK"}]
+            foreach load [[[$inst findITerm $output] getNet] getITerms] {
+                if {[$load isInputSignal]} {
+                    lappend queue [$load getInst]
                 }
-                set entry [$inst findITerm CLK]
-                set net [$entry getNet]
             }
-            default {
-                if {$gate ne ""} {
-                    return [list [$net getName] [$gate getName] $gate_entry]
-                }
-                return [list [$net getName] plain $entry]
-            }
+        } elseif {[[$inst getMaster] isSequential]} {
+            lappend found {*}[get_pins -quiet "[$inst getName]/CLK"]
         }
     }
-    return ""
+    return $found
 }
 
-proc branch_latencies {} {
-    global branch_pin
-    array unset ::branch_latency
-    foreach clock {clk_core clk_link} {
-        foreach pin [all_registers -clock $clock -clock_pins] {
-            set iterm [sta::sta_to_db_pin $pin]
-            set branch [clock_branch_of $iterm]
-            if {$branch eq ""} {
-                continue
-            }
-            lassign $branch root name entry
-            set key "$root $name"
-            set arrival [get_property $pin arrival_max_rise]
-            if {![info exists ::branch_latency($key)] || $arrival > $::branch_latency($key)} {
-                set ::branch_latency($key) $arrival
-            }
-            set branch_pin($key) $entry
+proc mean_arrival {pins} {
+    set sum 0.0
+    foreach pin $pins {
+        set sum [expr {$sum + [get_property $pin arrival_max_rise]}]
+    }
+    return [expr {$sum / max(1, [llength $pins])}]
+}
+
+proc input_loads {net} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
         }
+    }
+    return $loads
+}
+
+set branch_pins {}
+foreach entry $branch_entries {
+    lassign $entry iterm name
+    lappend branch_pins [registers_below $iterm]
+}
+set branch_set [dict create]
+foreach pins $branch_pins {
+    foreach pin $pins {
+        dict set branch_set [get_full_name $pin] 1
+    }
+}
+set plain_pins {}
+foreach pin [all_registers -clock clk_core -clock_pins] {
+    if {![dict exists $branch_set [get_full_name $pin]] && ![string match "*u_macro/*" [get_full_name $pin]]} {
+        lappend plain_pins $pin
     }
 }
 
-set balance_margin 0.2
-set delay_count 0
-for {set round 0} {$round < 8} {incr round} {
-    branch_latencies
-    array unset target
-    foreach key [array names branch_latency] {
-        set root [lindex $key 0]
-        if {![info exists target($root)] || $branch_latency($key) > $target($root)} {
-            set target($root) $branch_latency($key)
+dict for {macro pins} $sram_groups {
+    set sram_pins_of($macro) [lmap iterm $pins {get_pins "$macro/[[$iterm getMTerm] getName]"}]
+}
+
+set balance_margin 0.1
+set offset_target 1.15
+set raised 0
+set lowered 0
+set delayed 0
+for {set round 0} {$round < 4} {incr round} {
+    set target [mean_arrival $plain_pins]
+    set moves 0
+    foreach entry $branch_entries pins $branch_pins {
+        lassign $entry iterm name
+        set arrival [mean_arrival $pins]
+        set goal $target
+        if {[info exists sram_pins_of($name)]} {
+            set macro_clock [tcl::mathfunc::max {*}[lmap pin $sram_pins_of($name) {get_property $pin arrival_max_rise}]]
+            set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+            set goal [expr {max($goal, $arrival + $offset_target - ($earliest - $macro_clock))}]
         }
-    }
-    set inserted 0
-    foreach key [array names branch_latency] {
-        set deficit [expr {$target([lindex $key 0]) - $branch_latency($key)}]
-        if {$deficit < $balance_margin} {
-            continue
+        set net [$iterm getNet]
+        set driver [[$net getFirstOutput] getInst]
+        if {$arrival > $goal + $balance_margin} {
+            set upper [[$driver findITerm A] getNet]
+            set upper_driver [[$upper getFirstOutput] getInst]
+            if {[string match "clkcore_*" [$driver getName]] && [string match "clkcore_*" [$upper_driver getName]]
+                && [input_loads $upper] < 8} {
+                $iterm disconnect
+                $iterm connect $upper
+                incr raised
+                incr moves
+            }
+        } elseif {$arrival < $goal - $balance_margin} {
+            # A buffer of the level below with room takes the branch, or
+            # else one more buffer goes ahead of it.
+            lassign [pin_point $iterm] x y
+            set lower ""
+            set nearest 1e12
+            foreach load [$net getITerms] {
+                set inst [$load getInst]
+                if {![$load isInputSignal] || ![string match "clkcore_*" [$inst getName]]} {
+                    continue
+                }
+                set output [[$inst findITerm X] getNet]
+                lassign [$inst getLocation] bx by
+                set distance [expr {abs($bx - $x) + abs($by - $y)}]
+                if {[input_loads $output] < 8 && $distance < $nearest} {
+                    set lower $output
+                    set nearest $distance
+                }
+            }
+            $iterm disconnect
+            if {$lower ne ""} {
+                $iterm connect $lower
+            } else {
+                set name "clkdelay_[llength $::tree_cells]"
+                set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+                set output [odb::dbNet_create $block "${name}_net"]
+                $output setSigType CLOCK
+                [$inst findITerm A] connect $net
+                [$inst findITerm X] connect $output
+                $iterm connect $output
+                $inst setLocation $x $y
+                $inst setPlacementStatus PLACED
+                lappend ::tree_cells $inst
+                incr delayed
+            }
+            incr lowered
+            incr moves
         }
-        set cell [expr {$deficit > 0.6 ? "sg13g2_dlygate4sd3_1" : "sg13g2_dlygate4sd1_1"}]
-        set entry $branch_pin($key)
-        set box [$entry getBBox]
-        insert_buffer -buffer_cell $cell -load_pins [get_pins "[[$entry getInst] getName]/[[$entry getMTerm] getName]"] \
-            -location [list [expr {[$box xMin] / double($dbu)}] [expr {[$box yMin] / double($dbu)}]] \
-            -buffer_name "clkdelay_$delay_count" -net_name "clkdelay_${delay_count}_net"
-        incr delay_count
-        incr inserted
     }
     estimate_parasitics -placement
-    if {$inserted == 0} {
+    if {$moves == 0} {
         break
     }
 }
-foreach root [lsort [array names target]] {
-    set spread {}
-    foreach key [array names branch_latency] {
-        if {[lindex $key 0] eq $root} {
-            lappend spread $branch_latency($key)
-        }
+puts [format "cts: %d branches raised, %d lowered, %d buffers ahead of branches, plain registers' mean %.3f ns" \
+    $raised $lowered $delayed [mean_arrival $plain_pins]]
+foreach entry $branch_entries pins $branch_pins {
+    lassign $entry iterm name
+    if {[info exists sram_pins_of($name)]} {
+        set macro_clock [tcl::mathfunc::max {*}[lmap pin $sram_pins_of($name) {get_property $pin arrival_max_rise}]]
+        set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+        puts [format "cts: %s clock %.3f ns, pin registers from %.3f ns, offset %.3f ns" $name $macro_clock $earliest [expr {$earliest - $macro_clock}]]
     }
-    puts [format "cts: root %s, %d branches, latest registers %.2f to %.2f ns" $root [llength $spread] \
-        [tcl::mathfunc::min {*}$spread] [tcl::mathfunc::max {*}$spread]]
 }
-puts "cts: $delay_count delay cells ahead of clock branches"
+
 
 # Segment outputs
 # seg_clk leaves through a 30 mA pad and the data through 16 mA pads, so
@@ -509,17 +815,6 @@ foreach port $segment_pads {
 }
 puts "cts: [llength $segment_drives] segment outputs with a driver at the core's edge"
 
-
-# Branches of the reset synchronizers
-# One buffer at the root of each tree (the clk_core pad, the east link mux)
-# drives the synchronizer's two flops. The core synchronizer was placed
-# beside the clk_core pad.
-foreach driver [lsort [array names sync_pins]] {
-    set name "clksync_[llength [array names sync_branch]]"
-    set sync_branch($name) [hang_branch [$driver getNet] $sync_pins($driver) {sg13g2_buf_8} $name]
-    lappend pad_side_cells {*}$sync_branch($name)
-}
-puts "cts: [llength [array names sync_branch]] reset synchronizer branches"
 
 # Worst slack of each corner timed alone
 proc corner_slack {min_max corner args} {
