@@ -213,14 +213,14 @@ proc drive_clusters {items size span master prefix} {
 }
 
 # Cluster limits by level above the registers: width in um, sinks and buffer
-# The top levels branch in two or four, so that no buffer drives more than
-# about 1 mm of wire.
+# The top levels branch in four, so that no buffer drives more than about
+# 1.5 mm of wire.
 set level_limits {
     {80 8 sg13g2_buf_8}
     {200 8 sg13g2_buf_16}
     {500 8 sg13g2_buf_16}
     {1000 4 sg13g2_buf_16}
-    {100000 2 sg13g2_buf_16}
+    {100000 4 sg13g2_buf_16}
 }
 proc level_limit {level} {
     global level_limits dbu
@@ -316,6 +316,9 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
 
 
 # Gated subtrees, each gate moved to the centre of what it drives
+# The gate cell is weak, so it drives one buffer beside it, which drives the
+# subtree. The pair stands for two levels of the plain tree, or three where
+# the gate's registers need no subtree.
 set entries {}
 set branch_entries {}
 foreach gate $gates {
@@ -327,6 +330,8 @@ foreach gate $gates {
         }
     }
     lassign [subtree $items clkgated] top depth
+    set top [drive_clusters $top 8 [expr {1 << 30}] [expr {$depth > 0 ? "sg13g2_buf_16" : "sg13g2_buf_8"}] clkgated]
+    set depth [expr {$depth > 0 ? $depth : 2}]
     foreach item $top {
         [lindex $item 2] disconnect
         [lindex $item 2] connect $output
@@ -346,13 +351,16 @@ foreach iterm $others {
     dict lappend entries 1 [item_of $iterm]
 }
 
-# Local branches of the SRAM pin registers
+# Local branches of the SRAM pin registers and of the reset synchronizer
 set registers {}
 array set channel_items {}
+set sync_items {}
 foreach iterm $plain {
     set name [string map {\\ ""} [[$iterm getInst] getName]]
     if {[dict exists $channel_of $name]} {
         lappend channel_items([dict get $channel_of $name]) [item_of $iterm]
+    } elseif {[string match "*u_core_reset_sync.*" $name]} {
+        lappend sync_items [item_of $iterm]
     } else {
         lappend registers [item_of $iterm]
     }
@@ -364,6 +372,17 @@ foreach index [lsort -integer [array names channel_items]] {
     set entry [lindex $top 0]
     dict lappend entries [expr {$depth + 1}] $entry
     lappend branch_entries [list [lindex $entry 2] $channel_macro($index)]
+}
+
+# The core reset synchronizer is clocked 0.3 ns ahead of the mean of the
+# registers, within sign-off's port skew limit of 0.5 ns. rst_n's removal
+# there counts from the clk_core pin, and the crossing's bound of one period
+# leaves room for only about 2 ns of delay cells ahead of it.
+set sync_lead 0.3
+if {[llength $sync_items] > 0} {
+    set top [drive_clusters $sync_items 8 [expr {1 << 30}] sg13g2_buf_8 clksync]
+    dict lappend entries 3 [lindex $top 0]
+    lappend branch_entries [list [lindex [lindex $top 0] 2] reset]
 }
 
 # Plain tree, level by level
@@ -605,10 +624,11 @@ foreach key [lsort [array names pins_of]] {
 }
 
 # Branch balance
-# Each clock gate and each local SRAM branch is moved up the plain tree
-# while its registers come later than the plain registers' mean at the slow
+# Each clock gate and each local branch is moved up the plain tree while
+# its registers come later than the plain registers' mean at the slow
 # corner, and gets a buffer ahead of it while they come earlier. The SRAM
-# branches aim at their macros' offset instead, where that is later.
+# pin branches aim at their macros' offset instead, where that is later,
+# and the reset synchronizer at its lead.
 set ::clock_tree_built 1
 read_constraints
 estimate_parasitics -placement
@@ -677,68 +697,58 @@ dict for {macro pins} $sram_groups {
 set balance_margin 0.1
 set offset_target 1.15
 set raised 0
-set lowered 0
 set delayed 0
-for {set round 0} {$round < 4} {incr round} {
+for {set round 0} {$round < 6} {incr round} {
     set target [mean_arrival $plain_pins]
+    set overall [mean_arrival [concat $plain_pins {*}$branch_pins]]
     set moves 0
     foreach entry $branch_entries pins $branch_pins {
         lassign $entry iterm name
         set arrival [mean_arrival $pins]
         set goal $target
+        set short 0
+        if {$name eq "reset"} {
+            set goal [expr {$overall - $sync_lead}]
+        }
         if {[info exists sram_pins_of($name)]} {
             set macro_clock [tcl::mathfunc::max {*}[lmap pin $sram_pins_of($name) {get_property $pin arrival_max_rise}]]
             set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
             set goal [expr {max($goal, $arrival + $offset_target - ($earliest - $macro_clock))}]
+            set short [expr {$earliest - $macro_clock < $offset_target}]
         }
         set net [$iterm getNet]
         set driver [[$net getFirstOutput] getInst]
         if {$arrival > $goal + $balance_margin} {
-            set upper [[$driver findITerm A] getNet]
-            set upper_driver [[$upper getFirstOutput] getInst]
-            if {[string match "clkcore_*" [$driver getName]] && [string match "clkcore_*" [$upper_driver getName]]
-                && [input_loads $upper] < 8} {
-                $iterm disconnect
-                $iterm connect $upper
-                incr raised
-                incr moves
+            # The nearest net up to two levels higher with room takes it.
+            set upper $net
+            for {set step 0} {$step < 2} {incr step} {
+                set upper_driver [[$upper getFirstOutput] getInst]
+                if {![string match "clkcore_*" [$upper_driver getName]]} {
+                    break
+                }
+                set upper [[$upper_driver findITerm A] getNet]
+                if {[string match "clkcore_*" [[[$upper getFirstOutput] getInst] getName]] && [input_loads $upper] < 8} {
+                    $iterm disconnect
+                    $iterm connect $upper
+                    incr raised
+                    incr moves
+                    break
+                }
             }
-        } elseif {$arrival < $goal - $balance_margin} {
-            # A buffer of the level below with room takes the branch, or
-            # else one more buffer goes ahead of it.
+        } elseif {$arrival < $goal - $balance_margin || $short} {
             lassign [pin_point $iterm] x y
-            set lower ""
-            set nearest 1e12
-            foreach load [$net getITerms] {
-                set inst [$load getInst]
-                if {![$load isInputSignal] || ![string match "clkcore_*" [$inst getName]]} {
-                    continue
-                }
-                set output [[$inst findITerm X] getNet]
-                lassign [$inst getLocation] bx by
-                set distance [expr {abs($bx - $x) + abs($by - $y)}]
-                if {[input_loads $output] < 8 && $distance < $nearest} {
-                    set lower $output
-                    set nearest $distance
-                }
-            }
+            set name "clkdelay_[llength $::tree_cells]"
+            set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
+            set output [odb::dbNet_create $block "${name}_net"]
+            $output setSigType CLOCK
             $iterm disconnect
-            if {$lower ne ""} {
-                $iterm connect $lower
-            } else {
-                set name "clkdelay_[llength $::tree_cells]"
-                set inst [odb::dbInst_create $block [$db findMaster sg13g2_buf_4] $name]
-                set output [odb::dbNet_create $block "${name}_net"]
-                $output setSigType CLOCK
-                [$inst findITerm A] connect $net
-                [$inst findITerm X] connect $output
-                $iterm connect $output
-                $inst setLocation $x $y
-                $inst setPlacementStatus PLACED
-                lappend ::tree_cells $inst
-                incr delayed
-            }
-            incr lowered
+            [$inst findITerm A] connect $net
+            [$inst findITerm X] connect $output
+            $iterm connect $output
+            $inst setLocation $x $y
+            $inst setPlacementStatus PLACED
+            lappend ::tree_cells $inst
+            incr delayed
             incr moves
         }
     }
@@ -747,10 +757,20 @@ for {set round 0} {$round < 4} {incr round} {
         break
     }
 }
-puts [format "cts: %d branches raised, %d lowered, %d buffers ahead of branches, plain registers' mean %.3f ns" \
-    $raised $lowered $delayed [mean_arrival $plain_pins]]
+puts [format "cts: %d branches raised, %d buffers ahead of branches, plain registers' mean %.3f ns" \
+    $raised $delayed [mean_arrival $plain_pins]]
+set spread {}
+foreach entry $branch_entries pins $branch_pins {
+    lappend spread [list [format %.3f [expr {[mean_arrival $pins] - [mean_arrival $plain_pins]}]] [lindex $entry 1]]
+}
+set spread [lsort -real -index 0 $spread]
+puts "cts: branches against the plain registers' mean, earliest [lindex $spread 0], latest [lrange $spread end-2 end]"
 foreach entry $branch_entries pins $branch_pins {
     lassign $entry iterm name
+    if {$name eq "reset"} {
+        puts [format "cts: reset synchronizer at %.3f ns, registers' mean %.3f ns" [mean_arrival $pins] \
+            [mean_arrival [concat $plain_pins {*}$branch_pins]]]
+    }
     if {[info exists sram_pins_of($name)]} {
         set macro_clock [tcl::mathfunc::max {*}[lmap pin $sram_pins_of($name) {get_property $pin arrival_max_rise}]]
         set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]

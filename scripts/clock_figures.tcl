@@ -172,3 +172,10 @@ foreach kind [dict keys $count] {
     puts [format "figure: %s cells %s %d, %.0f um2" $corner $kind [dict get $count $kind] [dict get $area $kind]]
 }
 puts [format "figure: %s worst setup %.3f ns, worst hold %.3f ns" $corner [worst_slack -max] [worst_slack -min]]
+
+# Skew between registers that exchange data; the macros are left out
+# here, since their offset is by design. This session is never saved.
+set_disable_timing [get_cells -hierarchical *u_macro]
+puts "figure: $corner skew between registers without the macros"
+report_clock_skew -setup -digits 3
+report_clock_skew -hold -digits 3
