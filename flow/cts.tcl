@@ -20,7 +20,6 @@ set dbu [$block getDbUnitsPerMicron]
 set clock_slew_limit 0.150
 set_max_transition -clock_path $clock_slew_limit [all_clocks]
 
-
 # SRAM clock pins off the tree
 # The macros' clock pins are taken off their nets here. Port A's pins get a
 # branch of their own from the clk_core pad below, and port B's are hung on
@@ -57,7 +56,6 @@ if {[llength $clock_buffers] > 0} {
 }
 puts "cts: [llength $clock_buffers] buffers removed from the clock nets"
 
-
 # Pad-side flops off the tree
 # The overflow flag's flops and the TDO flops sit beside their pads, far
 # from the rest of their trees, and the tree builder would balance the whole
@@ -80,7 +78,6 @@ foreach iterm [concat $flag_pins $tdo_pins] {
 }
 puts "cts: [llength $flag_pins] overflow flops and [llength $tdo_pins] TDO flops taken off the tree"
 
-
 # The tree builder moves clock muxes toward their sinks, and it took the west
 # link mux some 400 um away from the hit_clk pad. It is held where placement
 # left it, beside the pad, so that both of its branches start there.
@@ -90,9 +87,9 @@ foreach inst [$block getInsts] {
     }
 }
 
-
 # Procedures of the hand-built branches
-proc pin_point {iterm} {    set core [[ord::get_db_block] getCoreArea]
+proc pin_point {iterm} {
+    set core [[ord::get_db_block] getCoreArea]
     set box [$iterm getBBox]
     set x [expr {([$box xMin] + [$box xMax]) / 2}]
     set y [expr {([$box yMin] + [$box yMax]) / 2}]
@@ -218,8 +215,8 @@ proc drive_clusters {items size span master prefix} {
 set level_limits {
     {80 8 sg13g2_buf_8}
     {200 8 sg13g2_buf_16}
-    {500 8 sg13g2_buf_16}
-    {1000 4 sg13g2_buf_16}
+    {400 6 sg13g2_buf_16}
+    {900 4 sg13g2_buf_16}
     {100000 4 sg13g2_buf_16}
 }
 proc level_limit {level} {
@@ -314,7 +311,6 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
     -repair_clock_nets -apply_ndr none
 
-
 # Gated subtrees, each gate moved to the centre of what it drives
 # The gate cell is weak, so it drives one buffer beside it, which drives the
 # subtree. The pair stands for two levels of the plain tree, or three where
@@ -346,7 +342,7 @@ foreach gate $gates {
     lappend branch_entries [list $clock_pin [$gate getName]]
 }
 
-# The link clock muxes' test inputs and the rest stand where a leaf buffer would.
+# The link clock muxes' test inputs stand where a leaf buffer would.
 foreach iterm $others {
     dict lappend entries 1 [item_of $iterm]
 }
@@ -374,14 +370,14 @@ foreach index [lsort -integer [array names channel_items]] {
     lappend branch_entries [list [lindex $entry 2] $channel_macro($index)]
 }
 
-# The core reset synchronizer is clocked 0.3 ns ahead of the mean of the
+# The core reset synchronizer is clocked 0.45 ns ahead of the mean of the
 # registers, within sign-off's port skew limit of 0.5 ns. rst_n's removal
 # there counts from the clk_core pin, and the crossing's bound of one period
 # leaves room for only about 2 ns of delay cells ahead of it.
-set sync_lead 0.3
+set sync_lead 0.45
 if {[llength $sync_items] > 0} {
     set top [drive_clusters $sync_items 8 [expr {1 << 30}] sg13g2_buf_8 clksync]
-    dict lappend entries 3 [lindex $top 0]
+    dict lappend entries 4 [lindex $top 0]
     lappend branch_entries [list [lindex [lindex $top 0] 2] reset]
 }
 
@@ -401,18 +397,17 @@ while {1} {
     incr level
 }
 
-# Trunk from the pad, a buffer every 600 um
+# Trunk from the pad, a buffer every 700 um
 set box [[[pad_of_port clk_core] findITerm p2c] getBBox]
 set x0 [expr {([$box xMin] + [$box xMax]) / 2}]
 set y0 [expr {([$box yMin] + [$box yMax]) / 2}]
 set x1 [expr {[tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 0}]] / [llength $items]}]
 set y1 [expr {[tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 1}]] / [llength $items]}]
 set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-set trunk_cells [lrepeat [expr {max(1, int(ceil($length / 600.0)))}] sg13g2_buf_16]
+set trunk_cells [lrepeat [expr {max(1, int(ceil($length / 700.0)))}] sg13g2_buf_16]
 set trunk [hang_branch $core_net [lmap item $items {lindex $item 2}] $trunk_cells clktrunk]
 puts [format "cts: clk_core tree of %d levels, %d buffers, %d clock gates and %d local SRAM branches, trunk of %d buffers over %.0f um" \
     $level [llength $::tree_cells] [llength $gates] [array size channel_items] [llength $trunk] $length]
-
 
 # SRAM clock branch
 # Port A of every macro takes clk_core from the pad's own net, through
@@ -456,7 +451,6 @@ for {set group 0} {$group < $group_count} {incr group} {
 }
 puts "cts: [dict size $sram_groups] SRAM clock branches from the clk_core pad, [llength $sram_cells] buffers"
 
-
 # West link branch straight from the pad
 # The tree builder balances the west and east link muxes as two sinks of
 # the hit_clk pad's net, which puts the far east side's delay in front of
@@ -489,7 +483,6 @@ if {$net ne $pad_net} {
     }
 }
 puts "cts: west link mux on the hit_clk pad's net, $dropped buffers removed"
-
 
 # Overflow branch, west tree behind a buffer, hit_clk pad
 # The two buffers at the west mux are of the smaller size, which loads the
@@ -530,7 +523,6 @@ foreach iterm $tdo_pins {
     }
 }
 puts "cts: [llength $flag_pins] overflow flops on the west link mux, [llength $tdo_pins] TDO flops on the tck pad, [llength $pad_side_cells] cells"
-
 
 # SRAM port B pins onto the link register tree
 # Each pin set of a macro gets its own buffer, of the same type as the
@@ -778,7 +770,6 @@ foreach entry $branch_entries pins $branch_pins {
     }
 }
 
-
 # Segment outputs
 # seg_clk leaves through a 30 mA pad and the data through 16 mA pads, so
 # at the fast corner the data change 0.2 ns before the forwarded edge. Two
@@ -834,7 +825,6 @@ foreach port $segment_pads {
     lappend segment_drives [[$pad findITerm c2p] getNet]
 }
 puts "cts: [llength $segment_drives] segment outputs with a driver at the core's edge"
-
 
 # Worst slack of each corner timed alone
 proc corner_slack {min_max corner args} {
