@@ -99,8 +99,9 @@ proc pin_point {iterm} {
 }
 
 # Cells in a chain from a net to the sinks, spaced evenly along the path
-# that runs first straight north or south and then east or west
-proc hang_branch {source sinks cells name} {
+# that runs first straight north or south and then east or west; the first
+# one at the net's driver, or one step along with ahead set
+proc hang_branch {source sinks cells name {ahead 0}} {
     set block [ord::get_db_block]
     lassign [pin_point [$source getFirstOutput]] x0 y0
     set x1 0
@@ -114,7 +115,7 @@ proc hang_branch {source sinks cells name} {
     set net $source
     set placed {}
     foreach cell $cells {
-        set along [expr {$length * [llength $placed] / [llength $cells]}]
+        set along [expr {$length * ([llength $placed] + $ahead) / ([llength $cells] + $ahead)}]
         set leg [expr {min($along, abs($y1 - $y0))}]
         set y [expr {$y0 + ($y1 > $y0 ? $leg : -$leg)}]
         set x [expr {$x0 + ($x1 > $x0 ? $along - $leg : $leg - $along)}]
@@ -282,6 +283,7 @@ foreach entry $macro_pins {
     foreach pin [get_fanout -from $outputs -endpoints_only -flat] {
         lappend names [string map {\\ ""} [file dirname [get_full_name $pin]]]
     }
+    set pin_registers_of($macro) [lsort -unique $names]
     set count 0
     foreach name [lsort -unique $names] {
         if {[dict exists $plain_names $name] && ![dict exists $channel_of $name]} {
@@ -410,9 +412,9 @@ puts [format "cts: clk_core tree of %d levels, %d buffers, %d clock gates and %d
     $level [llength $::tree_cells] [llength $gates] [array size channel_items] [llength $trunk] $length]
 
 # SRAM clock branch
-# Port A of every macro takes clk_core from the pad's own net, through
-# buffers every 600 um, while the registers at its pins sit on a local
-# branch at the foot of the balanced tree. The offset between the two must
+# Port A of every macro takes clk_core from the pad's own net, through a
+# buffer at the pad and one every 600 um after it, while the registers at
+# its pins sit on a local branch at the foot of the balanced tree. The offset between the two must
 # be at least 1.1 ns at the slow corner. It covers the macros' input hold
 # (1.03 to 1.09 ns for rising data at A_DIN and A_BIST_DIN) with the 5%
 # derates, so that no input needs a delay cell, and it adds to the read's
@@ -445,8 +447,8 @@ for {set group 0} {$group < $group_count} {incr group} {
         set pins [dict get $sram_groups $macro]
         lassign [pin_point [lindex $pins 0]] x1 y1
         set length [expr {(abs($x1 - $x) + abs($y1 - $y)) / double($dbu)}]
-        set cells [lrepeat [expr {max(1, int(ceil($length / 600.0)))}] sg13g2_buf_16]
-        lappend sram_cells {*}[hang_branch $root_net $pins $cells clksram_[llength $sram_cells]]
+        set cells [lrepeat [expr {int(ceil($length / 600.0)) - 1}] sg13g2_buf_16]
+        lappend sram_cells {*}[hang_branch $root_net $pins $cells clksram_[llength $sram_cells] 1]
     }
 }
 puts "cts: [dict size $sram_groups] SRAM clock branches from the clk_core pad, [llength $sram_cells] buffers"
@@ -766,7 +768,10 @@ foreach entry $branch_entries pins $branch_pins {
     if {[info exists sram_pins_of($name)]} {
         set macro_clock [tcl::mathfunc::max {*}[lmap pin $sram_pins_of($name) {get_property $pin arrival_max_rise}]]
         set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-        puts [format "cts: %s clock %.3f ns, pin registers from %.3f ns, offset %.3f ns" $name $macro_clock $earliest [expr {$earliest - $macro_clock}]]
+        set clock_pins [get_pins -quiet [lmap register $pin_registers_of($name) {string cat $register /CLK}]]
+        set gated [tcl::mathfunc::min {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+        puts [format "cts: %s clock %.3f ns, local branch from %.3f ns, offset %.3f ns, %.3f ns with the gated pin registers" \
+            $name $macro_clock $earliest [expr {$earliest - $macro_clock}] [expr {$gated - $macro_clock}]]
     }
 }
 
