@@ -768,8 +768,12 @@ foreach entry $branch_entries pins $branch_pins {
     if {[info exists sram_pins_of($name)]} {
         set macro_clock [tcl::mathfunc::max {*}[lmap pin $sram_pins_of($name) {get_property $pin arrival_max_rise}]]
         set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
-        set clock_pins [get_pins -quiet [lmap register $pin_registers_of($name) {string cat $register /CLK}]]
-        set gated [tcl::mathfunc::min {*}[lmap pin $clock_pins {get_property $pin arrival_max_rise}]]
+        set gated $earliest
+        foreach register $pin_registers_of($name) {
+            foreach pin [get_pins -quiet "[string map {\[ \\\[ \] \\\]} $register]/CLK"] {
+                set gated [expr {min($gated, [get_property $pin arrival_max_rise])}]
+            }
+        }
         puts [format "cts: %s clock %.3f ns, local branch from %.3f ns, offset %.3f ns, %.3f ns with the gated pin registers" \
             $name $macro_clock $earliest [expr {$earliest - $macro_clock}] [expr {$gated - $macro_clock}]]
     }
