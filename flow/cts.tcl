@@ -779,6 +779,42 @@ foreach entry $branch_entries pins $branch_pins {
     }
 }
 
+# East link synchronizer near the link clock's mean
+# rst_n's budget on clk_link counts from the hit_clk pin, and sign-off holds
+# port registers within 0.5 ns of the clock's mean arrival. Most clk_link
+# registers sit on the short west branch, and the balanced east branch
+# reaches its registers about 1 ns after the mean at the slow corner, so
+# the synchronizer takes its clock through a buffer of its own from the
+# last point of the east tree that is still within 0.15 ns of the mean.
+set link_mean [mean_arrival [all_registers -clock clk_link -clock_pins]]
+set east_sync [get_pins -of_objects [get_cells *.u_link_east_reset_sync.stage*] -filter "lib_pin_name == CLK"]
+set net [[sta::sta_to_db_pin [lindex $east_sync 0]] getNet]
+while {1} {
+    set driver [[$net getFirstOutput] getInst]
+    if {![string match "sg13g2_buf_*" [[$driver getMaster] getName]]} {
+        break
+    }
+    if {[get_property [get_pins "[$driver getName]/X"] arrival_max_rise] <= $link_mean + 0.15} {
+        break
+    }
+    set net [[$driver findITerm A] getNet]
+}
+set sync_buffer [odb::dbInst_create $block [$db findMaster sg13g2_buf_8] clklinksync]
+set sync_net [odb::dbNet_create $block clklinksync_net]
+$sync_net setSigType CLOCK
+[$sync_buffer findITerm A] connect $net
+[$sync_buffer findITerm X] connect $sync_net
+foreach pin $east_sync {
+    set iterm [sta::sta_to_db_pin $pin]
+    $iterm disconnect
+    $iterm connect $sync_net
+}
+$sync_buffer setLocation {*}[[[sta::sta_to_db_pin [lindex $east_sync 0]] getInst] getLocation]
+$sync_buffer setPlacementStatus PLACED
+estimate_parasitics -placement
+puts [format "cts: east link synchronizer at %.3f ns on %s, link registers' mean %.3f ns" \
+    [get_property [lindex $east_sync 0] arrival_max_rise] [$net getName] $link_mean]
+
 # Segment outputs
 # seg_clk leaves through a 30 mA pad and the data through 16 mA pads, so
 # at the fast corner the data change 0.2 ns before the forwarded edge. Two
