@@ -495,27 +495,6 @@ set pad_side_cells [hang_branch [$west_output getNet] $flag_pins {sg13g2_buf_8 s
 lappend pad_side_cells [buffer_other_loads $west_output $pad_side_cells sg13g2_buf_8 clkwest]
 lappend pad_side_cells [buffer_other_loads $hit_clk_pin [list $west_mux] sg13g2_buf_16 clkpad_hit_clk]
 
-# Repeaters to the east link mux
-# The east link mux stands about 1.5 mm from the hit_clk pad. A buffer
-# every 500 um along that wire brings the east branch nearer the link
-# clock's mean, to which sign-off holds the east synchronizer.
-set east_input ""
-foreach inst [$block getInsts] {
-    if {[string match "*u_link_east_clock_mux*" [$inst getName]]} {
-        set east_input [$inst findITerm A0]
-    }
-}
-set east_net [$east_input getNet]
-lassign [pin_point [$east_net getFirstOutput]] x0 y0
-lassign [pin_point $east_input] x1 y1
-set length [expr {(abs($x1 - $x0) + abs($y1 - $y0)) / double($dbu)}]
-set count [expr {int(ceil($length / 500.0)) - 1}]
-if {$count > 0} {
-    $east_input disconnect
-    lappend pad_side_cells {*}[hang_branch $east_net [list $east_input] [lrepeat $count sg13g2_buf_16] clkeast 1]
-}
-puts [format "cts: %d repeaters over %.0f um to the east link mux" [expr {max(0, $count)}] $length]
-
 # TDO branch, tck pad
 set tck_pin [[pad_of_port tck] findITerm p2c]
 set tdo_cells [hang_branch [$tck_pin getNet] $tdo_pins {sg13g2_inv_4} clktdo]
@@ -710,7 +689,7 @@ dict for {macro pins} $sram_groups {
 }
 
 set balance_margin 0.1
-set offset_target 1.15
+set offset_target 1.25
 set raised 0
 set delayed 0
 for {set round 0} {$round < 6} {incr round} {
