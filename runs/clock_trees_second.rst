@@ -1,0 +1,196 @@
+Clock trees, second pass
+========================
+
+The clock tree stage now builds the ``clk_core`` tree itself and leaves
+only the link and test clocks to the tree builder. The first pass's tree
+(record "Clock trees") put the 178 clock gates on a tree of their own, ran
+the gated registers up to 2.4 ns behind the plain ones and then balanced
+the two with 531 delay cells, which took the insertion to about 5 ns and
+left 4,348 hold buffers to the repairs. Everything here was built from the
+copied ``3_5_spares.odb`` of the first full run, on the first floorplan,
+and timed with placement parasitics.
+
+The core tree
+-------------
+
+Sinks are clustered by recursive bisection, level by level from the
+registers up, at most 8 to a cluster (the kit's fanout limit), with a
+buffer at each cluster's centre. Clusters may be 80, 200, 400 and 900 um
+wide on the first four levels, and the levels above branch in four. No
+coordinate is written into the script: the clusters follow the sinks, the
+trunk runs from the ``clk_core`` pad to the centre of the top clusters
+with a buffer every 700 um, and the SRAM branches follow the macros' clock
+pins, so the same code serves the new floorplan.
+
+* Each clock gate keeps its own registers. They are clustered in the same
+  way, the gate drives one buffer placed beside it, which drives the
+  gate's subtree, and the gate itself is moved to the centre of that
+  subtree. The gate then enters the plain tree where a buffer of the same
+  depth would stand.
+* The registers at each SRAM's pins (the startpoints of its inputs and the
+  endpoints of its outputs that are not behind a clock gate) form one
+  local branch with its own root buffer, which enters the plain tree the
+  same way.
+* Port A's clock pins of the nine macros take ``clk_core`` from the pad's
+  own net, through a buffer at the pad and one every 600 um after it.
+* The core reset synchronizer is a branch of the balanced tree, entered
+  four levels up and aimed at 0.45 ns ahead of the registers' mean
+  arrival, inside sign-off's port skew limit of 0.5 ns.
+* The link and test clocks are left to the tree builder, as before. The
+  east link synchronizer then takes its clock through a buffer of its own
+  from the last point of the east tree within 0.15 ns of the link
+  registers' mean, which on this floorplan is the east link mux's output.
+
+A balance step then times the tree at the slow corner and moves each
+gate and local branch whose registers come more than 0.1 ns after the
+plain registers' mean up one or two levels, where a net has room, or puts
+a ``sg13g2_buf_4`` ahead of it when they come early. An SRAM branch whose
+offset is under 1.25 ns also gets a buffer, since legalization and the
+repairs later took up to 0.15 ns of it. From the stage's log::
+
+    cts: clk_core tree of 7 levels, 2512 buffers, 178 clock gates and 9 local SRAM branches, trunk of 2 buffers over 1363 um
+    cts: 9 SRAM clock branches from the clk_core pad, 14 buffers
+    cts: 6 branches raised, 212 buffers ahead of branches, plain registers' mean 2.559 ns
+    cts: branches against the plain registers' mean, earliest -0.338 reset, latest {0.159 {u_core.u_hitmap_store.g_bank\[4\].u_sram.u_macro}} {0.166 {u_core.u_hitmap_store.g_bank\[5\].u_sram.u_macro}} {0.256 {u_core.u_hitmap_store.g_bank\[6\].u_sram.u_macro}}
+    cts: u_core.u_hitmap_store.g_bank\[3\].u_sram.u_macro clock 1.265 ns, local branch from 2.563 ns, offset 1.298 ns, 1.204 ns with the gated pin registers
+    cts: reset synchronizer at 2.221 ns, registers' mean 2.582 ns
+    cts: east link synchronizer at 3.024 ns on u_core.link_east_clk, link registers' mean 2.213 ns
+    [INFO RSZ-0032] Inserted 999 hold buffers.
+
+The scan hold stage then added 112 more. The stage ran in 6 min 30 s with
+3 threads, against about 8 min for the first pass's stage (from its log
+times, thread count not recorded).
+
+The hold buffers fell from 4,348 to 1,111, because the tree no longer
+runs gated and plain registers apart and the SRAM inputs no longer need
+delay. The SRAM clock comes 1.09 to 1.62 ns ahead of the registers at the
+macros' pins at the slow corner, where the first pass had them 0.27 ns
+late to 0.01 ns early.
+
+Figures
+-------
+
+Both columns are read from the clock tree stage's database
+(``4_1_cts.odb``), and the scan hold row from ``4_2_scan_hold.odb``. Each
+corner is timed in a session of its own by ``scripts/clock_figures.tcl``
+with placement parasitics. Insertion is the clock arrival at the register
+clock pins, pad included. The SRAM offset is measured from each macro's
+port A clock pins to the earliest of the registers at its pins, gated ones
+included.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First pass
+     - Second pass
+   * - ``clk_core`` register arrival, slow (ns)
+     - 0.86 (reset synchronizer) to 4.70, mean 4.14
+     - 2.13 to 2.81, mean 2.54
+   * - ``clk_core`` register arrival, fast (ns)
+     - 0.34 to 2.42, mean 2.04
+     - 1.15 to 1.55, mean 1.33
+   * - ``clk_core`` spread of register arrivals, slow / fast (ns)
+     - 3.84 / 2.08
+     - 0.68 / 0.40
+   * - Branch means against the plain registers, slow (ns)
+     - up to 2.4 late before the delay cells
+     - -0.34 (reset synchronizer) to +0.26
+   * - SRAM port A offset to its pin registers, slow (ns)
+     - -0.27 to +0.01
+     - 1.09 to 1.62
+   * - SRAM port A offset to its pin registers, fast (ns)
+     - -0.20 to 0.00
+     - 0.50 to 0.86
+   * - Core reset synchronizer from the ``clk_core`` mean, slow / fast (ns)
+     - -3.28 / -1.71
+     - -0.40 / -0.17
+   * - ``clk_link`` register arrival, slow (ns)
+     - 1.18 to 3.23, mean 2.19
+     - 1.18 to 3.48, mean 2.28
+   * - ``clk_link`` register arrival, fast (ns)
+     - 0.56 to 1.61, mean 1.05
+     - 0.56 to 1.69, mean 1.08
+   * - ``hit_rx`` pin registers from the ``clk_link`` mean, slow (ns)
+     - -0.37 to -0.45
+     - down to -0.53
+   * - East link synchronizer from the ``clk_link`` mean, slow (ns)
+     - -0.05 (short branch)
+     - +0.43
+   * - ``seg_tx`` output flops from the ``clk_link`` mean, slow (ns)
+     - +0.94 to +1.03
+     - up to +1.19
+   * - ``tck`` register arrival, slow (ns)
+     - 1.94 to 2.36
+     - 1.94 to 2.36
+   * - Hold buffers, clock tree stage
+     - 4,209 (68,731 um2)
+     - 999 (16,313 um2)
+   * - Hold buffers, scan hold stage
+     - 139 (2,270 um2)
+     - 112 (1,829 um2)
+   * - Delay cells
+     - 580 (9,108 um2)
+     - 258 (3,823 um2)
+   * - Clock buffers (``clk*``)
+     - 3,227 (122,434 um2)
+     - 2,818 (86,759 um2)
+   * - Design area after the stage
+     - 2,018,903 um2, 60%
+     - 1,926,519 um2, 58%
+   * - Setup after the stage, slow: worst (tdo) / total (ns)
+     - -4.339 / -54.6
+     - -4.339 / -41.6
+
+Hold and delay cells are counted by name, ``hold*`` from the repairs and
+``clkdelay*`` with the reset, release and segment delay cells. The first
+pass's delay cells are its 531 branch delay cells, 15 at the reset
+synchronizers and 34 at the segment outputs. The second pass's are 212
+buffers ahead of early branches, 12 at the reset synchronizers and the
+same 34. ``report_clock_skew`` pairs each register with an SRAM clock pin
+now, so it shows the offset by design (2.1 ns) rather than a skew, and it
+is left out of the table.
+
+What failed or went unchecked
+-----------------------------
+
+* Insertion is 2.54 ns on average at the slow corner, against the aim of
+  about 2 ns. The port and pad take 0.49 ns, the trunk two stages and the
+  tree seven, and the two top levels each spend about 0.4 ns on their long
+  wires.
+* D6 is not closed. The core synchronizer is clocked at 2.22 ns, 0.40 ns
+  ahead of the mean, but rst_n's removal there still misses, because the
+  delay cells that removal needs are more than the crossing's bound of one
+  period leaves. The stage's own check and the hold repair's last
+  endpoint read::
+
+      cts: u_core.u_core_reset_sync.stage2$_DFF_PN0_/RESET_B reset removal -0.169 ns, bound -0.201 ns
+      cts: u_core.u_core_reset_sync.stage1$_DFF_PN0_/RESET_B reset removal -0.431 ns, bound 0.013 ns
+      final |       0 |     999 |            0 |    +0.9% |  -0.392 |  -0.517 | u_core.u_core_reset_sync.stage1$_DFF_PN0_/RESET_B
+
+  It needs about 0.4 ns less insertion at the synchronizer, which the
+  port skew limit allows only with less insertion overall.
+* The smallest SRAM offset is 1.093 ns (bank 7, slow) in the stage's
+  database, 0.14 ns less than at the balance step, and just under the
+  1.1 ns aimed at. Hold at the macro inputs was not timed on its own, and
+  the hold buffers there were not counted apart from the others.
+* On ``clk_link`` the east synchronizer's tap loads the east link mux's
+  output and makes the east branch about 0.26 ns later, which moves the
+  clock's mean to 2.28 ns. The ``hit_rx`` pin registers now sit up to
+  0.53 ns ahead of it, over the 0.5 ns limit, and the west synchronizer
+  0.49 ns. The overflow flag's flop stays 1.10 ns ahead (D5). Repeaters
+  on the 1.5 mm wire from the ``hit_clk`` pad to the east mux made the
+  east branch later still (registers up to 3.59 ns) and were dropped.
+* ``seg_tx``'s output flops are up to 1.19 ns after the mean. They are
+  to be listed under sign-off's ``[[timing.offset]]`` (F3).
+* Skew between registers that exchange data was not measured path by
+  path: ``find_timing_paths`` over 3,000 paths stopped OpenSTA with an
+  assertion, so the table gives the spread of all register arrivals
+  instead.
+* With both corners loaded the segment outputs show -4.08 ns of hold at
+  the fast corner, as before, and are left out of the repairs. They were
+  not timed with the fast corner alone here.
+* All figures use placement parasitics and the first floorplan. The
+  script derives every position from the sinks, but its cluster widths and
+  buffer spacings were tuned on this floorplan only. No routed timing and
+  no sign-off run were made.
