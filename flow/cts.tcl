@@ -786,6 +786,8 @@ foreach entry $branch_entries pins $branch_pins {
 # reaches its registers about 1 ns after the mean at the slow corner, so
 # the synchronizer takes its clock through a buffer of its own from the
 # last point of the east tree that is still within 0.15 ns of the mean.
+# The buffer stands at that point's driver, so that the tree's own net
+# gains no wire.
 set link_mean [mean_arrival [all_registers -clock clk_link -clock_pins]]
 set east_sync [get_pins -of_objects [get_cells *.u_link_east_reset_sync.stage*] -filter "lib_pin_name == CLK"]
 set net [[sta::sta_to_db_pin [lindex $east_sync 0]] getNet]
@@ -809,7 +811,7 @@ foreach pin $east_sync {
     $iterm disconnect
     $iterm connect $sync_net
 }
-$sync_buffer setLocation {*}[[[sta::sta_to_db_pin [lindex $east_sync 0]] getInst] getLocation]
+$sync_buffer setLocation {*}[[[$net getFirstOutput] getInst] getLocation]
 $sync_buffer setPlacementStatus PLACED
 estimate_parasitics -placement
 puts [format "cts: east link synchronizer at %.3f ns on %s, link registers' mean %.3f ns" \
