@@ -41,7 +41,7 @@ lines that matter.
    * - `Clock trees, second pass <clock_trees_second.rst>`_
      - clock tree stage
      - clk_core 2.54 ns insertion, 0.68 ns spread, SRAM clock 1.09 ns
-       early, 1,111 hold buffers against 4,348
+       early, 1,109 hold buffers against 4,348
    * - `Global route <global_route.rst>`_
      - global route
      - full capacity above Metal3, 530 to 13 edges over capacity

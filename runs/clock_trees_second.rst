@@ -40,6 +40,7 @@ pins, so the same code serves the new floorplan.
   east link synchronizer then takes its clock through a buffer of its own
   from the last point of the east tree within 0.15 ns of the link
   registers' mean, which on this floorplan is the east link mux's output.
+  The buffer stands beside the mux, so the tree's own net gains no wire.
 
 A balance step then times the tree at the slow corner and moves each
 gate and local branch whose registers come more than 0.1 ns after the
@@ -54,14 +55,14 @@ repairs later took up to 0.15 ns of it. From the stage's log::
     cts: branches against the plain registers' mean, earliest -0.338 reset, latest {0.159 {u_core.u_hitmap_store.g_bank\[4\].u_sram.u_macro}} {0.166 {u_core.u_hitmap_store.g_bank\[5\].u_sram.u_macro}} {0.256 {u_core.u_hitmap_store.g_bank\[6\].u_sram.u_macro}}
     cts: u_core.u_hitmap_store.g_bank\[3\].u_sram.u_macro clock 1.265 ns, local branch from 2.563 ns, offset 1.298 ns, 1.204 ns with the gated pin registers
     cts: reset synchronizer at 2.221 ns, registers' mean 2.582 ns
-    cts: east link synchronizer at 3.024 ns on u_core.link_east_clk, link registers' mean 2.213 ns
+    cts: east link synchronizer at 2.601 ns on u_core.link_east_clk, link registers' mean 2.213 ns
     [INFO RSZ-0032] Inserted 999 hold buffers.
 
-The scan hold stage then added 112 more. The stage ran in 6 min 30 s with
-3 threads, against about 8 min for the first pass's stage (from its log
+The scan hold stage then added 110 more. The stage ran in 7 min with 3
+threads, against about 8 min for the first pass's stage (from its log
 times, thread count not recorded).
 
-The hold buffers fell from 4,348 to 1,111, because the tree no longer
+The hold buffers fell from 4,348 to 1,109, because the tree no longer
 runs gated and plain registers apart and the SRAM inputs no longer need
 delay. The SRAM clock comes 1.09 to 1.62 ns ahead of the registers at the
 macros' pins at the slow corner, where the first pass had them 0.27 ns
@@ -107,19 +108,22 @@ included.
      - -0.40 / -0.17
    * - ``clk_link`` register arrival, slow (ns)
      - 1.18 to 3.23, mean 2.19
-     - 1.18 to 3.48, mean 2.28
+     - 1.18 to 3.25, mean 2.21
    * - ``clk_link`` register arrival, fast (ns)
      - 0.56 to 1.61, mean 1.05
-     - 0.56 to 1.69, mean 1.08
+     - 0.56 to 1.61, mean 1.06
    * - ``hit_rx`` pin registers from the ``clk_link`` mean, slow (ns)
      - -0.37 to -0.45
-     - down to -0.53
-   * - East link synchronizer from the ``clk_link`` mean, slow (ns)
-     - -0.05 (short branch)
-     - +0.43
+     - -0.38 to -0.46
+   * - Link synchronizers from the ``clk_link`` mean, slow (ns)
+     - west -0.41, east -0.05 (short branch)
+     - west -0.42, east within 0.3
    * - ``seg_tx`` output flops from the ``clk_link`` mean, slow (ns)
      - +0.94 to +1.03
-     - up to +1.19
+     - +0.94 to +1.02
+   * - Overflow flag flop from the ``clk_link`` mean, slow (ns)
+     - -1.02
+     - -1.03
    * - ``tck`` register arrival, slow (ns)
      - 1.94 to 2.36
      - 1.94 to 2.36
@@ -128,25 +132,25 @@ included.
      - 999 (16,313 um2)
    * - Hold buffers, scan hold stage
      - 139 (2,270 um2)
-     - 112 (1,829 um2)
+     - 110 (1,797 um2)
    * - Delay cells
      - 580 (9,108 um2)
-     - 258 (3,823 um2)
+     - 260 (3,848 um2)
    * - Clock buffers (``clk*``)
      - 3,227 (122,434 um2)
      - 2,818 (86,759 um2)
    * - Design area after the stage
      - 2,018,903 um2, 60%
-     - 1,926,519 um2, 58%
+     - 1,926,544 um2, 58%
    * - Setup after the stage, slow: worst (tdo) / total (ns)
      - -4.339 / -54.6
-     - -4.339 / -41.6
+     - -4.339 / -39.2
 
 Hold and delay cells are counted by name, ``hold*`` from the repairs and
 ``clkdelay*`` with the reset, release and segment delay cells. The first
 pass's delay cells are its 531 branch delay cells, 15 at the reset
 synchronizers and 34 at the segment outputs. The second pass's are 212
-buffers ahead of early branches, 12 at the reset synchronizers and the
+buffers ahead of early branches, 14 at the reset synchronizers and the
 same 34. ``report_clock_skew`` pairs each register with an SRAM clock pin
 now, so it shows the offset by design (2.1 ns) rather than a skew, and it
 is left out of the table.
@@ -174,20 +178,20 @@ What failed or went unchecked
   database, 0.14 ns less than at the balance step, and just under the
   1.1 ns aimed at. Hold at the macro inputs was not timed on its own, and
   the hold buffers there were not counted apart from the others.
-* On ``clk_link`` the east synchronizer's tap loads the east link mux's
-  output and makes the east branch about 0.26 ns later, which moves the
-  clock's mean to 2.28 ns. The ``hit_rx`` pin registers now sit up to
-  0.53 ns ahead of it, over the 0.5 ns limit, and the west synchronizer
-  0.49 ns. The overflow flag's flop stays 1.10 ns ahead (D5). Repeaters
-  on the 1.5 mm wire from the ``hit_clk`` pad to the east mux made the
-  east branch later still (registers up to 3.59 ns) and were dropped.
-* ``seg_tx``'s output flops are up to 1.19 ns after the mean. They are
+* On ``clk_link`` the ``hit_rx`` pin registers sit up to 0.46 ns and the
+  west synchronizer 0.42 ns ahead of the mean, inside the 0.5 ns that
+  sign-off allows with macros but not the 0.3 ns without. The overflow
+  flag's flop stays 1.03 ns ahead (D5). The east branch still reaches its
+  registers at up to 3.25 ns, since the east link mux stands 1.5 mm from
+  the ``hit_clk`` pad. Repeaters on that wire made the east branch later
+  (registers up to 3.59 ns) and were dropped.
+* ``seg_tx``'s output flops are up to 1.02 ns after the mean. They are
   to be listed under sign-off's ``[[timing.offset]]`` (F3).
 * Skew between registers that exchange data was not measured path by
   path: ``find_timing_paths`` over 3,000 paths stopped OpenSTA with an
   assertion, so the table gives the spread of all register arrivals
   instead.
-* With both corners loaded the segment outputs show -4.08 ns of hold at
+* With both corners loaded the segment outputs show -3.90 ns of hold at
   the fast corner, as before, and are left out of the repairs. They were
   not timed with the fast corner alone here.
 * All figures use placement parasitics and the first floorplan. The
