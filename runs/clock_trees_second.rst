@@ -72,7 +72,9 @@ Figures
 -------
 
 Both columns are read from the clock tree stage's database
-(``4_1_cts.odb``), and the scan hold row from ``4_2_scan_hold.odb``. Each
+(``4_1_cts.odb``), the scan hold row from ``4_2_scan_hold.odb`` and the
+reset rows from the stage's log, which takes the worse of the two corners
+and the worse of each synchronizer's two flops. Each
 corner is timed in a session of its own by ``scripts/clock_figures.tcl``
 with placement parasitics. Insertion is the clock arrival at the register
 clock pins, pad included. The SRAM offset is measured from each macro's
@@ -106,6 +108,12 @@ included.
    * - Core reset synchronizer from the ``clk_core`` mean, slow / fast (ns)
      - -3.28 / -1.71
      - -0.40 / -0.17
+   * - rst_n removal at the core / east synchronizer, worst corner (ns)
+     - +0.16 / +0.19 (short branches)
+     - -0.43 / +0.18
+   * - Crossing bound at the core / east synchronizer, slow (ns)
+     - +0.64 / +0.04
+     - -0.20 / +0.24
    * - ``clk_link`` register arrival, slow (ns)
      - 1.18 to 3.23, mean 2.19
      - 1.18 to 3.25, mean 2.21
