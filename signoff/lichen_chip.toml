@@ -110,6 +110,13 @@ reason = "pins of the analog block, which pass straight through analog pads and 
 
 # The board loads (8 pF on the segment link, 5 pF on overflow and tdo) lie above the output pads' Liberty
 # limit at the slow corner, 2.1 pF for 16 mA and 2.6 pF for 30 mA, and the kit has no stronger pad.
+# seg_tx's output flops and the forwarded seg_clk come from one east link
+# branch, while most link registers sit on the short west branch that keeps
+# the hit inputs' hold, so these flops stand about 1 ns after the clock's mean
+[[timing.offset]]
+name = ["u_core.u_seg_tx.seg_data_out*", "u_core.u_seg_tx.seg_valid_out*"]
+reason = "registers clocked apart for pin timing: seg_tx's output flops are timed against seg_clk, forwarded from the same east clk_link branch that clocks them, while most clk_link registers sit on the short west branch for the hit inputs' hold"
+
 [[timing.macro_pin]]
 name = ["u_pad_seg_clk/pad", "u_pad_seg_valid/pad", "g_seg_data*/pad", "u_pad_overflow/pad", "u_pad_tdo/pad"]
 reason = "the board load lies above the pad's Liberty limit but inside its delay tables, which reach 15 pF (16 mA) and 30 pF (30 mA)"
