@@ -269,9 +269,12 @@ the design was built, after both reviews.
      - serious
      - Open. Keeping capacity back above Metal3, a passage between the
        macros of each row, Metal4 blocked over the SRAMs and removing the
-       pin diodes did not cure it.
-     - sign-off routing, drc and lvs; run record "Detailed routing over
-       the macro rows"
+       pin diodes did not cure it. The second floorplan turns the macros
+       into a band of columns with a channel per layer and no signal over
+       a macro, and the pin-side logic is split per layer in the RTL. Its
+       global route still ends with 6,218 edges over capacity.
+     - sign-off routing, drc and lvs; run records "Detailed routing over
+       the macro rows" and "Second floorplan: the macro band"
 
 Review of the second floorplan and the clock trees
 --------------------------------------------------

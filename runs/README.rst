@@ -100,6 +100,11 @@ lines that matter.
        hold delay cells on the reset tree cost recovery 11.5 ns; estimates
        for the changed nets and no hold repair at reset pins, run through
        legalization only
+   * - `Second floorplan: the macro band <second_floorplan.rst>`_
+     - floorplan to global route
+     - turned macros pass the kit's DRC and the grid reaches every supply
+       pin; global route 51,766 to 11,739 overflow over four builds, not
+       converged
 
 Run table
 ---------
