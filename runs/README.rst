@@ -100,6 +100,10 @@ lines that matter.
        hold delay cells on the reset tree cost recovery 11.5 ns; estimates
        for the changed nets and no hold repair at reset pins, run through
        legalization only
+   * - `Standard-cell area by stage, second floorplan <area_by_stage_second.rst>`_
+     - floorplan to scan hold, run fp10
+     - counted area grows 31.3 % over synthesis by the scan hold stage:
+       clock tree 13.2, repair 9.5, spares 4.5, hold 3.2, ties 0.2 points
    * - `Second floorplan: the macro band <second_floorplan.rst>`_
      - floorplan to global route
      - turned macros pass the kit's DRC and the grid reaches every supply
