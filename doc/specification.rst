@@ -571,33 +571,36 @@ scripts of our own.
 Floorplan
 ---------
 
-The chip is one flat level inside the pad ring. The floorplan script
-(flow/floorplan.tcl) derives every size from the synthesized netlist and the
-kit's views, and the figures below are from the first placement
-(runs/first_placement.rst).
+The chip is one flat level inside the pad ring. This is the second
+floorplan. The first one stacked the hit-map macros in four rows of two, with
+wires between its two channels crossing the rows on Metal5 and TopMetal1,
+and its detailed route did not converge over the macros (runs/
+route_macro_rows.rst). The figures below are from the floorplan stage of the
+second floorplan (runs/second_floorplan.rst).
 
 Die and core
 ~~~~~~~~~~~~
 
-The core is sized so that standard cells and macros fill at most 52% of the
-core area outside the notch. The notch takes a sixteenth of a square core, so
-the side ``s`` follows from
+The outline was set at RTL freeze. Utilization counts the macros and every
+standard cell but filler and decap over the core outside the notch, and the
+core holds at 52% the nine macros (0.842 mm2) and the scan-inserted cells
+(0.668 mm2 at freeze) grown by 30% for repair, the clock trees, hold buffers,
+spares, ties and diodes:
 
-``s^2 x 15/16 x 0.52 = 1.18 x cell area + macro area``
+``s^2 x 15/16 x 0.52 = 1.30 x cell area + macro area``
 
-with the factor 1.18 allowing for repair buffers and the clock tree. After
-scan replacement the cells take 0.668 mm2 and the nine macros 0.842 mm2
-(eight 784.48 x 118.78 um hit-map macros and one 702.83 x 136.97 um two-port
-macro), which gives a core of 1,828 um. The pad ring adds 360 um on each side:
-70 um to the seal ring, a 70 um bond pad, 180 um of pad cell and 40 um between
-the pads and the core ring. The die is therefore 2,550 um square, with a core
-of 1,829.76 x 1,825.74 um. The ring itself would allow 2,423 um, since 22 pads
-of 80 um fit on the longest edges, so the area sets the die.
+gives a core of about 1,873 um. The pad ring adds 360 um on each side (70 um
+to the seal ring, a 70 um bond pad, 180 um of pad cell and 40 um to the core
+ring), so the die is set at 2,600 um square, 6.76 mm2, with a core of
+1,879.68 x 1,874.88 um. The floorplan stage reports the die that the netlist
+at hand would need (2,599.1 um with the per-layer pin logic) and keeps the
+set outline.
 
-The notch is a quarter of the core width, 457.44 um square, in the north-east
-corner of the core. The analog block's black box fills it, and it is a full
-placement and routing blockage. The standard-cell rows stop 10 um short of it
-on both sides, because the straps end there and a rail beyond them would float.
+The notch is a square of a quarter of the core width, 469.92 um, in the
+north-east corner of the core. The analog block's black box (457.45 um) sits
+in its north-east corner, and the notch is a full placement and routing
+blockage. The standard-cell rows stop short of it by a keep-out on the row
+and site grid.
 
 Pad ring
 ~~~~~~~~
@@ -609,8 +612,8 @@ Pad ring
      - Pads, in order (west and east from south to north, south and north from
        west to east)
    * - west
-     - hit_data[0:3], VDD, hit_data[4:7], IOVSS, hit_valid, hit_clk, IOVDD,
-       hit_data[8:11], VSS, hit_data[12:15]
+     - hit_data[0:5], hit_clk, hit_valid, hit_data[6:15], VDD, VSS, IOVDD,
+       IOVSS
    * - east
      - seg_data[0:3], VSS, seg_data[4:7], VDD, seg_valid, seg_clk,
        seg_data[8:11], IOVSS, seg_data[12:13], IOVDD, seg_data[14:15]
@@ -621,47 +624,53 @@ Pad ring
      - IOVSS, VDD, VSS, VDD, VSS, IOVDD, then ana_bias_0, ana_bias_1,
        ana_vref and ana_temp above the notch
 
-The link clocks sit in the middle of their edges, so that the clock and the
-bits it samples see similar wire lengths. The overflow pad takes the west end
-of the south edge, the slot nearest to the hit_clk pad whose clock launches
-it, and tdo sits beside tck. test_mode is static, so it takes the far end. No
-core supply pad lies beside the notch on the east or north edge, because its
-connection would have to cross the notch. The analog pads sit straight above
-their pins on the black box.
+On the west edge the four supply pads take the slots beside the macro band,
+and hit_clk stands in the middle of the 13 pads below it. The five hit pads
+left beside the band reach hit_rx along a 20 um routing margin between the
+core's west edge and bank 0, which is kept free of cells. seg_clk sits in the
+middle of the east edge. The overflow pad takes the west end of the south
+edge, the slot nearest to the hit_clk pad whose clock launches it, and tdo
+sits beside tck. No core supply pad lies beside the notch on the east or
+north edge. The analog pads sit straight above their pins on the black box.
+doc/pinout.rst lists every pad with its position.
 
-Macro stack
-~~~~~~~~~~~
+Macro band
+~~~~~~~~~~
 
-The macros are stacked from the notch down. The two-port macro faces down
-just below the notch on the east side, above a 60 um pin channel, with 60 um
-to the core's east edge for seg_tx and the east link branch. Below it the
-eight hit-map macros stand in four rows of two, the two macros of a row
-abutted on their short, pinless edges:
+The eight hit-map macros are turned a quarter and stand as columns 118.78 um
+wide and 784.48 um tall along the north edge of the core, from the 20 um
+margin to 45 um short of the notch, where the ring's stripe along the notch
+runs. Banks 2L and 2L+1 face each other across the channel of layer L (bank
+2L in R90 with its pins east, bank 2L+1 in R270 with its pins west), and
+columns of neighbouring layers stand back to back, 4 um apart. That leaves
+four channels of 95.6 um between the facing pin edges. Each channel opens at
+its south end onto the search region, which takes the whole width of the
+core below the band, joined to the pocket east of the band under the notch.
 
-* row D faces down and row C faces up (flipped MX), with the layer 2 and 3
-  channel between them (147 um), where the windows of layers 2 and 3 are
-  registered at the macro pins;
-* rows C and B stand back to back, 4 um apart;
-* row B faces down and row A faces up, with the layer 0 and 1 channel between
-  them (464 um), which holds the word registers of layers 0 and 1, the seed
-  lanes, the crossbar and the segment builder;
-* below row A a south band of 67 um holds the TAP, the boundary cells of the
-  south pins, the reset synchronizers, MBIST and the clock roots.
+A channel holds its layer's pin-side logic. The cells at its macros' pins,
+the registers on their nets and the per-layer registers of the RTL are placed
+there, a cell shared by several channels is placed below the band, and the
+scan chains enter and leave each channel at its foot. Metal5, TopMetal1 and
+TopMetal2 are blocked over every macro, so no signal crosses one. The
+two-port macro stands in the east of the core below the notch, turned R270
+with its pins toward the write stage and 60 um of rows to the east core edge
+for seg_tx, and its pin logic, port B's read registers among it, is placed in
+an 80 um strip along its pin edge. The macro halos are 10 um.
 
-A passage of 120 um at the east end of the rows joins the two channels, and
-the windows of layers 2 and 3 (96 bits) cross over rows B and C on TopMetal1
-or through the passage. The input FIFO, the accumulators and the clusterers
-sit at the west ends of the channels, near the hit pads. The macro halos are
-10 um.
+The global route of this floorplan does not converge yet: the mouths of the
+channels carry more wires than they have vertical tracks (runs/
+second_floorplan.rst).
 
 Power
 ~~~~~
 
 The core ring runs on TopMetal1 and TopMetal2 and follows the notch as an L.
 Standard-cell rows use Metal1 followpins, TopMetal1 vertical straps and
-TopMetal2 horizontal straps. Over the macro rows the grid is Metal5 and
-TopMetal1, with Metal5 crossing the macros' Metal4 supply pins (VDD!,
-VDDARRAY! and VSS!). Parallel TopMetal2 wires wider than 5 um keep 5 um apart
+TopMetal2 horizontal straps. The turned macros' Metal4 supply pins (VDD!,
+VDDARRAY! and VSS!) run east-west, and TopMetal1 straps of 2 um at a 30 um
+pitch over the macros cross every one of them at least twice, reaching them
+through stacked vias. The TopMetal2 straps take an offset that puts the
+analog block's two supply pins midway between straps. Parallel TopMetal2 wires wider than 5 um keep 5 um apart
 (the kit's rule TM2.bR). No strap enters the notch. The ring is joined to the
 core supply pads on all four edges.
 
