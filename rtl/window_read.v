@@ -155,8 +155,6 @@ module window_read #(
     reg  [3:0]  window_block;
     reg         window_second;
     reg  [1:0]  landed_count;
-    reg  [23:0] window_select;
-    reg  [7:0]  seed_skip;
     reg         window_even;
     reg         window_odd;
     wire        window_ready = (landed_count != 2'd0);
@@ -379,17 +377,55 @@ module window_read #(
     /* verilator lint_off UNUSEDSIGNAL */
     wire [191:0] window_now;
     /* verilator lint_on UNUSEDSIGNAL */
+    wire [31:0]  seed_part;
 
+    // Chunk selects of the next block
+    wire        select_load = replay || consume;
+    wire [23:0] next_select = replay ? chunk_selects(entry_block) : chunk_selects(window_following[3:0]);
+    wire [2:0]  next_own = replay ? entry_block[2:0] : window_following[2:0];
+
+    // Each layer extracts its window inside its own channel, so only the 48
+    // window bits leave the channel instead of both 64-bit words. The chunk
+    // selects are therefore copied into every layer and kept, since synthesis
+    // would merge them into one register that fans out into all four channels.
+    // Layers 0 and 1 also extract their part of the seed map there, from a
+    // copy of the own-chunk select that is stored inverted (seed_skip) so that
+    // it stays a separate register with its own small fanout.
     generate
         for (layer = 0; layer < 4; layer = layer + 1) begin : g_window
-            wire [63:0] even_word = word_even[64*layer +: 64];
-            wire [63:0] odd_word = word_odd[64*layer +: 64];
+            wire [63:0]           even_word = word_even[64*layer +: 64];
+            wire [63:0]           odd_word = word_odd[64*layer +: 64];
+            (* keep *) reg [23:0] select_layer;
+
+            (* keep *)
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    select_layer <= chunk_selects(4'd0);
+                end else if (select_load) begin
+                    select_layer <= next_select;
+                end
+            end
 
             assign window_now[48*layer +: 48] = {
-                chunk_bits(window_select[23:16], even_word, odd_word),
-                chunk_bits(window_select[15:8], even_word, odd_word),
-                chunk_bits(window_select[7:0], even_word, odd_word)
+                chunk_bits(select_layer[23:16], even_word, odd_word),
+                chunk_bits(select_layer[15:8], even_word, odd_word),
+                chunk_bits(select_layer[7:0], even_word, odd_word)
             };
+
+            if (layer < 2) begin : g_seed
+                (* keep *) reg [7:0] seed_skip;
+
+                (* keep *)
+                always @(posedge clk or negedge rst_n) begin
+                    if (!rst_n) begin
+                        seed_skip <= ~8'd1;
+                    end else if (select_load) begin
+                        seed_skip <= ~(8'd1 << next_own);
+                    end
+                end
+
+                assign seed_part[16*layer +: 16] = chunk_bits(~seed_skip, even_word, odd_word);
+            end
         end
     endgenerate
 
@@ -428,16 +464,12 @@ module window_read #(
 
     // Seeds of the merged doublet, lowest position first. The rank of each
     // position, the number of seeds below it, comes from a log-depth prefix
-    // count to keep this stage short. The seed map has its own copy of the
-    // own-chunk select, which keeps it off the large fanout of window_select.
-    // The copy is stored inverted (seed_skip) so that synthesis does not merge
-    // the two registers.
+    // count to keep this stage short. The seed map is the OR of the two
+    // layers' own chunks, taken in their channels.
     genvar level;
     genvar position_index;
 
-    wire [63:0]              doublet_even = word_even[63:0] | word_even[127:64];
-    wire [63:0]              doublet_odd = word_odd[63:0] | word_odd[127:64];
-    wire [15:0]              seed_map = chunk_bits(~seed_skip, doublet_even, doublet_odd);
+    wire [15:0]              seed_map = seed_part[15:0] | seed_part[31:16];
     wire [15:0]              seed_in_layer1 = ~window_now[31:16];
     wire [4*15*5-1:0]        seed_tally;
     reg                      seed_hit;
@@ -504,8 +536,6 @@ module window_read #(
             window_slot <= 7'd0;
             window_block <= 4'd0;
             window_second <= 1'b0;
-            window_select <= chunk_selects(4'd0);
-            seed_skip <= ~8'd1;
             window_even <= 1'b1;
             window_odd <= 1'b0;
             landed_count <= 2'd0;
@@ -514,15 +544,11 @@ module window_read #(
                 window_slot <= entry_slot;
                 window_block <= entry_block;
                 window_second <= entry_second || enter;
-                window_select <= chunk_selects(entry_block);
-                seed_skip <= ~(8'd1 << entry_block[2:0]);
                 window_even <= replay_even;
                 window_odd <= replay_odd;
             end else if (consume) begin
                 {window_slot, window_block} <= window_following;
                 window_second <= 1'b0;
-                window_select <= chunk_selects(window_following[3:0]);
-                seed_skip <= ~(8'd1 << window_following[2:0]);
                 window_even <= uses_even(window_following[3:0]);
                 window_odd <= uses_odd(window_following[3:0]);
             end
