@@ -14,10 +14,10 @@ of neighbouring layers stand back to back, and every channel opens at its
 foot onto the search region. The two-port macro stands in the east below the
 notch with its pins to the west. Metal5, TopMetal1 and TopMetal2 are blocked
 for signals over every macro, so no signal can cross one. The left picture is
-the placed design of the run called fp4 below; the right one is the same
-design after the clock tree with the global router's overflowing edges in
-red (each widened to 4 um), which gather over banks 2 to 7 in the lower half
-of the band.
+the placed design of the run called fp4 below; the right one is run fp10
+(the files of bae09f7) after the clock tree, with the edges that its global
+route left over capacity in red (each widened to 4 um). They gather over
+banks 2 to 7 in the lower half of the band and over the top of bank 7.
 
 Geometry of the build, from the floorplan stage's log::
 
@@ -52,7 +52,7 @@ pin shape of the nine macros in the power-grid database and looked for a
 Metal4 via inside it: 1,712 shapes, none without a via. PSM-0040 reports both
 nets whole.
 
-**Global route.** Four builds with the global router's 50 extra rounds.
+**Global route.** Five builds with the global router's 50 extra rounds.
 fp2 ran its stages at 8 threads, fp3 and fp4 at 4 and fp4c at 2; the
 global router itself works on one thread for most of its rounds.
 
@@ -91,6 +91,12 @@ global router itself works on one thread for most of its rounds.
      - 7.41 m
      - 14,609 (7,555)
      - 42 min
+   * - fp10 (bae09f7, 6 threads)
+     - as fp4, the two-port macro's pin logic in a strip beside its pins,
+       scan chains per channel, the new clock tree script, shared tie cells
+     - 7.27 m
+     - 7,224 (5,208)
+     - 31 min
 
 The region adjustment of fp4c raised the router's Metal3 resources from
 0.65 to 13.4 million, which cannot be a real track count, so that trial says
