@@ -271,8 +271,9 @@ the design was built, after both reviews.
        macros of each row, Metal4 blocked over the SRAMs and removing the
        pin diodes did not cure it. The second floorplan turns the macros
        into a band of columns with a channel per layer and no signal over
-       a macro, and the pin-side logic is split per layer in the RTL. Its
-       global route still ends with 6,218 edges over capacity.
+       a macro, and the pin-side logic and the window extraction's
+       selects are split per layer in the RTL. Its global route still
+       ends with 5,208 edges over capacity (run fp10).
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 
