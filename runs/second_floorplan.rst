@@ -165,8 +165,13 @@ roughly 330 vertical tracks at a channel's mouth (Metal2 kept back by 0.55,
 Metal4 and TopMetal1 whole). Two placement steps tried after fp4 did not
 lower it: buffering each net at the foot of every channel it enters (1,575
 buffers; the quick global route's overflow rose from 11,149 to 26,118), and
-taking the window extraction into the channels (only 695 cells joined, since
-the window selects reach the extraction through buffers below the band).
+taking the window extraction into the channels. With the shared window
+selects only 695 cells joined, since the selects reach the extraction through
+buffers below the band. With each layer's own selects (0ca49e9, run fp12)
+2,133 cells joined, but the word registers settled in the 60 um below the
+channels' mouths, the count stayed at 330 to 425, and the short global route
+gave 11,641 overflow and 5.72 m against 11,162 and 5.04 m without the step,
+so the step was not kept.
 
 What this leaves open
 ---------------------
@@ -175,8 +180,8 @@ The turned macros pass the first two trials, but the global route of the
 band does not converge, so the floorplan is not yet shown to be routable
 and the first floorplan's figures cannot be compared beyond the table above.
 The next steps follow from the counts: each channel must carry fewer wires
-through its mouth, most simply by extracting each layer's window in its
-channel so that 48 window bits go down in place of two 64-bit words, and by
-computing layers 0 and 1's seed map per layer before it is merged, and the
-placer's and the clock tree's clusters must not join cells of two channels.
-None of this is built.
+through its mouth, and the placer's and the clock tree's clusters must not
+join cells of two channels. The RTL now allows each layer's window and seed
+map part to be extracted in its channel (0ca49e9), so that 48 window bits
+and 16 seed bits could go down in place of two 64-bit words, but no
+placement yet keeps the word registers and the extraction above the mouth.
