@@ -273,7 +273,7 @@ the design was built, after both reviews.
        into a band of columns with a channel per layer and no signal over
        a macro, and the pin-side logic and the window extraction's
        selects are split per layer in the RTL. Its global route still
-       ends with 5,208 edges over capacity (run fp10).
+       ends with 1,297 edges over capacity (trial fp10t3).
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 

@@ -120,14 +120,14 @@ detailed_placement
 global_connect
 
 # Layers and capacity
-# Metal2 and Metal3 keep spare tracks for pin access and the router's
-# detours, since crowding them made detailed routing slow on this kit.
-# The layers above get their full capacity, because the wires between the
-# two search channels cross macro rows B and C on Metal4 and TopMetal1,
-# and at 0.15 there 530 edges stayed over capacity.
+# Every wire between a macro channel and the search region passes the
+# channel's mouth, so Metal2 and Metal3 keep only a fifth of their tracks
+# back for pin access and the router's detours. At 0.55 and 0.45 the
+# global route of the macro band ended with 5,208 edges over capacity, at
+# 0.20 with 1,297. The layers above get their full capacity.
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
-set_global_routing_layer_adjustment Metal2 0.55
-set_global_routing_layer_adjustment Metal3 0.45
+set_global_routing_layer_adjustment Metal2 0.20
+set_global_routing_layer_adjustment Metal3 0.20
 set_global_routing_layer_adjustment Metal4-TopMetal2 0.0
 
 # A few edges stay one track over capacity after the router's 50 extra

@@ -98,6 +98,54 @@ global router itself works on one thread for most of its rounds.
      - 7,224 (5,208)
      - 31 min
 
+Five trials on fp10's clock tree database tell where the limit lies (2
+threads unless noted):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change against fp10
+     - Wire length
+     - Overflow (edges)
+     - Runtime
+   * - fp10t1
+     - Metal2 and Metal3 kept back by 0.35 and 0.30 instead of 0.55 and
+       0.45
+     - 6.96 m
+     - 3,732 (3,007)
+     - 23 min
+   * - fp10t3
+     - Metal2 and Metal3 kept back by 0.20
+     - 6.67 m
+     - 1,400 (1,297)
+     - 17 min
+   * - fp10t4a
+     - Metal2 and Metal3 kept back by 0.10 (3 threads)
+     - 6.54 m
+     - 987 (930)
+     - 14 min
+   * - fp10t4b
+     - Metal2 and Metal3 at their full capacity (3 threads)
+     - 6.24 m
+     - 212 (193)
+     - 12 min
+   * - fp10t2, a diagnosis only
+     - TopMetal1 and TopMetal2 open for signals over the macros, which
+       the plan's rule forbids
+     - 6.67 m
+     - 843 (737)
+     - 21 min
+
+They say that the band lacks wiring capacity rather than anything else:
+each step of Metal2 and Metal3 given back to the router halves the overflow
+or better, and the two top metals over the columns take nearly all of it.
+
+The flow now keeps 0.20 of Metal2 and Metal3 back (from fp10t3), which
+leaves some tracks for pin access and the detailed router's detours. Even
+at full capacity the stage's limit of 20 edges is not met, so no setting of
+the capacities alone closes the global route of this floorplan.
+
 The region adjustment of fp4c raised the router's Metal3 resources from
 0.65 to 13.4 million, which cannot be a real track count, so that trial says
 nothing about the channels and the setting was not kept. fp2 and fp3 kept the
