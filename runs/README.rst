@@ -107,8 +107,9 @@ lines that matter.
    * - `Second floorplan: the macro band <second_floorplan.rst>`_
      - floorplan to global route
      - turned macros pass the kit's DRC and the grid reaches every supply
-       pin; global route 51,766 to 11,739 overflow over four builds, not
-       converged
+       pin; global route not converged, 17,798 edges over capacity in the
+       first build, 1,297 with the per-layer RTL and the flow's present
+       capacities
 
 Run table
 ---------
