@@ -166,8 +166,49 @@ proc item_of {iterm} {
     return [concat [pin_point $iterm] [list $iterm]]
 }
 
-# Clusters of at most size items, none wider than span (dbu)
+# Zones of the macro band
+# A cluster never joins sinks in two channels of the band, or in a channel
+# and the open region east of the last bank, since its net would cross a
+# macro. Once a zone's sinks form one cluster at some level, its buffer
+# stands among them and counts at the next level as standing at the
+# channel's mouth, so that the parent buffer goes below the band.
+set band_banks [lmap entry [lsort -dictionary -index 0 [lmap inst [insts_of $hitmap_macro] {list [$inst getName] $inst}]] {lindex $entry 1}]
+set ::band_y0 [[[lindex $band_banks 0] getBBox] yMin]
+set ::band_x1 [[[lindex $band_banks end] getBBox] xMax]
+set ::zone_edges {}
+foreach {bank_even bank_odd} $band_banks {
+    lappend ::zone_edges [list [[$bank_even getBBox] xMax] [[$bank_odd getBBox] xMin]]
+}
+set ::mouth_y [expr {$::band_y0 - round(30.0 * $dbu)}]
+proc point_zone {x y} {
+    if {$y <= $::band_y0} {
+        return ""
+    }
+    set zone 0
+    foreach edges $::zone_edges {
+        lassign $edges x0 x1
+        if {$x >= $x0 && $x <= $x1} {
+            return $zone
+        }
+        incr zone
+    }
+    return [expr {$x > $::band_x1 ? "east" : "other"}]
+}
+
+# Clusters of at most size items, none wider than span (dbu), each within
+# one zone
 proc bisect {items size span} {
+    set by_zone [dict create]
+    foreach item $items {
+        dict lappend by_zone [point_zone [lindex $item 0] [lindex $item 1]] $item
+    }
+    if {[dict size $by_zone] > 1} {
+        set clusters {}
+        dict for {zone part} $by_zone {
+            lappend clusters {*}[bisect $part $size $span]
+        }
+        return $clusters
+    }
     set xs [lmap item $items {lindex $item 0}]
     set ys [lmap item $items {lindex $item 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
@@ -190,7 +231,12 @@ set ::tree_cells {}
 proc drive_clusters {items size span master prefix} {
     set block [ord::get_db_block]
     set next {}
-    foreach cluster [bisect $items $size $span] {
+    set clusters [bisect $items $size $span]
+    set zone_clusters [dict create]
+    foreach cluster $clusters {
+        dict incr zone_clusters [point_zone {*}[lrange [lindex $cluster 0] 0 1]]
+    }
+    foreach cluster $clusters {
         set x [expr {round([tcl::mathop::+ 0 {*}[lmap item $cluster {lindex $item 0}]] / double([llength $cluster]))}]
         set y [expr {round([tcl::mathop::+ 0 {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
         set name "${prefix}_[llength $::tree_cells]"
@@ -205,7 +251,12 @@ proc drive_clusters {items size span master prefix} {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
         lappend ::tree_cells $inst
-        lappend next [list $x $y [$inst findITerm A]]
+        set zone [point_zone {*}[lrange [lindex $cluster 0] 0 1]]
+        if {$zone ne "" && [dict get $zone_clusters $zone] == 1} {
+            lappend next [list $x $::mouth_y [$inst findITerm A]]
+        } else {
+            lappend next [list $x $y [$inst findITerm A]]
+        }
     }
     return $next
 }
@@ -335,8 +386,9 @@ foreach gate $gates {
         [lindex $item 2] connect $output
     }
     if {[$gate getPlacementStatus] ni {FIRM LOCKED COVER}} {
-        set x [expr {round([tcl::mathop::+ 0 {*}[lmap item $top {lindex $item 0}]] / double([llength $top]))}]
-        set y [expr {round([tcl::mathop::+ 0 {*}[lmap item $top {lindex $item 1}]] / double([llength $top]))}]
+        set points [lmap item $top {[[lindex $item 2] getInst] getLocation}]
+        set x [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 0}]] / double([llength $points]))}]
+        set y [expr {round([tcl::mathop::+ 0 {*}[lmap point $points {lindex $point 1}]] / double([llength $points]))}]
         $gate setLocation $x $y
     }
     set clock_pin [$gate findITerm CLK]

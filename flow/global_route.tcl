@@ -121,13 +121,14 @@ global_connect
 
 # Layers and capacity
 # Every wire between a macro channel and the search region passes the
-# channel's mouth, so Metal2 and Metal3 keep only a fifth of their tracks
-# back for pin access and the router's detours. At 0.55 and 0.45 the
+# channel's mouth, so Metal2 and Metal3 keep only a twentieth of their
+# tracks back for pin access and the router's detours. At 0.55 and 0.45 the
 # global route of the macro band ended with 5,208 edges over capacity, at
-# 0.20 with 1,297. The layers above get their full capacity.
+# 0.20 with 1,297 (fp10); with no net between two zones of the band (fp13),
+# 0.05 ended with none. The layers above get their full capacity.
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
-set_global_routing_layer_adjustment Metal2 0.20
-set_global_routing_layer_adjustment Metal3 0.20
+set_global_routing_layer_adjustment Metal2 0.05
+set_global_routing_layer_adjustment Metal3 0.05
 set_global_routing_layer_adjustment Metal4-TopMetal2 0.0
 
 # A few edges stay one track over capacity after the router's 50 extra
@@ -156,28 +157,50 @@ if {$overflow > $overflow_limit} {
 estimate_parasitics -global_routing
 report_timing_summary [file join $build_dir 5_1_before_repair_timing.rpt]
 
-# Repair of slew and load, rerouting only what it changes
-# Wires that the router detoured round the crowded column leave some small
-# gates driving 0.3 to 0.5 pF, and repair_design buffers them. Setup and
-# hold are not repaired here: repair_timing in the incremental router
-# stopped with GRT-0229 (an edge usage of 65535), so timing is repaired
-# after the tree and again on the routed design.
-# A net whose Steiner tree crosses the notch can get a repeater there, more
-# than 100 rows from any row, and the router's own legalization then stops
-# with DPL-0036. Such cells are named, moved with a wider search, and the
-# repair goes on, up to three times.
-global_route -start_incremental
+# Repair of slew, load, setup and hold, then the global route again
+# Wires that the router detours leave some small gates driving 0.3 to 0.5
+# pF, and repair_design buffers them. Setup and hold follow on the routed
+# wire estimates, so that detailed routing starts with timing nearly met.
+# The incremental router stopped on the first floorplan with GRT-0229 (an
+# edge usage of 65535) during repair_timing, and on the second (fp13) with
+# GRT-0232 once repair_design's 320 buffers were in, so the repair works on
+# the first route's estimates and the whole design is routed again after
+# it. If a timing repair stops, the log says so and the routed repair takes
+# what is left. tdo is a listed miss that no repair meets, so setup repair
+# leaves it out. Removal at the reset pins is left to the clock tree
+# stage's delay cells, and seg_tx's output flops are clocked apart for the
+# pins on purpose.
+# A net routed through the gap between the core and the pads, or over the
+# notch, can get a repeater there, more than 100 rows from any row, and the
+# resizer's own legalization then stops with DPL-0036. Such cells are
+# named, moved with a wider search, and the repair goes on, up to six
+# times.
 for {set attempt 1} {[catch {repair_design -match_cell_footprint} message]} {incr attempt} {
     set strays [stray_cells]
     report_strays $strays
-    if {$attempt > 3 || [llength $strays] == 0} {
+    if {$attempt > 6 || [llength $strays] == 0} {
         write_db [file join $build_dir 5_1_grt_failed.odb]
         error $message
     }
     detailed_placement -max_displacement {1000 1000}
 }
+set_false_path -setup -to [get_ports tdo]
+if {[catch {repair_timing -setup -match_cell_footprint -repair_tns 100 -max_utilization 70} message]} {
+    puts "route: setup repair at global route stopped: $message"
+}
+unset_path_exceptions -setup -to [get_ports tdo]
+set reset_pins [get_pins -quiet {*/RESET_B */SET_B}]
+set_false_path -hold -to [get_ports {seg_data[*] seg_valid}]
+set_false_path -hold -to $reset_pins
+if {[catch {repair_timing -hold -hold_margin 0.05 -match_cell_footprint -max_utilization 70 -max_buffer_percent 5} message]} {
+    puts "route: hold repair at global route stopped: $message"
+}
+unset_path_exceptions -hold -to [get_ports {seg_data[*] seg_valid}]
+unset_path_exceptions -hold -to $reset_pins
+report_timing_summary [file join $build_dir 5_1_repair_timing.rpt]
 legalize
-global_route -end_incremental -allow_congestion -congestion_report_file [file join $build_dir 5_1_grt_congestion_repair.rpt]
+global_route -congestion_iterations 50 -allow_congestion -verbose \
+    -congestion_report_file [file join $build_dir 5_1_grt_congestion_repair.rpt]
 set overflow [overflow_edges [file join $build_dir 5_1_grt_congestion_repair.rpt]]
 puts "route: $overflow global route edges over capacity after repair"
 if {$overflow > $overflow_limit} {
