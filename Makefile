@@ -6,7 +6,9 @@ SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
-export FLOW_THREADS ?= 4
+# Runs repeat exactly at a fixed thread count; the figures in runs/ name
+# theirs. The builds of the second floorplan ran at this one.
+export FLOW_THREADS ?= 8
 # Rounds of the detailed router: the first route, and each route after an
 # antenna repair or the routed repair (flow/route.tcl)
 export ROUTE_ITERS ?= 6

@@ -87,6 +87,35 @@ foreach group $groups layer {0 1 2 3 4} {
     lappend channel_boxes [list $x0 $y0 $x1 $y1]
 }
 
+# Registers of a bank or layer by name
+# A bank's MBIST compare registers lie two gates from its output pins, and
+# the placer left some of them in the next channel, 400 um from the gates
+# that feed them; the global router's detours round the mouths then made
+# such nets 2.7 mm long (fp13: -10.0 ns before repair, -5.1 ns after
+# repair_design). Every register of a bank's hierarchy, and of the layer's
+# own registers in the hit-map store and the window reader, joins that
+# layer's channel. (Pulling in every cell two steps from the pin cells
+# instead, fp14, raised the global route's overflow from 0 to 643 edges.)
+set named_registers 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isSequential] || ![[$inst getMaster] isCore]} {
+        continue
+    }
+    set name [string map {\\ ""} [$inst getName]]
+    if {[regexp {^u_core\.u_hitmap_store\.g_bank\[(\d+)\]\.} $name -> bank]} {
+        set layer [expr {$bank / 2}]
+    } elseif {[regexp {^u_core\.u_hitmap_store\.g_layer\[(\d+)\]\.} $name -> layer]} {
+    } elseif {[regexp {^u_core\.u_window_read\.g_(?:read|word)_layer\[(\d+)\]\.} $name -> layer]} {
+    } else {
+        continue
+    }
+    if {![info exists layers_of($inst)] || $layer ni $layers_of($inst)} {
+        lappend layers_of($inst) $layer
+        incr named_registers
+    }
+}
+puts "place: $named_registers registers of a bank or layer join its channel by name"
+
 # A cell at the pins of several layers' banks, or one that drives or reads
 # the channel cells of several layers, such as a shared write address
 # register, goes below the band, since a net between two channels runs down
@@ -200,6 +229,56 @@ proc band_zone {inst} {
     }
     return [expr {$x > $band_x1 ? "east" : "other"}]
 }
+# A moved cell goes to the centre of the cells on its small nets. If every
+# held cell among them stands in one zone, it stays inside that zone's box
+# (the channel, or the two-port macro's strip for the east); otherwise it
+# goes below the band. (Moving it straight down left a bank's MBIST compare
+# gate below the next channel, 400 um from all five of its neighbours.)
+proc zone_target {inst} {
+    global is_held below_band channel_cells
+    set xs {}
+    set ys {}
+    set zones {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"
+            || [llength [$net getITerms]] > 16} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} {
+                continue
+            }
+            set box [$other getBBox]
+            lappend xs [expr {([$box xMin] + [$box xMax]) / 2}]
+            lappend ys [expr {([$box yMin] + [$box yMax]) / 2}]
+            if {[[$neighbour getMaster] isCore] && [info exists is_held($neighbour)]} {
+                set zone [band_zone $neighbour]
+                if {$zone ne ""} {
+                    lappend zones $zone
+                }
+            }
+        }
+    }
+    set master [$inst getMaster]
+    if {[llength $xs] == 0} {
+        lassign [$inst getLocation] x y
+        return [list $x [expr {$below_band - [$master getHeight]}]]
+    }
+    set x [expr {round([tcl::mathop::+ 0 {*}$xs] / double([llength $xs]))}]
+    set y [expr {round([tcl::mathop::+ 0 {*}$ys] / double([llength $ys]))}]
+    set zones [lsort -unique $zones]
+    if {[llength $zones] == 1 && [lindex $zones 0] ne "other"} {
+        set index [expr {[lindex $zones 0] eq "east" ? 4 : [lindex $zones 0]}]
+        lassign [lindex $channel_cells $index] x0 y0 x1 y1
+        set x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
+        set y [expr {min(max($y, $y0), $y1 - [$master getHeight])}]
+        return [list $x $y]
+    }
+    return [list $x [expr {min($y, $below_band - [$master getHeight])}]]
+}
+
 set held [concat $shared {*}[lmap channel $channel_cells {lindex $channel 4}]]
 foreach inst $held {
     set is_held($inst) 1
@@ -238,13 +317,13 @@ for {set round 1} {$round <= 4} {incr round} {
         lappend moved {*}$movable
     }
     set moved [lsort -unique $moved]
-    puts "place: round $round, $crossing nets between zones of the band ($fixed_crossing between held cells), [llength $moved] free cells go below it"
+    puts "place: round $round, $crossing nets between zones of the band ($fixed_crossing between held cells), [llength $moved] free cells moved out of the zones they joined"
     if {[llength $moved] == 0 || $round == 4} {
         break
     }
     foreach inst $moved {
-        lassign [$inst getLocation] x y
-        $inst setLocation $x [expr {$below_band - [[$inst getMaster] getHeight]}]
+        lassign [zone_target $inst] x y
+        $inst setLocation $x $y
         $inst setPlacementStatus FIRM
         set is_held($inst) 1
         lappend held $inst
