@@ -272,8 +272,13 @@ the design was built, after both reviews.
        pin diodes did not cure it. The second floorplan turns the macros
        into a band of columns with a channel per layer and no signal over
        a macro, and the pin-side logic and the window extraction's
-       selects are split per layer in the RTL. Its global route still
-       ends with 1,297 edges over capacity (trial fp10t3).
+       selects are split per layer in the RTL. With no net or clock
+       cluster between two zones of the band its global route ends
+       without overflow (fp13t, fp15z), but setup is 10 ns short on the
+       route's estimates, repair with a second route brought 67 edges
+       back, and a bounded detailed route left 35,030 violations
+       after four rounds, nearly two thirds of them in the 100 um
+       below the channels' mouths.
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 

@@ -105,11 +105,14 @@ lines that matter.
      - counted area grows 31.3 % over synthesis by the scan hold stage:
        clock tree 13.2, repair 9.5, spares 4.5, hold 3.2, ties 0.2 points
    * - `Second floorplan: the macro band <second_floorplan.rst>`_
-     - floorplan to global route
+     - floorplan to a bounded detailed route
      - turned macros pass the kit's DRC and the grid reaches every supply
-       pin; global route not converged, 17,798 edges over capacity in the
-       first build, 1,297 with the per-layer RTL and the flow's present
-       capacities
+       pin; 17,798 edges over capacity in the first build, 1,297 with the
+       per-layer RTL, 0 once no net joins two zones of the band (fp13t,
+       fp15z) but with setup 10 ns short on the route's estimates and 67
+       edges after repair; bounded detailed route 35,030 violations
+       after four rounds, nearly two thirds of them in the 100 um
+       below the channels' mouths
 
 Run table
 ---------
@@ -289,4 +292,37 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - -3.90 (fast, ``seg_data`` port, left out of repair)
      - n/a
      - 18,132 router violations (3,556 before)
+     - not read
+   * - fp13t, files of 108fe9d (second floorplan, zones kept)
+     - global route, then repair and a second route
+     - -10.04 before repair (global route estimates); -4.99 after setup
+       repair
+     - -1,132 before repair; -158 after
+     - -3.88 before repair (two corners loaded)
+     - 0 edges before repair, 67 after the second route (stage stopped)
+     - n/a
+     - not read
+   * - fp15z, files of 1864d4d with Metal2 and Metal3 whole
+     - global route
+     - -10.78 (global route estimates, before repair)
+     - -1,756
+     - -3.95 (two corners loaded)
+     - 0 edges
+     - n/a
+     - not read
+   * - fp17, files of 1864d4d
+     - global route, repair
+     - -13.41 before repair; -6.57 after setup repair
+     - -1,669 before repair; -216 after
+     - -3.98 before repair (two corners loaded)
+     - 9 edges before repair; second route not ended when recorded
+     - n/a
+     - not read
+   * - fp15a (108fe9d with registers by name), bounded detailed route (trial 4)
+     - four rounds of detailed routing, no repair
+     - not read
+     - not read
+     - not read
+     - 33 edges
+     - 35,030 router violations after round 3
      - not read

@@ -221,15 +221,193 @@ channels' mouths, the count stayed at 330 to 425, and the short global route
 gave 11,641 overflow and 5.72 m against 11,162 and 5.04 m without the step,
 so the step was not kept.
 
+Zones of the band
+-----------------
+
+The counts above led to one rule: no net and no clock cluster may join two
+zones of the band, a zone being one channel or the open region east of the
+last bank, since such a net either crosses a macro or runs down one mouth
+and up the next. Every build below ran synthesis to scan hold at 8 threads
+with the files named; the global route trials name their own threads.
+
+**fp13 (108fe9d).** Placement moves every free cell on a net between two
+zones below the band and places again, up to three times; the clock tree's
+clusters never mix zones, and a zone's last buffer counts as standing at its
+channel's mouth. The placement log::
+
+    place: round 1, 428 nets between zones of the band (18 between held cells), 380 free cells go below it
+    place: round 2, 19 nets between zones of the band (19 between held cells), 0 free cells go below it
+
+At scan hold the nets with cells in two channels fell from 263 (fp10) to
+35, and such clock nets from 10 to 5. The global route of that database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Metal2 and Metal3 kept back
+     - Overflow (edges)
+     - Wire length
+     - Runtime
+   * - fp13 (4 threads)
+     - 0.20
+     - 122
+     - not read
+     - all 50 extra rounds
+   * - fp13t (4 threads)
+     - 0.05
+     - 0
+     - 6.32 m
+     - 5 min 33 s
+
+The first route of the band without overflow. Its timing on the route's
+estimates was far from the placement's, which had shown only tdo failing::
+
+    timing: worst setup slack -10.040 ns, worst hold slack -3.882 ns, setup tns -1132.124 ns
+
+The worst paths ran from a bank's output pins through its MBIST compare
+gates: a nand4_1 in channel 1 drove 0.465 pF to an or4 that the zone step
+had moved straight down to below channel 2, 400 um from all five of its
+neighbours, where the placer had first put it. The flow then kept 0.05 and
+added timing repair and a second whole route to the stage (108fe9d),
+because the incremental router stopped with GRT-0232 once repair_design's
+buffers were in. On fp13t (6 threads) repair_design added 739 buffers and
+resized 112 cells, with three repeaters moved from the gap between core and
+pads; setup repair went from -5.135 to -4.986 ns (506 endpoints), and the
+second route ended with 67 edges over capacity (6.74 m), so the stage
+stopped at its limit of 20.
+
+**fp14, dropped.** Every cell whose neighbours on small nets belong to one
+layer's channel cells joined that layer, two steps out (1,652 and 1,046
+cells). The global route at 0.05 ended with 643 edges over capacity and
+7.52 m after 16 min 18 s: more logic in the channels sends more wires
+through the mouths, as fp12 had shown.
+
+**fp15a.** Every register of a bank's hierarchy and the layers' own
+registers in the hit-map store and the window reader join their channel by
+name (223 registers). Global route at 0.05 (8 threads): 33 edges over
+capacity, 52 units, every one in the two GCell rows at the band's foot and
+1 to 3 tracks over; 6.69 m in 11 min. The stage stopped there.
+
+**fp15b.** As fp15a, and a moved cell goes to the centre of the cells on
+its nets, inside the one zone that they use or below the band if they use
+several (the or4 above then stays beside its gates)::
+
+    place: round 1, 599 nets between zones of the band (18 between held cells), 491 free cells go below it
+    place: round 4, 22 nets between zones of the band (21 between held cells), 1 free cells go below it
+
+Global route with Metal2 and Metal3 whole (fp15z, 4 threads): 0 edges over
+capacity, 6.37 m in 3 min 52 s, and before repair::
+
+    timing: worst setup slack -10.782 ns, worst hold slack -3.946 ns, setup tns -1755.823 ns
+
+The MBIST compare paths were gone from the worst list; the worst now ran
+from layer 3's window select registers in channel 3 through a buffer that
+the repair at placement had left east of bank 7 (nets of 0.38 to 0.57 pF),
+and the worst hold (-1.65 ns at bank 6's A_ADDR) came from a 1.88 ns
+library hold time behind a slow A_CLK edge on the SRAM clock branch.
+
+**fp16, dropped.** After every repair, buffers between two zones moved to
+the centre of their neighbours or below the band (573, 759, 443 and 83 of
+them in the four stages). The mouths then carried 389 to 532 nets against
+323 to 411, and the global route ended with 19,520 edges over capacity at
+0.05 and 19,599 with Metal2 and Metal3 whole, 11.3 m, after 55 minutes.
+
+The flow as landed is fp15b's, with 0.05 kept back on Metal2 and Metal3
+(1864d4d). Its own build, fp17 (8 threads; global placement does not
+repeat exactly, so the placement differs slightly from fp15b's), passes
+the floorplan check (44 of 44) and routes globally with 9 edges over
+capacity, under the stage's limit of 20, 6.58 m in 9 min 22 s::
+
+    route: 9 global route edges over capacity
+    timing: worst setup slack -13.410 ns, worst hold slack -3.983 ns, setup tns -1669.136 ns
+
+repair_design then added 523 buffers and resized 134 cells, and setup
+repair ended at -6.569 ns with 606 endpoints failing (worst at the window
+reader's entry_lane_data registers). Its hold repair and second route had not ended when this record was
+written, so the stage's outcome on the landed flow is not known.
+
+Trial 4: a bounded detailed route
+---------------------------------
+
+.. image:: second_floorplan_fp17.png
+   :width: 400
+
+.. image:: second_floorplan_route_trial.png
+   :width: 400
+
+Left: fp17, the landed flow's build, after scan hold. Right: the trial's
+database after four rounds with the router's violations in red; they
+gather at the feet of the four channels and east of bank 7. Both pictures
+were drawn by flow/picture.tcl and flow/picture.py, the violations taken
+from the router's report by flow/violations.awk.
+
+fp15a's global route (0.05, no timing repair, no diodes or decap) went to
+the detailed router for three rounds at 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 0
+     - 1
+     - 2
+     - 3
+   * - Violations
+     - 84,181
+     - 65,092
+     - 59,732
+     - 35,030
+   * - Minutes
+     - 20.1
+     - 18.1
+     - 17.0
+     - 35.1
+
+After round 2, by layer (the router's table)::
+
+    Viol/Layer        Via1 Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5 To..l1
+    Cut Spacing          1      0      1      0      1      0      0      0      0
+    Metal Spacing        0  11871      0    479      0    774      0    182     11
+    Off Grid             0      2      0      0      0      0      0      0      0
+    Short                0  30907      3   8801      3   4085      2   2605      4
+
+Round 0 of the first floorplan's full run had 37,667 violations and round 2
+15,041 (runs/route_macro_rows.rst). Here 42,778 of 59,732 are on Metal2,
+whose global capacity was kept back by only 0.05: the global router's
+demand leaves the detailed router no spare Metal2 tracks for pin access
+and detours. The bound of 3 gave four rounds, since the router counts from
+0; after round 3 the table read::
+
+    Viol/Layer      Metal2   Via2 Metal3   Via3 Metal4   Via4 Metal5 To..l1
+    Metal Spacing     5277      0    404      0    675      0    167      9
+    Off Grid             2      0      0      0      0      0      0      0
+    Short            15343      1   7181      3   3475      2   2491      0
+
+Of the 16,540 entries of the router's report after round 3, 10,441 lie in
+the 100 um below the band's foot, where the channels' wires fan out, 3,816
+inside the four channels (410, 592, 1,828 and 986), 312 elsewhere in the
+band and 1,971 in the rest of the search region. The whole trial took
+1 h 30 min. The router warned that 528 macro pins have no
+shape on its grid (DRT-0418), 132 on each of banks 1, 2, 5 and 6 and none
+on the others (the first floorplan had 793); whether each got an access
+point was not read, and two Metal2 items of its table are off grid.
+
 What this leaves open
 ---------------------
 
-The turned macros pass the first two trials, but the global route of the
-band does not converge, so the floorplan is not yet shown to be routable
-and the first floorplan's figures cannot be compared beyond the table above.
-The next steps follow from the counts: each channel must carry fewer wires
-through its mouth, and the placer's and the clock tree's clusters must not
-join cells of two channels. The RTL now allows each layer's window and seed
-map part to be extracted in its channel (0ca49e9), so that 48 window bits
-and 16 seed bits could go down in place of two 64-bit words, but no
-placement yet keeps the word registers and the extraction above the mouth.
+The band can now be routed globally without overflow (fp13t, fp15z), but
+not yet with timing: the routes' estimates put setup 10 ns short where the
+placement saw it met, and repair with a second whole route brought back 67
+edges over capacity. The detailed router's first rounds left tens of
+thousands of shorts on Metal2, where 0.05 leaves it almost no spare
+tracks; the kit's own advice for large designs is to keep more of Metal2
+back, which this floorplan's mouths cannot give. The mouths carry 323 to
+411 nets each (fp15a), and every step that moved logic into or out of the
+channels moved that count the wrong way or made the route worse. What
+remains is to send fewer wires through each mouth at the RTL: each
+layer's window and seed extraction in its channel (48 window bits and 16
+seed bits in place of two 64-bit words, 0ca49e9 allows it) with its word
+registers, placed as one group above the mouth; or a band of fewer, wider
+channels. No detailed route, GDS or sign-off run exists for this
+floorplan.
