@@ -36,7 +36,7 @@ run = mkdir -p $(LOGS) && set -o pipefail && $(2) 2>&1 | tee $(LOGS)/$(1).log > 
 	|| { tail -n 30 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 
 .PHONY: all synth floorplan pdn global-place place repair spares cts scan-hold global-route route eco final \
-	signoff ci-flow ci check-floorplan \
+	signoff signoff-summary ci-flow ci check-floorplan \
 	check-floorplan-faults mbist-faults pictures clean-flow FORCE
 
 all: final
@@ -227,6 +227,13 @@ signoff: $(BUILD)/6_final.gds
 	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
+
+# Record of the last sign-off run's report, which it reads without running signoff
+SIGNOFF_REPORT ?= build/signoff/lichen_chip/report.json
+SIGNOFF_SUMMARY ?= runs/signoff_release.rst
+
+signoff-summary:
+	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_REPORT) $(SIGNOFF_SUMMARY)
 
 # Floorplan check on the placed design, and its own faults
 check-floorplan: $(BUILD)/3_place.odb

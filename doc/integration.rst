@@ -133,6 +133,20 @@ Note that the views are taken from whatever final layout there is, signed
 off or not. What sign-off still misses is listed in signoff/pending, and the
 port timing in the models is that of the layout as it stands.
 
+Sign-off summary
+----------------
+
+The sign-off record that goes with the views is written from the report of
+the last ``signoff run signoff/lichen_chip.toml`` by ``make
+signoff-summary``, which runs nothing itself. It reads
+build/signoff/lichen_chip/report.json and writes runs/signoff_release.rst
+(``SIGNOFF_REPORT`` and ``SIGNOFF_SUMMARY`` name others), with the verdict
+line, one row for each check and the figures. The script stops with an error
+on a report that is missing or that it cannot read completely, so a check
+without its result is never shown as passed. Note that the record states the
+verdict of whatever run wrote the report, and only a whole run with SIGNOFF
+PASS is a sign-off.
+
 Analog block
 ------------
 

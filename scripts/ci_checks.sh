@@ -25,6 +25,8 @@ run_step() {
 }
 
 run_step function signoff run -j 4 "$config" --only lock,design,bench
+# The summary generator must stop on damaged copies of that run's report.
+run_step summary python3 tests/faults/run_summary_faults.py build/signoff/lichen_chip/report.json
 
 # Coverage and mutants each get their own folder, because a run empties its folder.
 run_step coverage signoff run -j 4 "$config" --only coverage --out build/ci/coverage

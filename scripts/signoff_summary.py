@@ -2,12 +2,14 @@
 """Writes a reStructuredText summary of the report.json of a signoff run."""
 
 import argparse
+import hashlib
 import json
 import os
 import re
 import subprocess
 import sys
 
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
 VERDICTS = ("PASS", "OPEN", "PARTIAL", "FAIL")
 CHECK_STATES = ("pass", "fail", "error", "open", "n/a")
 ITEM_STATES = ("pass", "fail", "error")
@@ -17,6 +19,7 @@ RESULT = {"pass": "pass", "fail": "fail", "error": "fail (error)", "open": "pend
 FIGURES_SHOWN = 3
 MISSES_SHOWN = 2
 TEXT_LENGTH = 90
+INPUTS_SHOWN = 10
 
 
 class BadReport(Exception):
@@ -35,13 +38,13 @@ def is_number(value):
 # Reading the report
 
 def load(path):
-    need(os.path.isfile(path), f"{path} is missing")
+    need(os.path.isfile(path), "the file is missing")
     try:
         with open(path) as stream:
             report = json.load(stream)
     except (OSError, ValueError) as error:
-        raise BadReport(f"{path} cannot be read as JSON: {error}")
-    need(isinstance(report, dict), f"{path} holds no JSON object")
+        raise BadReport(f"it cannot be read as JSON: {error}")
+    need(isinstance(report, dict), "it holds no JSON object")
 
     for key, kind in (("version", str), ("name", str), ("verdict", str), ("release", bool), ("not_run", list),
                       ("figures", dict), ("checks", dict)):
@@ -52,6 +55,9 @@ def load(path):
     need(all(isinstance(name, str) for name in report["not_run"]), "'not_run' holds something other than names")
     for name, value in report["figures"].items():
         need(is_number(value), f"figure {name} is not a number: {value!r}")
+    need(isinstance(report.get("inputs", {}), dict)
+         and all(isinstance(digest, str) for digest in report.get("inputs", {}).values()),
+         "the report's 'inputs' is not a table of file digests")
     need(report["checks"] or report["not_run"], "the report holds no check")
     for name, check in report["checks"].items():
         parse_check(name, check)
@@ -69,8 +75,9 @@ def parse_check(name, check):
         need(isinstance(item, dict), f"{where}, item {number} is not an object")
         for key in ("name", "status", "text"):
             need(isinstance(item.get(key), str), f"{where}, item {number} has no {key}")
-        need(item["status"] in ITEM_STATES, f"{where}, item {item['name']} has an unknown status '{item['status']}'")
-        need(isinstance(item.get("pending", ""), str), f"{where}, item {item['name']} has a pending reason that is no text")
+        need(item["status"] in ITEM_STATES, f"{where}, item '{item['name']}' has an unknown status '{item['status']}'")
+        need(isinstance(item.get("pending", ""), str),
+             f"{where}, item '{item['name']}' has a pending reason that is no text")
     for figure, entry in check["figures"].items():
         need(isinstance(entry, dict) and is_number(entry.get("value")), f"{where}, figure {figure} has no value")
     need(all(isinstance(note, str) for note in check["notes"]), f"{where} has a note that is no text")
@@ -87,27 +94,25 @@ def parse_check(name, check):
 
 # The verdict as 'signoff help' gives its rules, and the line that the run printed
 
-def verdict_of(report):
-    def named(*states):
-        return [name for name, check in report["checks"].items() if check["status"] in states]
+def named(report, *states):
+    return [name for name, check in report["checks"].items() if check["status"] in states]
 
-    failed, still_open, passed = named("fail", "error"), named("open"), named("pass")
+
+def verdict_of(report):
+    failed, still_open, passed = named(report, "fail", "error"), named(report, "open"), named(report, "pass")
     if failed or not (passed or still_open):
         return "FAIL"
     return "PARTIAL" if report["not_run"] else "OPEN" if still_open else "PASS"
 
 
 def verdict_line(report):
-    def named(*states):
-        return [name for name, check in report["checks"].items() if check["status"] in states]
-
     verdict = report["verdict"]
-    failed, still_open, passed = named("fail", "error"), named("open"), named("pass")
+    failed, still_open, passed = named(report, "fail", "error"), named(report, "open"), named(report, "pass")
     first = f"{len(passed)} passed"
     if verdict == "FAIL" and not passed and not failed:
         first += ", and a run that judges nothing fails"
     parts = [first]
-    for words, names in (("failed", failed), ("open", still_open), ("not applicable", named("n/a")),
+    for words, names in (("failed", failed), ("open", still_open), ("not applicable", named(report, "n/a")),
                          ("not run", report["not_run"])):
         if names:
             parts.append(f"{words}: {', '.join(names)}")
@@ -161,6 +166,22 @@ def kind_of(report, kinds):
     if unknown:
         message += f"; unknown to the installed signoff {installed_version()}: {', '.join(unknown)}"
     raise BadReport(message)
+
+
+def changed_inputs(report):
+    changed = []
+    for path, digest in report.get("inputs", {}).items():
+        path = os.path.join(ROOT, path)
+        if not os.path.isfile(path):
+            changed.append(os.path.relpath(path, ROOT))
+            continue
+        content = hashlib.sha256()
+        with open(path, "rb") as stream:
+            for block in iter(lambda: stream.read(1 << 20), b""):
+                content.update(block)
+        if content.hexdigest() != digest:
+            changed.append(os.path.relpath(path, ROOT))
+    return changed
 
 
 # Writing the record
@@ -217,7 +238,7 @@ def write(report, kind, groups, source, output):
     name = report["name"]
     title = f"Sign-off summary of {name}"
     bars = "with the release bars" if report["release"] else "without the release bars"
-    early = " on an unrouted database (--early)" if report.get("early") else ""
+    early = ", on an unrouted database (--early)" if report.get("early") else ""
     lines = [
         f".. Generated by scripts/signoff_summary.py from {source}. Regenerate it rather than edit it.",
         "",
@@ -230,8 +251,27 @@ def write(report, kind, groups, source, output):
         f"    {verdict_line(report)}",
         "",
     ]
-    if report["verdict"] != "PASS":
-        lines += ["The design is not signed off by this run.", ""]
+    standing = {
+        "OPEN": "Every miss is on the pending list, so the design is not signed off by this run.",
+        "PARTIAL": "The run left checks out, so it is no sign-off.",
+        "FAIL": "The design is not signed off by this run.",
+    }
+    if report["verdict"] in standing:
+        lines += [standing[report["verdict"]], ""]
+
+    # Inputs are compared with the files of the checkout that holds this script.
+    inputs = report.get("inputs", {})
+    changed = changed_inputs(report)
+    if not inputs:
+        lines += ["The report lists no input files.", ""]
+    elif changed:
+        shown = ", ".join(changed[:INPUTS_SHOWN])
+        if len(changed) > INPUTS_SHOWN:
+            shown += f" and {len(changed) - INPUTS_SHOWN} more"
+        lines += [f"Of the run's {len(inputs)} input files, {len(changed)} differ from this checkout or are missing: "
+                  f"{escape(shown)}.", ""]
+    else:
+        lines += [f"The run's {len(inputs)} input files equal those of this checkout.", ""]
 
     lines += [
         "Checks",
@@ -293,11 +333,11 @@ def main():
 
     try:
         report = load(args.report)
+        kinds = check_groups()
+        kind = kind_of(report, kinds)
         stated = verdict_of(report)
         need(stated == report["verdict"],
              f"the verdict {report['verdict']} disagrees with the checks' results, which give {stated}")
-        kinds = check_groups()
-        kind = kind_of(report, kinds)
         write(report, kind, kinds[kind], args.report, args.output)
     except BadReport as error:
         print(f"signoff summary FAILED: {args.report}: {error}", file=sys.stderr)
