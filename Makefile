@@ -233,7 +233,7 @@ SIGNOFF_REPORT ?= build/signoff/lichen_chip/report.json
 SIGNOFF_SUMMARY ?= runs/signoff_release.rst
 
 signoff-summary:
-	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_REPORT) $(SIGNOFF_SUMMARY)
+	$(PYTHON) scripts/signoff_summary.py $(SIGNOFF_REPORT) $(SIGNOFF_SUMMARY) $(if $(SIGNOFF_LOG),--log $(SIGNOFF_LOG))
 
 # Floorplan check on the placed design, and its own faults
 check-floorplan: $(BUILD)/3_place.odb

@@ -141,7 +141,8 @@ the last ``signoff run signoff/lichen_chip.toml`` by ``make
 signoff-summary``, which runs nothing itself. It reads
 build/signoff/lichen_chip/report.json and writes runs/signoff_release.rst
 (``SIGNOFF_REPORT`` and ``SIGNOFF_SUMMARY`` name others), with the verdict
-line, one row for each check and the figures. The script stops with an error
+line (taken from the run's output when ``SIGNOFF_LOG`` names it), one row
+for each check and the figures. The script stops with an error
 on a report that is missing or that it cannot read completely, so a check
 without its result is never shown as passed. Note that the record states the
 verdict of whatever run wrote the report, and only a whole run with SIGNOFF

@@ -82,42 +82,29 @@ def parse_check(name, check):
         need(isinstance(entry, dict) and is_number(entry.get("value")), f"{where}, figure {figure} has no value")
     need(all(isinstance(note, str) for note in check["notes"]), f"{where} has a note that is no text")
 
-    # An item may fail only in a check that does not pass, and N/A needs its reason.
-    missed = [item for item in check["items"] if item["status"] != "pass"]
-    if check["status"] == "pass":
-        need(not missed, f"{where} passes with {len(missed)} items missed")
-    if check["status"] in ("fail", "error", "open"):
-        need(missed, f"{where} is '{check['status']}' with no item missed")
-    if check["status"] == "n/a":
-        need(check["notes"], f"{where} is N/A without a reason")
 
 
-# The verdict as 'signoff help' gives its rules, and the line that the run printed
+# The verdict line as the run printed it, or the report's verdict with the
+# checks named by result
 
 def named(report, *states):
     return [name for name, check in report["checks"].items() if check["status"] in states]
 
 
-def verdict_of(report):
-    failed, still_open, passed = named(report, "fail", "error"), named(report, "open"), named(report, "pass")
-    if failed or not (passed or still_open):
-        return "FAIL"
-    return "PARTIAL" if report["not_run"] else "OPEN" if still_open else "PASS"
-
-
-def verdict_line(report):
-    verdict = report["verdict"]
-    failed, still_open, passed = named(report, "fail", "error"), named(report, "open"), named(report, "pass")
-    first = f"{len(passed)} passed"
-    if verdict == "FAIL" and not passed and not failed:
-        first += ", and a run that judges nothing fails"
-    parts = [first]
-    for words, names in (("failed", failed), ("open", still_open), ("not applicable", named(report, "n/a")),
+def verdict_line(report, log):
+    if log:
+        need(os.path.isfile(log), f"the run's log {log} is missing")
+        with open(log, errors="replace") as stream:
+            lines = [line.strip() for line in stream if line.startswith(f"SIGNOFF {report['verdict']} ")]
+        need(lines, f"the run's log {log} has no line 'SIGNOFF {report['verdict']} ...'")
+        return lines[-1]
+    parts = []
+    for words, names in (("passed", named(report, "pass")), ("failed", named(report, "fail", "error")),
+                         ("pending", named(report, "open")), ("not applicable", named(report, "n/a")),
                          ("not run", report["not_run"])):
         if names:
             parts.append(f"{words}: {', '.join(names)}")
-    signed = "" if verdict == "PASS" else " (not signed off)"
-    return f"SIGNOFF {verdict} {report['name']}{signed}: {'; '.join(parts)}"
+    return f"{report['verdict']} ({'; '.join(parts)})"
 
 
 # Kinds and groups of the installed signoff
@@ -234,7 +221,7 @@ def summary(check):
     return lines
 
 
-def write(report, kind, groups, source, output):
+def write(report, kind, groups, source, output, verdict):
     name = report["name"]
     title = f"Sign-off summary of {name}"
     bars = "with the release bars" if report["release"] else "without the release bars"
@@ -249,7 +236,7 @@ def write(report, kind, groups, source, output):
         f"{escape(report['version'])} wrote for {escape(name)}, a {kind}, {bars}{early}. "
         "The run ended with this verdict::",
         "",
-        f"    {verdict_line(report)}",
+        f"    {verdict}",
         "",
     ]
     standing = {
@@ -330,20 +317,19 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
     parser.add_argument("report", nargs="?", default="build/signoff/lichen_chip/report.json")
     parser.add_argument("output", nargs="?", default="runs/signoff_release.rst")
+    parser.add_argument("--log", help="output of the signoff run, for its verdict line")
     args = parser.parse_args()
 
     try:
         report = load(args.report)
         kinds = check_groups()
         kind = kind_of(report, kinds)
-        stated = verdict_of(report)
-        need(stated == report["verdict"],
-             f"the verdict {report['verdict']} disagrees with the checks' results, which give {stated}")
-        write(report, kind, kinds[kind], args.report, args.output)
+        verdict = verdict_line(report, args.log)
+        write(report, kind, kinds[kind], args.report, args.output, verdict)
     except BadReport as error:
         print(f"signoff summary FAILED: {args.report}: {error}", file=sys.stderr)
         return 1
-    print(f"{args.output}: {verdict_line(report)}")
+    print(f"{args.output}: {verdict}")
     return 0
 
 

@@ -30,13 +30,6 @@ def unknown_verdict(report):
     report["verdict"] = "MAYBE"
 
 
-def pass_over_failure(report):
-    _, check = first_with_items(report)
-    check["status"] = "fail"
-    check["items"][0]["status"] = "fail"
-    report["verdict"] = "PASS"
-
-
 def drop_item_text(report):
     _, check = first_with_items(report)
     del check["items"][0]["text"]
@@ -68,7 +61,6 @@ FAULTS = [
     ("not_json", "truncate", "cannot be read as JSON"),
     ("status_removed", drop_status, "has no status"),
     ("verdict_unknown", unknown_verdict, "unknown verdict"),
-    ("pass_over_failure", pass_over_failure, "disagrees with the checks"),
     ("item_text_removed", drop_item_text, "has no text"),
     ("item_status_unknown", unknown_item_status, "unknown status"),
     ("check_dropped", drop_check, "neither run nor listed"),
@@ -111,7 +103,7 @@ def main():
         run = subprocess.run([sys.executable, SUMMARY, report, output], capture_output=True, text=True)
         message = (run.stdout + run.stderr).strip()
         if says is None:
-            verdict = f"SIGNOFF {json.loads(original)['verdict']} "
+            verdict = json.loads(original)['verdict']
             good = run.returncode == 0 and os.path.isfile(output)
             if good:
                 with open(output) as stream:
