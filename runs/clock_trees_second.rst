@@ -206,3 +206,86 @@ What failed or went unchecked
   script derives every position from the sinks, but its cluster widths and
   buffer spacings were tuned on this floorplan only. No routed timing and
   no sign-off run were made.
+
+On the second floorplan
+-----------------------
+
+The same script built the trees of the second floorplan in the full run
+of f05a4a9 (``make signoff`` from a clean clone, 8 threads). The figures
+below are read from that run's ``4_1_cts.odb`` by
+``scripts/clock_figures.tcl``, one corner in each session, with placement
+parasitics, and from the stage's log.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First floorplan (above)
+     - Second floorplan, f05a4a9
+   * - ``clk_core`` register arrival, slow (ns)
+     - 2.13 to 2.81, mean 2.54
+     - 2.12 to 3.13, mean 2.68
+   * - ``clk_core`` register arrival, fast (ns)
+     - 1.15 to 1.55, mean 1.33
+     - 1.04 to 1.64, mean 1.38
+   * - ``clk_core`` spread, slow / fast (ns)
+     - 0.68 / 0.40
+     - 1.01 / 0.60
+   * - Branch means against the plain registers, slow (ns)
+     - -0.34 to +0.26
+     - -0.16 (reset synchronizer) to +0.50 (bank 2's pin branch)
+   * - SRAM port A offset to its pin registers, slow (ns)
+     - 1.09 to 1.62
+     - 0.99 (bank 0) to 1.26, two-port macro 1.59
+   * - SRAM port A offset to its pin registers, fast (ns)
+     - 0.50 to 0.86
+     - 0.48 to 0.55, two-port macro 0.75
+   * - rst_n removal at the core / east synchronizer (ns)
+     - -0.43 / +0.18
+     - -0.45 / +0.15
+   * - ``clk_link`` register arrival, slow (ns)
+     - 1.18 to 3.25, mean 2.21
+     - 1.09 to 2.77, mean 1.96
+   * - ``hit_rx`` pin registers from the ``clk_link`` mean, slow (ns)
+     - -0.38 to -0.46
+     - -0.32 to -0.34
+   * - ``seg_tx`` output flops from the ``clk_link`` mean, slow (ns)
+     - +0.94 to +1.02
+     - +0.76 to +0.80
+   * - Overflow flag flop from the ``clk_link`` mean, slow (ns)
+     - -1.03
+     - -0.87
+   * - ``tck`` register arrival, slow (ns)
+     - 1.94 to 2.36
+     - 1.85 to 2.26
+   * - Clock buffers / delay cells on the trees
+     - not counted apart
+     - 2,739 (84,025 um2) / 587 (8,595 um2)
+   * - Hold buffers, clock tree stage / scan hold stage
+     - 999 / 110
+     - 12 / 1,747
+
+The core tree has 7 levels, 2,449 buffers, 184 clock gates and 9 local
+SRAM branches, with a trunk of 2 buffers over 897 um. The balance step
+raised 36 branches and put 540 buffers ahead of branches, against 6 and
+212 on the first floorplan, because the band's pin registers stand up to
+700 um north of the search region's registers and their branches start
+late. The plain registers' spread grew from 0.68 to 1.01 ns for the same
+reason.
+
+What this leaves open:
+
+* Banks 0 to 3 take their clock 0.99 to 1.09 ns ahead of their pin
+  registers, under the 1.1 ns aimed at. The step's own figure was 1.26 to
+  1.37 ns without the gated pin registers and 0.94 to 1.02 ns with them,
+  so it is the gated registers at the banks' pins that come early.
+* The stage's hold repair stopped at once on this floorplan::
+
+      [WARNING RSZ-3015] insertBufferBeforeLoads: no loads specified
+      [ERROR RSZ-3009] insert_buffer failed on drvr_pin 'fanout5912/X'.
+      cts: hold repair stopped (RSZ-3009)
+
+  The scan hold stage then repaired hold in both modes with 1,747 buffers
+  (fast corner +0.086 ns in scan shift). The net behind ``fanout5912``
+  was not traced.
+* The core reset synchronizer's removal is still short (D6).
