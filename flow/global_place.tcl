@@ -488,6 +488,61 @@ for {set round 1} {$round <= 4} {incr round} {
     }
     global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
 }
+
+# Gates of one channel left outside it
+# A free gate whose every neighbour stands in one channel joins that
+# channel. The first placement left the banks' MBIST compare gates (and4,
+# or4) about 340 um east of their channel, below the next one, and no
+# round above moves them because their nets touch only one zone. In the
+# full run of f05a4a9 the 26 of them were 520 to 710 um from their
+# neighbours, and one such path was the worst at global route (-6.13 ns).
+proc one_channel_of {inst} {
+    set zones {}
+    set neighbours 0
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"
+            || [llength [$net getITerms]] > 16} {
+            continue
+        }
+        foreach other [$net getITerms] {
+            set neighbour [$other getInst]
+            if {$neighbour eq $inst} {
+                continue
+            }
+            if {![[$neighbour getMaster] isCore]} {
+                return ""
+            }
+            lappend zones [band_zone $neighbour]
+            incr neighbours
+        }
+    }
+    set zones [lsort -unique $zones]
+    if {$neighbours < 2 || [llength $zones] != 1 || [lindex $zones 0] ni {0 1 2 3}} {
+        return ""
+    }
+    return [lindex $zones 0]
+}
+set joined 0
+foreach inst [$block getInsts] {
+    if {![[$inst getMaster] isCore] || [info exists is_held($inst)] || [$inst isFixed]
+        || [band_zone $inst] in {0 1 2 3}} {
+        continue
+    }
+    if {[one_channel_of $inst] eq ""} {
+        continue
+    }
+    lassign [zone_target $inst] x y
+    $inst setLocation $x $y
+    $inst setPlacementStatus FIRM
+    set is_held($inst) 1
+    lappend held $inst
+    incr joined
+}
+puts "place: $joined gates outside the channels joined the one channel that holds all their neighbours"
+if {$joined > 0} {
+    global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
+}
 foreach inst $held {
     $inst setPlacementStatus PLACED
 }
