@@ -740,6 +740,38 @@ dict for {macro pins} $sram_groups {
     set sram_pins_of($macro) [lmap iterm $pins {get_pins "$macro/[[$iterm getMTerm] getName]"}]
 }
 
+# Clock gates whose registers include an SRAM's pin registers keep that
+# macro's offset too. On the second floorplan (full run of f05a4a9) the
+# local branches met 1.25 ns and the gated pin registers came 0.3 ns
+# earlier, which left banks 0 to 3 at 0.99 to 1.09 ns.
+set pin_macro [dict create]
+dict for {macro pins} $sram_groups {
+    foreach register $pin_registers_of($macro) {
+        foreach pin [get_pins -quiet "[string map {\[ \\\[ \] \\\]} $register]/CLK"] {
+            dict set pin_macro [get_full_name $pin] $macro
+        }
+    }
+}
+set gated_sram_pins {}
+set gated_sram_macros {}
+foreach entry $branch_entries pins $branch_pins {
+    set name [lindex $entry 1]
+    set found {}
+    set found_macro ""
+    if {![info exists sram_pins_of($name)]} {
+        foreach pin $pins {
+            set full [get_full_name $pin]
+            if {[dict exists $pin_macro $full]} {
+                lappend found $pin
+                set found_macro [dict get $pin_macro $full]
+            }
+        }
+    }
+    lappend gated_sram_pins $found
+    lappend gated_sram_macros $found_macro
+}
+puts "cts: [llength [lsearch -all -not $gated_sram_macros {}]] clock gates hold SRAM pin registers"
+
 set balance_margin 0.1
 set offset_target 1.25
 set raised 0
@@ -748,7 +780,7 @@ for {set round 0} {$round < 6} {incr round} {
     set target [mean_arrival $plain_pins]
     set overall [mean_arrival [concat $plain_pins {*}$branch_pins]]
     set moves 0
-    foreach entry $branch_entries pins $branch_pins {
+    foreach entry $branch_entries pins $branch_pins gated_pins $gated_sram_pins gated_macro $gated_sram_macros {
         lassign $entry iterm name
         set arrival [mean_arrival $pins]
         set goal $target
@@ -756,9 +788,17 @@ for {set round 0} {$round < 6} {incr round} {
         if {$name eq "reset"} {
             set goal [expr {$overall - $sync_lead}]
         }
+        set offset_pins {}
         if {[info exists sram_pins_of($name)]} {
-            set macro_clock [tcl::mathfunc::max {*}[lmap pin $sram_pins_of($name) {get_property $pin arrival_max_rise}]]
-            set earliest [tcl::mathfunc::min {*}[lmap pin $pins {get_property $pin arrival_max_rise}]]
+            set offset_macro $name
+            set offset_pins $pins
+        } elseif {$gated_macro ne ""} {
+            set offset_macro $gated_macro
+            set offset_pins $gated_pins
+        }
+        if {[llength $offset_pins] > 0} {
+            set macro_clock [tcl::mathfunc::max {*}[lmap pin $sram_pins_of($offset_macro) {get_property $pin arrival_max_rise}]]
+            set earliest [tcl::mathfunc::min {*}[lmap pin $offset_pins {get_property $pin arrival_max_rise}]]
             set goal [expr {max($goal, $arrival + $offset_target - ($earliest - $macro_clock))}]
             set short [expr {$earliest - $macro_clock < $offset_target}]
         }
