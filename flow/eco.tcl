@@ -330,8 +330,20 @@ if {[router_violations $drc_report] == 0 && [check_antennas] > 0} {
         -output_drc $drc_report
 }
 set antenna_nets [check_antennas -report_file [file join $build_dir 5_3_eco_antennas.rpt]]
-puts "eco: router violations $violations_before before, [router_violations $drc_report] after,\
+set violations_after [router_violations $drc_report]
+puts "eco: router violations $violations_before before, $violations_after after,\
     $antenna_nets nets over the antenna ratio"
+
+# On a route that was not clean, the ECO's route of the touched nets tore
+# up more than it mended: in the full run of f05a4a9 it took 4,173
+# violations to 7,797 and setup TNS from -448 to -893 ns. Such an ECO is
+# dropped and the routed database goes on as it is.
+if {$violations_before > 0 && $violations_after > $violations_before} {
+    puts "eco: dropped, the ECO route left more violations than it found; the routed database is kept as it is"
+    file copy -force [file join $build_dir 5_2_route.odb] [file join $build_dir 5_3_eco.odb]
+    file copy -force [file join $build_dir 5_2_route_drc.rpt] $drc_report
+    exit 0
+}
 
 global_connect
 check_supplies
