@@ -8,11 +8,14 @@ read_db [file join $build_dir 5_3_eco.odb]
 source $platform_dir/setRC.tcl
 set_thread_count $threads
 
-# Decap in the routed gaps, then filler cells
-# Decap goes only into gaps with no signal Metal1 or Via1 near them, since
-# decap added after routing can break Metal1 spacing to the wires.
-source flow/decap.tcl
-add_routed_decap
+# Filler cells
+# The decap placed at global route stays, and no more is added here. The
+# step that filled routed gaps clear of Metal1 and Via1 (add_routed_decap)
+# filled every gap of the second floorplan's core, empty regions included:
+# 97,313 cells, 140% of the standard-cell area, 633 of them outside their
+# rows (DPL-0004), on the full run of f05a4a9. It also hangs when it runs
+# on a database from which the routed repair has removed cells (the
+# lookup of a free instance name never returns).
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
