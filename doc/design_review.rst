@@ -260,7 +260,10 @@ the design was built, after both reviews.
        short clock branches". The short branches put the synchronizers'
        first stages 4.1 ns ahead of the other clk_core port registers at
        the slow corner in the first full run, which sign-off's port skew
-       limit (0.5 ns) fails; open.
+       limit (0.5 ns) fails. On the second floorplan the synchronizer is
+       a branch of the balanced tree and clk_core's port skew passes in
+       the full run of f05a4a9, but recovery misses by 1.16 ns (167 reset
+       pins) and removal at the synchronizer's own flops by 0.22 ns; open.
    * - D7
      - The channel of layers 2 and 3 is 147 um high and takes the pins of
        rows C and D on both its edges, with a diode beside each SRAM input.
@@ -280,9 +283,15 @@ the design was built, after both reviews.
        (fp20), and the first detailed route of the band left 11,829
        violations after seven rounds (trial 5), 9,940 of them in the
        lowest 150 um of channel 3, 1,449 at the feet of channels 1
-       to 3 and 256 in the search region. Odd banks mirrored and Metal2 kept back below the band
-       for the global route are landed (33fe101, 13bdb1f), judged on
-       four rounds and two rounds of the detailed router.
+       to 3 and 256 in the search region. With odd banks mirrored and
+       Metal2 kept back below the band for the global route (33fe101,
+       13bdb1f), the first full run (f05a4a9) left 4,173 after seven
+       rounds, 3,042 of them in and below channel 3, where layer 3's
+       window extraction stood, while channel 0, whose extraction stood
+       below the band, had 55. Every layer's extraction now stands below
+       its channel (b76c95e): clk_core setup after the global route
+       stage -2.30 ns against -6.13 ns (fp23). Open until a full run
+       routes clean.
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 
@@ -314,8 +323,11 @@ this table, and the figures name their run.
        the output pad drivers. After the routed repair the gaps clear of
        signal Metal1 and Via1 take more. Utilization leaves decap and filler
        out. Metal5 and TopMetal fill now also lies over the SRAMs, which have
-       nothing above Metal4. Not yet through sign-off DRC on the second
-       floorplan.
+       nothing above Metal4. In the full run of f05a4a9 the supply
+       stubs and TopMetal fill pass sign-off DRC, but global Activ,
+       Metal1 and Metal2 density and 35 windows of 800 um miss, and the
+       step that adds decap after the routed repair is off, since it
+       filled the whole empty core (b3ce27b); open.
      - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;
        scripts/check_utilization.py; run record "Decap by tile"
    * - F2
@@ -323,9 +335,17 @@ this table, and the figures name their run.
        A_BIST_DIN at the slow corner, and a pin register 0.3 ns early
        within the skew target leaves -0.35 ns, on about 1,090 inputs.
      - serious
-     - Open: the clock trees of the second floorplan are not built yet.
-     - hold at the slow and fast corners on every macro input after the
-       clock tree, with the count of hold buffers there
+     - The SRAM clocks are taken from the pad ahead of their pin
+       registers, which sit on one local branch, and clock gates that
+       hold pin registers keep the same offset (be9cb72). On the second
+       floorplan the offset at the slow corner is 1.26 to 1.37 ns after
+       the clock tree (fp24), against 0.99 to 1.26 ns in the full run of
+       f05a4a9, where the gated pin registers of banks 0 to 3 came
+       early. Hold at the macro inputs was repaired by the scan hold
+       stage with the rest (1,747 buffers in that run) and is not
+       counted apart.
+     - clock figures of runs/clock_trees_second.rst, "On the second
+       floorplan"; hold at the macro inputs in sign-off's slack group
    * - F3
      - Balancing seg_tx's output flops among themselves leaves them about
        1.5 ns from the mean arrival of clk_link's registers, most of which

@@ -630,19 +630,202 @@ of the report after the second round, 3,801 lie in the search region
 (fp20: 9,619 of 20,010), 9,714 in the four channels, spread evenly
 (2,145 to 2,655), and 2,950 at the feet.
 
+The full run of f05a4a9
+-----------------------
+
+``make signoff`` ran from a clean clone of f05a4a9 (the flow of 13bdb1f,
+8 threads, ``ROUTE_ITERS`` 6 and ``ROUTE_REPAIR_ITERS`` 3). It is the
+first run of the whole flow on this floorplan. Stage times from the logs:
+synthesis to scan hold 12 min, global route stage 19 min, detailed route
+1 h 18 min, routed repair 33 min.
+
+The global route stage kept 0 edges over capacity in all three routes.
+Setup before repair was -8.43 ns (TNS -1,048 ns), after the third route
+-6.13 ns, which is an MBIST compare path of bank 7: its ``nand4_1`` in
+channel 3 drives a 0.47 pF wire to an ``or4`` that global placement left
+east of the band, 370 um away, with an 8.2 ns slew::
+
+    route: route 3, 95 slew and 45 load violations, worst setup slack -6.148 ns
+    u_core.u_hitmap_store.g_bank[7].u_sram.u_macro/A_DOUT[21] -> _54306_ (nand4_1) -> _54307_ (or4_2) -> group_some_zero[1]   -6.130   slack (VIOLATED)
+
+The detailed router's seven rounds ended with 4,173 violations (trial 5
+on fp19 left 11,829), by round::
+
+    50,069  27,732  26,059  9,647  6,125  5,160  4,173
+
+Of these, 2,149 lie in channel 3 and 893 at its foot, 55 to 102 in each
+other channel and 4 to 494 at the other feet, and 6 in the search region.
+Metal2 shorts (1,794) and spacing (636) lead, then Metal3 shorts (696).
+180 nets are over the antenna ratio. Diodes go in only on a clean route,
+so none were added.
+
+The routed repair then made the route worse. It met setup -9.98 ns and
+TNS -448 ns on the extracted route, estimated -4.29 / -110 ns after its
+repair (394 cells added, 268 resized, legalization moved only those), but
+its route of the 3,746 touched nets tore up the neighbourhood::
+
+    eco: router violations 4173 before, 7797 after, 240 nets over the antenna ratio
+    eco: after the ECO route, extracted, setup WNS -7.223 ns TNS -893.4 ns (slow), hold WNS -3.704 ns TNS -62.1 ns (fast), 234 slew, 90 load and 1 fanout misses
+
+.. image:: second_floorplan_eco_f05a4a9.png
+   :width: 500
+
+The picture shows the ECO's route with its 7,797 violations in red: long
+shorts over the macros and on the wires to the west and east pads, which
+the route stage had left clean.
+
+The ECO stage now drops its result when its route leaves more violations
+than it found on a route that was not clean, and the routed database goes
+on unchanged (2453cc6). The same stage on a copy of the run's routed
+database (ecog, 4 threads) repeated every count of the run and then
+dropped the ECO::
+
+    eco: router violations 4173 before, 7797 after, 240 nets over the antenna ratio
+    eco: dropped, the ECO route left more violations than it found; the routed database is kept as it is
+
+The run's final stage then did not end. Its routed decap step looks for a
+free instance name with ``findInst``, and on a database from which the
+ECO had removed 482 decap cells that lookup stopped returning after some
+80 new cells (reproduced in a session of its own on the ECO's database,
+also with fresh names; on the routed database 2,000 cells went in at
+about 10 us each). The run was stopped after an hour in that step. On the
+ECO-free database the step ran, but it filled every gap of the core,
+the empty regions too: 97,313 cells, 140% of the standard-cell area, 633
+of them outside their rows (DPL-0004, DPL-0033). The step is off for now
+(b3ce27b) and the decap of the global route stage stays.
+
+The run was continued in the same clone from its own stage databases: the
+two fixes above were cherry-picked onto f05a4a9, the ECO stage's output
+was taken from ecog (the routed database itself, since the ECO is
+dropped) and ``make signoff SIGNOFF_JOBS=8`` went on from the final stage.
+Its sign-off figures are those of this continued run (section "Sign-off
+on the second floorplan" below).
+
+Three causes found in this run
+------------------------------
+
+Channel 3 again holds three quarters of what is left. Tracing the
+unnamed gates of each channel's lowest 300 um back and forward to named
+registers (fp20t, the same flow) shows the difference: channel 0's 119
+small gates lie between the clusterer's window registers and the write
+data registers, while channel 3's 312 include layer 3's window
+extraction, fed by its word registers (156) and window selects (90) and
+feeding the lane registers (34). The placer had left layers 0 to 2's
+extraction below the band, since the lane registers that take the
+windows stand below channels 2 and 3 (x 1,237 to 1,877 um), and layer 3's
+in its channel. Channel 0, whose words go down its mouth as 128 wires,
+routed with no violation, so the mouths are no longer what limits the
+band.
+
+The MBIST compare gates of every bank (``and4``, ``or4``) stood about
+340 um east of their channel, below the next one, 520 to 710 um from the
+mean of their neighbours (26 cells). The zone rounds of global placement
+move only cells on nets between two zones, and these gates' nets touch
+one zone.
+
+The clock gates that hold SRAM pin registers were balanced against the
+plain registers' mean, not against their macro's clock, so banks 0 to 3
+took their clock 0.99 to 1.09 ns ahead of their pin registers (record
+"Clock trees, second pass").
+
+Each has a fix in the flow, judged at placement and global route on
+builds at 4 threads from the run's own power grid database:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Build
+     - Change
+     - Figures
+   * - fp22 (2 threads to repair)
+     - a free gate whose every neighbour stands in one channel joins it
+       (49c0432)
+     - 26 such gates to 1 at global placement; TNS after placement repair
+       -124 against -178 ns (-4.91 ns WNS in both)
+   * - fp23
+     - and every layer's window extraction, the gates that the window
+       selects and held words drive up to four deep, below its channel
+       (b76c95e)
+     - 178 gates leave the channels (channel 3's lowest 300 um: 606 to
+       469 cells, the others 365 to 414); first global route 0 edges,
+       clk_core setup before repair -3.88 ns, TNS -404 ns, against
+       -8.43 / -1,048 ns (the same path, a clusterer window register to
+       the write data of banks 4 and 5);
+       after the stage's third route clk_core -2.30 ns (bank 7 to
+       ``held_odd[24]`` of layer 3) against -6.13 ns, TNS -101 against
+       -281 ns, 0 edges in every route
+   * - fp24 (fp23's spares database)
+     - and clock gates holding SRAM pin registers keep the macro's offset
+       (be9cb72)
+     - SRAM offsets 1.26 to 1.37 ns at the slow corner against 0.99 to
+       1.26; clk_core setup -4.335 ns at the tree stage, as fp23
+
+Sign-off on the second floorplan
+--------------------------------
+
+The continued run reached the merged GDS (fill 3.4% Activ to 19.5%
+Metal5 of the die) and ran the sign-off command with 8 jobs in 46
+minutes::
+
+    SIGNOFF FAIL lichen_chip (not signed off): 22 passed; failed: slack, clocks; open: routing, antenna, drc, lvs, electrical, record; not applicable: frozen, rebuilt, levels, faults
+
+Every check's result is in runs/signoff_f05a4a9.rst. Against the first
+floorplan's full runs:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - First floorplan (9a6c95f, 2dc3af4)
+     - Second floorplan (f05a4a9)
+   * - Router violations
+     - 3,556 / 3,522
+     - 4,173
+   * - DRC
+     - 45,144 / 42,984
+     - 583 (540 routing, 43 density)
+   * - LVS shorts
+     - 25 / 9
+     - 84, VDD with VSS among them
+   * - Antenna nets
+     - 11 / 288
+     - 180
+   * - Setup, slow / typical (ns)
+     - -6.59 / -1.09
+     - -11.32 / -3.11
+   * - Hold, every corner
+     - -0.79 (fast), -1.45 (scan capture)
+     - met
+   * - clk_core port skew
+     - 4.10 ns
+     - within 0.5 ns
+   * - Clock pins over 150 ps (typical)
+     - 18
+     - none
+   * - Power
+     - 103.8 mW
+     - 93.1 mW
+   * - Utilization (own check)
+     - 58.8%
+     - 53.79%
+
+The slack and clocks groups fail only on two pending rows written for the
+first floorplan, which no longer match a miss (hold and clock slew); the
+rows are removed since. The own checks passed spares (3.71%, farthest
+flop 101.5 um), TopMetal2 spacing, BSDL (39 cells), scan shift (16 of 16
+chains, 0 wrong bits) and clock slew, and failed utilization, decap (14
+tiles under 4%) and notch (one signal net, the TopMetal2 straps and four
+GDS layers inside the notch, not yet traced).
+
 What this leaves open
 ---------------------
 
-The band routes globally without overflow, with setup on the route's
-estimates within about 2 ns for clk_core after the stage's repair (fp20),
-and after seven rounds of the detailed router (trial 5) 9,940 of the
-11,829 violations left are in channel 3, 1,450 at the channels' feet and
-256 in the search region. What is left is channel 3's lower part: layer 3's
-window extraction and the fanout trees of its select registers, which the
-other layers keep below the band. The next steps are to hold each layer's
-extraction on one side of its channel's foot (all below, or all at the word
-registers with the selects' trees bounded), and to run the route stage
-through all its rounds on the flow as landed (odd banks mirrored, Metal2
-stripes, 33fe101 and 13bdb1f), which has been judged on four rounds and
-two rounds only. No GDS
-or sign-off run exists for this floorplan.
+The band routes globally without overflow, and the first full run leaves
+4,173 violations after seven rounds, three quarters of them in and below
+channel 3. The flow now keeps every layer's window extraction below its
+channel, pulls the MBIST compare gates into theirs and holds the SRAM
+offsets at the gated pin registers, which fp23 and fp24 judged at
+placement, the clock tree and global route. The next step is a full run
+with them. The routed repair has not yet run on a clean route, and the
+final stage's decap in routed gaps needs a bound to the tiles of logic
+and a way round the name lookup that hangs after the repair.
