@@ -540,76 +540,7 @@ foreach inst [$block getInsts] {
     incr joined
 }
 puts "place: $joined gates outside the channels joined the one channel that holds all their neighbours"
-
-# Window extraction below the band
-# The placer left layers 0 to 2's window extraction below the band and
-# layer 3's in its channel, since the lane registers that take the windows
-# stand below channels 2 and 3. After seven rounds of the detailed router
-# (fp20t) channel 0 had no violation, and channel 3 had 2,425 of the 4,173
-# with 783 more at its foot, among the 200 or so extraction gates in its
-# lowest 300 um. Every layer's extraction now stands below its channel:
-# the gates that the window selects and the held words drive, up to four
-# gates deep, leave the channels for the band's foot, under the channel
-# that they left.
-set extraction_starts {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[string match "*g_window*select_layer*" $name] || [string match "*g_seed.seed_skip*" $name]
-        || [string match "*g_word_layer*held_*" $name]} {
-        lappend extraction_starts $inst
-    }
-}
-array unset in_extraction
-set front $extraction_starts
-for {set depth 1} {$depth <= 4 && [llength $front] > 0} {incr depth} {
-    set next {}
-    foreach cell $front {
-        foreach iterm [$cell getITerms] {
-            set net [$iterm getNet]
-            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
-                continue
-            }
-            foreach other [$net getITerms] {
-                set load [$other getInst]
-                set master [$load getMaster]
-                if {![$other isInputSignal] || ![$master isCore] || [$master isSequential]
-                    || [info exists in_extraction($load)]} {
-                    continue
-                }
-                set in_extraction($load) 1
-                lappend next $load
-            }
-        }
-    }
-    set front $next
-}
-array unset channel_member
-foreach channel $channel_cells {
-    foreach inst [lindex $channel 4] {
-        set channel_member($inst) 1
-    }
-}
-set lowered 0
-foreach inst [array names in_extraction] {
-    set zone [band_zone $inst]
-    if {$zone ni {0 1 2 3} || [info exists channel_member($inst)]} {
-        continue
-    }
-    lassign [lindex $channel_cells $zone] x0 y0 x1 y1
-    set master [$inst getMaster]
-    lassign [$inst getLocation] x y
-    set x [expr {min(max($x, $x0), $x1 - [$master getWidth])}]
-    $inst setPlacementStatus PLACED
-    $inst setLocation $x [expr {$below_band - [$master getHeight]}]
-    $inst setPlacementStatus FIRM
-    if {![info exists is_held($inst)]} {
-        set is_held($inst) 1
-        lappend held $inst
-    }
-    incr lowered
-}
-puts "place: [array size in_extraction] window extraction gates, $lowered of them moved from the channels below the band"
-if {$joined > 0 || $lowered > 0} {
+if {$joined > 0} {
     global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
 }
 foreach inst $held {
