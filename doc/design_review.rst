@@ -288,10 +288,9 @@ the design was built, after both reviews.
        13bdb1f), the first full run (f05a4a9) left 4,173 after seven
        rounds, 3,042 of them in and below channel 3, where layer 3's
        window extraction stood, while channel 0, whose extraction stood
-       below the band, had 55. Every layer's extraction now stands below
-       its channel (b76c95e): clk_core setup after the global route
-       stage -2.30 ns against -6.13 ns (fp23). Open until a full run
-       routes clean.
+       below the band, had 55. Moving every layer's extraction below its
+       channel (fp23) took channel 3 to 740 but piled the gates at its
+       foot (4,108) and ended at 5,785; reverted. Open.
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 

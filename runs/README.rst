@@ -128,9 +128,9 @@ lines that matter.
        on it (f05a4a9): 4,173 router violations after seven rounds, 3,042
        of them in and below channel 3, the routed repair worse (7,797) and
        now dropped in such a case, the final stage's routed decap off;
-       layer extraction below every channel, MBIST compare gates into
-       their channel and SRAM offsets at the gated pin registers (fp22 to
-       fp24)
+       MBIST compare gates into their channel and SRAM offsets at the
+       gated pin registers (fp22, fp24); layer extraction below every
+       channel ended worse (fp23, 5,785) and was reverted
 
 Run table
 ---------
@@ -451,13 +451,15 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - n/a
      - n/a
      - not read
-   * - fp23, as fp22 with b76c95e, 4 threads, router at 6
+   * - fp23, as fp22 with b76c95e (reverted in 2f7db96), 4 threads,
+       router at 6
      - global route stage, detailed route
      - -3.88 before repair (full run -8.43); -2.30 after the third route
      - -404 before repair; -101 after (every group)
      - -3.77 (seg outputs, two corners loaded)
      - 0 edges each route
-     - detailed route not finished at this record
+     - 5,785 router violations after seven rounds (full run 4,173), 4,108
+       at channel 3's foot
      - not read
    * - fp24, fp23's spares database with be9cb72, 4 threads
      - clock tree

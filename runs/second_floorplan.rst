@@ -728,8 +728,9 @@ plain registers' mean, not against their macro's clock, so banks 0 to 3
 took their clock 0.99 to 1.09 ns ahead of their pin registers (record
 "Clock trees, second pass").
 
-Each has a fix in the flow, judged at placement and global route on
-builds at 4 threads from the run's own power grid database:
+Each got a fix in the flow, judged at placement and global route on
+builds at 4 threads from the run's own power grid database, and the
+first also through the route stage (reverted since):
 
 .. list-table::
    :header-rows: 1
@@ -754,6 +755,12 @@ builds at 4 threads from the run's own power grid database:
        after the stage's third route clk_core -2.30 ns (bank 7 to
        ``held_odd[24]`` of layer 3) against -6.13 ns, TNS -101 against
        -281 ns, 0 edges in every route
+   * - fp23, detailed route (6 threads)
+     - as above, route stage
+     - 47,392 / 27,264 / 24,981 / 9,182 / 6,994 / 6,108 / 5,785, against
+       the full run's 50,069 / 27,732 / 26,059 / 9,647 / 6,125 / 5,160 /
+       4,173; channel 3 740 (full run 2,149), its foot 4,108 (893), the
+       other channels 68 to 325, their feet 96 to 212
    * - fp24 (fp23's spares database)
      - and clock gates holding SRAM pin registers keep the macro's offset
        (be9cb72)
@@ -817,15 +824,25 @@ chains, 0 wrong bits) and clock slew, and failed utilization, decap (14
 tiles under 4%) and notch (one signal net, the TopMetal2 straps and four
 GDS layers inside the notch, not yet traced).
 
+The extraction below the band did what it was meant to inside channel 3
+(2,149 to 740 violations) but ended worse over all, because the step set
+all 178 gates FIRM on the one row below the band's foot, so legalization
+packed them into a block under channel 3 (x 1,500 to 1,700 um, y 1,300
+to 1,400 um), where 3,132 violations now lie. It was reverted (2f7db96);
+49c0432 and be9cb72 stay. A later attempt should leave the lowered gates
+free below the foot, or build the extraction as a chain of AND-OR cells
+along the channel at the heights of the word bits.
+
 What this leaves open
 ---------------------
 
 The band routes globally without overflow, and the first full run leaves
 4,173 violations after seven rounds, three quarters of them in and below
-channel 3. The flow now keeps every layer's window extraction below its
-channel, pulls the MBIST compare gates into theirs and holds the SRAM
-offsets at the gated pin registers, which fp23 and fp24 judged at
-placement, the clock tree and global route. The next step is a full run
-with them. The routed repair has not yet run on a clean route, and the
-final stage's decap in routed gaps needs a bound to the tiles of logic
-and a way round the name lookup that hangs after the repair.
+channel 3. The flow now pulls the MBIST compare gates into their channels
+and holds the SRAM offsets at the gated pin registers (judged at
+placement and the clock tree); moving the extraction below the channels
+moved the hot spot to channel 3's foot and was reverted. The next step is
+to place layer 3's extraction without a new pile, then a full run. The
+routed repair has not yet run on a clean route, and the final stage's
+decap in routed gaps needs a bound to the tiles of logic and a way round
+the name lookup that hangs after the repair.
