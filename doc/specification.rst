@@ -652,8 +652,10 @@ core below the band, joined to the pocket east of the band under the notch.
 A channel holds its layer's pin-side logic. The cells at its macros' pins,
 the registers on their nets and the per-layer registers of the RTL are placed
 there, each at the height of its bank pin or of the nearest cells on such
-pins, a cell shared by several channels is placed below the band, and the
-scan chains enter and leave each channel at its foot. Metal5, TopMetal1 and
+pins, a cell shared by several channels is placed below the band, a gate
+whose every neighbour stands in one channel (such as a bank's MBIST compare
+gates) joins that channel, and the scan chains enter and leave each channel
+at its foot. Metal5, TopMetal1 and
 TopMetal2 are blocked over every macro, so no signal crosses one. The
 two-port macro stands in the east of the core below the notch, turned R270
 with its pins toward the write stage and 60 um of rows to the east core edge
