@@ -326,7 +326,7 @@ this table, and the figures name their run.
        stubs and TopMetal fill pass sign-off DRC, but global Activ,
        Metal1 and Metal2 density and 35 windows of 800 um miss, and the
        step that adds decap after the routed repair is off, since it
-       filled the whole empty core (b3ce27b); open.
+       filled the whole empty core (b4ab239); open.
      - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;
        scripts/check_utilization.py; run record "Decap by tile"
    * - F2

@@ -692,7 +692,7 @@ about 10 us each). The run was stopped after an hour in that step. On the
 ECO-free database the step ran, but it filled every gap of the core,
 the empty regions too: 97,313 cells, 140% of the standard-cell area, 633
 of them outside their rows (DPL-0004, DPL-0033). The step is off for now
-(b3ce27b) and the decap of the global route stage stays.
+(b4ab239) and the decap of the global route stage stays.
 
 The run was continued in the same clone from its own stage databases: the
 two fixes above were cherry-picked onto f05a4a9, the ECO stage's output
