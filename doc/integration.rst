@@ -161,15 +161,20 @@ there, ``lichen_analog`` (instance u_analog). Its views are:
   views/lichen_analog_fast.lib, with the pins and the area, and no timing arcs;
 * rtl/lichen_analog.v, an empty module with the four analog pins.
 
-The block is 457.44 um square. It is placed unrotated (R0) at (1732.32,
-1731.18) um, so that its north and east edges lie on those of the core. The
-reserved outline is the notch, from (1732.32, 1727.46) to (2189.76, 2188.62)
-um, which is a quarter of the core width grown to whole rows and is therefore
-3.78 um taller than the block. It is a full placement and routing blockage.
-The standard-cell rows stop 10 um short of it on the west and south. No strap
-or ring enters it, and on TopMetal1 and TopMetal2 the keep-out reaches on to
-the pad ring, where the wires of the analog pads run. These coordinates are
-those of the present floorplan, which derives them from the core size, so a
+The block is 457.44 um square. It is placed unrotated (R0) at (1769.76,
+1780.32) um, so that its north edge lies on the core's and its west edge on
+the notch's. The reserved outline is the notch, from (1769.76, 1767.84) to
+(2239.68, 2237.76) um, a quarter of the core width (1,879.68 um) on a side,
+so the notch is 12.48 um wider and taller than the block and that room lies
+east and south of it. The west edge is the notch's so that the TopMetal2
+stubs to the block's supply pins end on the notch's outline. The notch is a
+full placement and routing blockage; on Metal1 to Metal5 the blockage
+reaches 1 um beyond its west and south edges, so that no wire on a track at
+the edge reaches into it. The standard-cell rows stop at least 10 um short
+of it on the west and south. No strap or ring enters it, and on TopMetal1
+and TopMetal2 the keep-out reaches on to the pad ring, where the wires of
+the analog pads run. These coordinates are those of the present floorplan
+(floorplan stage of the flow), which derives them from the core size, so a
 new floorplan moves them.
 
 .. list-table:: Pins of lichen_analog (positions from the block's lower left corner)

@@ -597,10 +597,13 @@ at hand would need (2,599.1 um with the per-layer pin logic) and keeps the
 set outline.
 
 The notch is a square of a quarter of the core width, 469.92 um, in the
-north-east corner of the core. The analog block's black box (457.45 um) sits
-in its north-east corner, and the notch is a full placement and routing
-blockage. The standard-cell rows stop short of it by a keep-out on the row
-and site grid.
+north-east corner of the core. The analog block's black box (457.44 um) sits
+in its north-west corner: its north edge on the core's, where the analog
+pins are reached from the pads, and its west edge on the notch's, where the
+TopMetal2 stubs to its supply pins end. The notch is a full placement and
+routing blockage, on Metal1 to Metal5 1 um beyond its west and south edges
+so that no wire on a track at the edge reaches into it. The standard-cell
+rows stop short of it by a keep-out on the row and site grid.
 
 Pad ring
 ~~~~~~~~

@@ -127,7 +127,11 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
 make_tracks TopMetal1 -x_offset 1.46 -x_pitch 2.28 -y_offset 1.46 -y_pitch 2.28
 make_tracks TopMetal2 -x_offset 2.0 -x_pitch 4.0 -y_offset 2.0 -y_pitch 4.0
 
-place_inst $analog [expr {$core_x1 - $analog_width}] [expr {$core_y1 - $analog_height}] R0
+# The block's north edge lies on the core's, where its analog pins are
+# reached from the pads, and its west edge on the notch's, so that the
+# supply stubs to its west-edge pins end on the notch's outline. Any room
+# that the notch has beyond the block lies east and south of it.
+place_inst $analog $notch_x0 [expr {$core_y1 - $analog_height}] R0
 create_blockage -region [list $notch_x0 $notch_y0 $core_x1 $core_y1]
 
 # Supply connections of cells, macros and pads
@@ -243,9 +247,14 @@ foreach layer {TopMetal1 TopMetal2} {
     create_obstruction $layer $notch_x0 $notch_y0 $pad_inner $pad_inner
 }
 # The lower metals are blocked up to 5 um below the core edge, where the
-# block's pins on its north edge are reached from outside the core.
+# block's pins on its north edge are reached from outside the core, and
+# 1 um beyond the notch's west and south edges: a wire on a track at the
+# edge itself reached 0.1 um into the notch (net10403 at its south-west
+# corner in the full run of f05a4a9).
+set notch_wire_margin 1.0
 foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
-    create_obstruction $layer $notch_x0 $notch_y0 $core_x1 [expr {$core_y1 - 5.0}]
+    create_obstruction $layer [expr {$notch_x0 - $notch_wire_margin}] [expr {$notch_y0 - $notch_wire_margin}] \
+        $core_x1 [expr {$core_y1 - 5.0}]
 }
 
 write_floorplan_settings [file join $build_dir floorplan.settings] {
