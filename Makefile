@@ -218,12 +218,14 @@ $(BUILD)/6_final.gds: $(BUILD)/gds.stamp
 # checks.mk adds to SIGNOFF_CHECKS
 SIGNOFF_CHECKS :=
 SIGNOFF_JOBS ?= 4
+# More arguments of signoff run, such as --record for a release run
+SIGNOFF_ARGS ?=
 -include scripts/checks.mk
 include scripts/views.mk
 
 signoff: $(BUILD)/6_final.gds
 	@status=0; \
-	signoff run -j $(SIGNOFF_JOBS) signoff/lichen_chip.toml || status=1; \
+	signoff run -j $(SIGNOFF_JOBS) $(SIGNOFF_ARGS) signoff/lichen_chip.toml || status=1; \
 	$(MAKE) --no-print-directory views || status=1; \
 	for check in $(SIGNOFF_CHECKS); do $(MAKE) --no-print-directory $$check || status=1; done; \
 	exit $$status
