@@ -200,6 +200,7 @@ set anchor_row_y0 [[[lindex $anchor_rows 0] getBBox] yMin]
 set anchor_site_x0 [[[lindex $anchor_rows 0] getBBox] xMin]
 foreach row $anchor_rows {
     set anchor_row_y0 [expr {min($anchor_row_y0, [[$row getBBox] yMin])}]
+    set row_orient([[$row getBBox] yMin]) [$row getOrient]
 }
 proc small_signal_nets {inst limit} {
     set nets {}
@@ -214,6 +215,7 @@ proc small_signal_nets {inst limit} {
     return [lsort -unique $nets]
 }
 set anchored_cells 0
+set edge_decaps 0
 foreach channel [lrange $channel_cells 0 3] layer {0 1 2 3} {
     lassign $channel x0 y0 x1 y1 members
     lassign [lindex $groups $layer 0] bank_even bank_odd
@@ -299,6 +301,30 @@ foreach channel [lrange $channel_cells 0 3] layer {0 1 2 3} {
             lappend order [list $target_y($inst) $inst]
         }
     }
+    # A decap cell opens every row at both macro edges. The packed rows
+    # left no room for the decap stage (13 tiles of channels 1 and 2 under
+    # 4% in the full run of f05a4a9), and the pin edges want it most.
+    set edge_decap [[ord::get_db] findMaster sg13g2_decap_4]
+    set decap_width [$edge_decap getWidth]
+    for {set row $first_row} {$row <= $last_row} {incr row} {
+        set left_cursor($row) [expr {$anchor_site_x0 + int(ceil(double($x0 - $anchor_site_x0) / $anchor_site)) * $anchor_site}]
+        set right_cursor($row) [expr {$anchor_site_x0 + int(floor(double($x1 - $anchor_site_x0) / $anchor_site)) * $anchor_site}]
+        foreach side {left right} {
+            set decap [odb::dbInst_create $block $edge_decap "channel_decap_${layer}_${row}_$side"]
+            if {$side eq "left"} {
+                set x $left_cursor($row)
+                set left_cursor($row) [expr {$left_cursor($row) + $decap_width}]
+            } else {
+                set right_cursor($row) [expr {$right_cursor($row) - $decap_width}]
+                set x $right_cursor($row)
+            }
+            set y [expr {$anchor_row_y0 + $row * $anchor_row_height}]
+            $decap setOrient $row_orient($y)
+            $decap setLocation $x $y
+            $decap setPlacementStatus FIRM
+            incr edge_decaps
+        }
+    }
     foreach entry [lsort -real -index 0 $order] {
         lassign $entry ty inst
         set width [[$inst getMaster] getWidth]
@@ -331,7 +357,7 @@ foreach channel [lrange $channel_cells 0 3] layer {0 1 2 3} {
         }
     }
 }
-puts "place: $anchored_cells channel cells stand at the heights of their bank pins"
+puts "place: $anchored_cells channel cells stand at the heights of their bank pins, $edge_decaps decap cells at the macro edges"
 
 foreach channel $channel_cells {
     lassign $channel x0 y0 x1 y1 members
@@ -540,6 +566,7 @@ foreach inst [$block getInsts] {
     incr joined
 }
 puts "place: $joined gates outside the channels joined the one channel that holds all their neighbours"
+
 if {$joined > 0} {
     global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
 }
