@@ -567,7 +567,108 @@ foreach inst [$block getInsts] {
 }
 puts "place: $joined gates outside the channels joined the one channel that holds all their neighbours"
 
-if {$joined > 0} {
+# Window extraction below the band, spread
+# The placer left layers 0 to 2's window extraction below the band and
+# layer 3's in its channel, since the lane registers that take the windows
+# stand below channels 2 and 3. The full run of f05a4a9 left 2,149 of its
+# 4,173 router violations in channel 3 and 893 at its foot, among the 200
+# or so extraction gates in its lowest 300 um. Moving every layer's
+# extraction below its channel onto one row (fp23) cut channel 3 to 740 but
+# piled the gates into one block at its foot, which took 4,108. The gates
+# that the window selects and the held words drive, up to four gates deep,
+# now leave the channels for a grid of sites spread over a rectangle below
+# the channel's foot, in the order of their heights and places in the
+# channel, and are held there while the placer fills in around them.
+set extraction_width [expr {round(240.0 * $dbu)}]
+set extraction_depth [expr {round(160.0 * $dbu)}]
+set extraction_starts {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[string match "*g_window*select_layer*" $name] || [string match "*g_seed.seed_skip*" $name]
+        || [string match "*g_word_layer*held_*" $name]} {
+        lappend extraction_starts $inst
+    }
+}
+array unset in_extraction
+set front $extraction_starts
+for {set depth 1} {$depth <= 4 && [llength $front] > 0} {incr depth} {
+    set next {}
+    foreach cell $front {
+        foreach iterm [$cell getITerms] {
+            set net [$iterm getNet]
+            if {![$iterm isOutputSignal] || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            foreach other [$net getITerms] {
+                set load [$other getInst]
+                set master [$load getMaster]
+                if {![$other isInputSignal] || ![$master isCore] || [$master isSequential]
+                    || [info exists in_extraction($load)]} {
+                    continue
+                }
+                set in_extraction($load) 1
+                lappend next $load
+            }
+        }
+    }
+    set front $next
+}
+array unset channel_member
+foreach channel $channel_cells {
+    foreach inst [lindex $channel 4] {
+        set channel_member($inst) 1
+    }
+}
+array unset lowering
+foreach inst [array names in_extraction] {
+    set zone [band_zone $inst]
+    if {$zone ni {0 1 2 3} || [info exists channel_member($inst)]} {
+        continue
+    }
+    lappend lowering($zone) $inst
+}
+set core_box [$block getCoreArea]
+set lowered 0
+foreach zone [lsort [array names lowering]] {
+    lassign [lindex $channel_cells $zone] x0 y0 x1 y1
+    set gates $lowering($zone)
+    set count [llength $gates]
+    # Columns and rows of the grid in the rectangle's proportions
+    set columns [expr {max(1, int(ceil(sqrt($count * double($extraction_width) / $extraction_depth))))}]
+    set rows [expr {int(ceil($count / double($columns)))}]
+    set left [expr {max([$core_box xMin], ($x0 + $x1) / 2 - $extraction_width / 2)}]
+    set pitch_x [expr {$extraction_width / $columns}]
+    set pitch_y [expr {$extraction_depth / max(1, $rows)}]
+    # Highest gates in the channel take the grid's highest rows, and each
+    # row is filled from west to east.
+    set by_height [lsort -command {apply {{a b} {
+        expr {[lindex [$b getLocation] 1] - [lindex [$a getLocation] 1]}
+    }}} $gates]
+    for {set row 0} {$row < $rows} {incr row} {
+        set row_gates [lrange $by_height [expr {$row * $columns}] [expr {($row + 1) * $columns - 1}]]
+        set row_gates [lsort -command {apply {{a b} {
+            expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}
+        }}} $row_gates]
+        set column 0
+        foreach inst $row_gates {
+            set master [$inst getMaster]
+            set x [expr {$left + $column * $pitch_x + ($pitch_x - [$master getWidth]) / 2}]
+            set y [expr {$below_band - ($row + 1) * $pitch_y + ($pitch_y - [$master getHeight]) / 2}]
+            $inst setPlacementStatus PLACED
+            $inst setLocation $x $y
+            $inst setPlacementStatus FIRM
+            if {![info exists is_held($inst)]} {
+                set is_held($inst) 1
+                lappend held $inst
+            }
+            incr column
+            incr lowered
+        }
+    }
+    puts "place: layer $zone's window extraction, $count gates, spread below its channel on a grid of $columns by $rows"
+}
+puts "place: [array size in_extraction] window extraction gates, $lowered of them moved from the channels below the band"
+if {$joined > 0 || $lowered > 0} {
     global_placement -incremental -density $place_density -pad_left 1 -pad_right 1
 }
 foreach inst $held {
