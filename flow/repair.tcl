@@ -20,12 +20,16 @@ foreach net $clock_nets {
 
 # Design rules, then setup
 # With test_mode held at 0 the scan enable is a constant, and repair_design
-# left its net of some 6,000 pins unbuffered (281 ns of slew). The case
-# analysis on test_mode is lifted for the design rules and the SDC is read
-# again afterwards.
+# left its net of some 6,000 pins unbuffered (281 ns of slew). The EXTEST
+# flop's output, held at 0 outside the jtag mode, drives the 37 boundary
+# selects round the pad ring and was left at 4.7 ns of slew (full run of
+# f05a4a9). Both case analyses are lifted for the design rules and the SDC
+# is read again afterwards.
 estimate_parasitics -placement
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_pins u_pad_test_mode/p2c]
+unset_case_analysis [get_pins -of_objects [get_cells -filter "ref_name =~ sg13g2_*df*" *.extest*] \
+    -filter "direction == output"]
 repair_design -match_cell_footprint
 read_constraints
 report_timing_summary [file join $build_dir 3_4_before_repair_timing.rpt]
