@@ -195,9 +195,73 @@ proc point_zone {x y} {
     return [expr {$x > $::band_x1 ? "east" : "other"}]
 }
 
-# Clusters of at most size items, none wider than span (dbu), each within
-# one zone
-proc bisect {items size span} {
+# Buffer sizes and the load each drives with 0.1 ns output slew at the slow
+# corner (Liberty rise_transition at 0.1 ns input slew), in pF. A cluster's
+# buffer is the smallest that drives its load, so that every cluster net
+# runs at about the same slew and delay whatever the size of the cluster.
+set ::buffer_loads {
+    sg13g2_buf_2 0.024
+    sg13g2_buf_4 0.048
+    sg13g2_buf_8 0.095
+    sg13g2_buf_16 0.190
+}
+set ::wire_load [expr {0.000145 / $dbu}]
+
+proc pin_load {iterm} {
+    set key "[[[$iterm getInst] getMaster] getName]/[[$iterm getMTerm] getName]"
+    if {![info exists ::pin_loads($key)]} {
+        set ::pin_loads($key) [get_property [lindex [get_lib_pins "*/$key"] 0] capacitance]
+    }
+    return $::pin_loads($key)
+}
+
+# Pin load and spanning tree wire of a net from the cluster's centre
+proc cluster_load {items} {
+    set count [llength $items]
+    set x [expr {[tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 0}]] / double($count)}]
+    set y [expr {[tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 1}]] / double($count)}]
+    set load 0.0
+    set distance {}
+    foreach item $items {
+        set load [expr {$load + [pin_load [lindex $item 2]]}]
+        lappend distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+    }
+    set wire 0.0
+    while {[llength $items] > 0} {
+        set nearest 0
+        for {set index 1} {$index < [llength $items]} {incr index} {
+            if {[lindex $distance $index] < [lindex $distance $nearest]} {
+                set nearest $index
+            }
+        }
+        set wire [expr {$wire + [lindex $distance $nearest]}]
+        lassign [lindex $items $nearest] x y
+        set items [lreplace $items $nearest $nearest]
+        set distance [lreplace $distance $nearest $nearest]
+        set index 0
+        foreach item $items {
+            set step [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
+            if {$step < [lindex $distance $index]} {
+                lset distance $index $step
+            }
+            incr index
+        }
+    }
+    return [expr {$load + $wire * $::wire_load}]
+}
+
+proc buffer_for {load} {
+    foreach {master limit} $::buffer_loads {
+        if {$load <= $limit} {
+            return $master
+        }
+    }
+    return $master
+}
+
+# Clusters of at most size items, none wider than span (dbu) nor loading
+# its buffer beyond load (pF), each within one zone
+proc bisect {items size span {load 1e9}} {
     set by_zone [dict create]
     foreach item $items {
         dict lappend by_zone [point_zone [lindex $item 0] [lindex $item 1]] $item
@@ -205,7 +269,7 @@ proc bisect {items size span} {
     if {[dict size $by_zone] > 1} {
         set clusters {}
         dict for {zone part} $by_zone {
-            lappend clusters {*}[bisect $part $size $span]
+            lappend clusters {*}[bisect $part $size $span $load]
         }
         return $clusters
     }
@@ -213,7 +277,8 @@ proc bisect {items size span} {
     set ys [lmap item $items {lindex $item 1}]
     set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
     set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {[llength $items] == 1 || ([llength $items] <= $size && max($width, $height) <= $span)} {
+    if {[llength $items] == 1 || ([llength $items] <= $size && max($width, $height) <= $span
+        && [cluster_load $items] <= $load)} {
         return [list $items]
     }
     set sorted [lsort -integer -index [expr {$width >= $height ? 0 : 1}] $items]
@@ -222,16 +287,16 @@ proc bisect {items size span} {
     if {$parts == 1} {
         set half [expr {[llength $sorted] / 2}]
     }
-    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span] \
-        [bisect [lrange $sorted $half end] $size $span]]
+    return [concat [bisect [lrange $sorted 0 [expr {$half - 1}]] $size $span $load] \
+        [bisect [lrange $sorted $half end] $size $span $load]]
 }
 
 # One buffer for each cluster, at its centre; returns the buffers' inputs
 set ::tree_cells {}
-proc drive_clusters {items size span master prefix} {
+proc drive_clusters {items size span load prefix} {
     set block [ord::get_db_block]
     set next {}
-    set clusters [bisect $items $size $span]
+    set clusters [bisect $items $size $span $load]
     set zone_clusters [dict create]
     foreach cluster $clusters {
         dict incr zone_clusters [point_zone {*}[lrange [lindex $cluster 0] 0 1]]
@@ -240,6 +305,7 @@ proc drive_clusters {items size span master prefix} {
         set x [expr {round([tcl::mathop::+ 0 {*}[lmap item $cluster {lindex $item 0}]] / double([llength $cluster]))}]
         set y [expr {round([tcl::mathop::+ 0 {*}[lmap item $cluster {lindex $item 1}]] / double([llength $cluster]))}]
         set name "${prefix}_[llength $::tree_cells]"
+        set master [buffer_for [cluster_load $cluster]]
         set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
         set net [odb::dbNet_create $block "${name}_net"]
         $net setSigType CLOCK
@@ -261,31 +327,33 @@ proc drive_clusters {items size span master prefix} {
     return $next
 }
 
-# Cluster limits by level above the registers: width in um, sinks and buffer
-# The top levels branch in four, so that no buffer drives more than about
-# 1.5 mm of wire.
+# Cluster limits by level above the registers: width in um, sinks and the
+# load of the largest buffer allowed
+# Leaf clusters are bounded by the load of a buf_8 rather than by a small
+# width, since the gated registers lie spread over a few hundred um and a
+# narrow limit left most leaf buffers driving three or four of them. The
+# top levels branch in four.
 set level_limits {
-    {80 8 sg13g2_buf_8}
-    {200 8 sg13g2_buf_16}
-    {400 6 sg13g2_buf_16}
-    {900 4 sg13g2_buf_16}
+    {250 8 sg13g2_buf_8}
+    {500 8 sg13g2_buf_16}
+    {900 6 sg13g2_buf_16}
     {100000 4 sg13g2_buf_16}
 }
 proc level_limit {level} {
     global level_limits dbu
     lassign [lindex $level_limits [expr {min($level, [llength $level_limits] - 1)}]] span size master
-    return [list [expr {round($span * $dbu)}] $size $master]
+    return [list [expr {round($span * $dbu)}] $size [dict get $::buffer_loads $master]]
 }
 
 # Subtree over items up to at most 8 of them; returns them and the depth
 proc subtree {items prefix} {
     set depth 0
     while {1} {
-        lassign [level_limit $depth] span size master
-        if {[llength [bisect $items 8 $span]] == 1} {
+        lassign [level_limit $depth] span size load
+        if {[llength [bisect $items 8 $span $load]] == 1} {
             return [list $items $depth]
         }
-        set items [drive_clusters $items $size $span $master $prefix]
+        set items [drive_clusters $items $size $span $load $prefix]
         incr depth
     }
 }
@@ -366,8 +434,11 @@ clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
 
 # Gated subtrees, each gate moved to the centre of what it drives
 # The gate cell is weak, so it drives one buffer beside it, which drives the
-# subtree. The pair stands for two levels of the plain tree, or three where
-# the gate's registers need no subtree.
+# subtree. The pair stands for two levels of the plain tree at any depth of
+# subtree. Counting three levels for a gate without a subtree put the 128
+# tag gates about 0.3 ns ahead of the plain registers, and one level for
+# the others put them as much behind, which the balance below then made up
+# with some 550 delay cells.
 set entries {}
 set branch_entries {}
 foreach gate $gates {
@@ -379,8 +450,7 @@ foreach gate $gates {
         }
     }
     lassign [subtree $items clkgated] top depth
-    set top [drive_clusters $top 8 [expr {1 << 30}] [expr {$depth > 0 ? "sg13g2_buf_16" : "sg13g2_buf_8"}] clkgated]
-    set depth [expr {$depth > 0 ? $depth : 2}]
+    set top [drive_clusters $top 8 [expr {1 << 30}] 1e9 clkgated]
     foreach item $top {
         [lindex $item 2] disconnect
         [lindex $item 2] connect $output
@@ -392,7 +462,7 @@ foreach gate $gates {
         $gate setLocation $x $y
     }
     set clock_pin [$gate findITerm CLK]
-    dict lappend entries [expr {$depth + 1}] [item_of $clock_pin]
+    dict lappend entries [expr {$depth + 2}] [item_of $clock_pin]
     lappend branch_entries [list $clock_pin [$gate getName]]
 }
 
@@ -417,8 +487,7 @@ foreach iterm $plain {
 }
 foreach index [lsort -integer [array names channel_items]] {
     lassign [subtree $channel_items($index) clkpins] top depth
-    lassign [level_limit $depth] span size master
-    set top [drive_clusters $top 8 [expr {1 << 30}] $master clkpins]
+    set top [drive_clusters $top 8 [expr {1 << 30}] 1e9 clkpins]
     set entry [lindex $top 0]
     dict lappend entries [expr {$depth + 1}] $entry
     lappend branch_entries [list [lindex $entry 2] $channel_macro($index)]
@@ -430,7 +499,7 @@ foreach index [lsort -integer [array names channel_items]] {
 # leaves room for only about 2 ns of delay cells ahead of it.
 set sync_lead 0.45
 if {[llength $sync_items] > 0} {
-    set top [drive_clusters $sync_items 8 [expr {1 << 30}] sg13g2_buf_8 clksync]
+    set top [drive_clusters $sync_items 8 [expr {1 << 30}] 1e9 clksync]
     dict lappend entries 4 [lindex $top 0]
     lappend branch_entries [list [lindex [lindex $top 0] 2] reset]
 }
@@ -443,11 +512,11 @@ while {1} {
         lappend items {*}[dict get $entries $level]
         dict unset entries $level
     }
-    lassign [level_limit $level] span size master
-    if {[dict size $entries] == 0 && [llength [bisect $items $size $span]] == 1} {
+    lassign [level_limit $level] span size load
+    if {[dict size $entries] == 0 && [llength [bisect $items $size $span $load]] == 1} {
         break
     }
-    set items [drive_clusters $items $size $span $master clkcore]
+    set items [drive_clusters $items $size $span $load clkcore]
     incr level
 }
 
