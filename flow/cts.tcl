@@ -297,6 +297,12 @@ proc drive_clusters {items size span load prefix} {
     set block [ord::get_db_block]
     set next {}
     set clusters [bisect $items $size $span $load]
+
+    # Sinks too far apart for any buffer's load would stand alone level
+    # after level, so such a level gives up the load limit.
+    if {[llength $clusters] == [llength $items] && [llength $items] > 1} {
+        set clusters [bisect $items $size $span]
+    }
     set zone_clusters [dict create]
     foreach cluster $clusters {
         dict incr zone_clusters [point_zone {*}[lrange [lindex $cluster 0] 0 1]]
@@ -425,11 +431,13 @@ foreach iterm [$core_net getITerms] {
 # The core clock's sinks are off its net by now, so the tree builder sees
 # only the link and test clocks. The kit's fanout limit of 8 holds on clock
 # nets too, so clusters have at most 8 sinks and the root is buffered every
-# 100 um.
+# 100 um. Left to itself the builder took a buf_16 for every cluster of
+# registers within 50 um, where a buf_4 drives them at under 0.1 ns.
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 -distance_between_buffers 100 \
     -buf_list {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16} -root_buf sg13g2_buf_16 \
+    -sink_clustering_buffer sg13g2_buf_4 \
     -repair_clock_nets -apply_ndr none
 
 # Gated subtrees, each gate moved to the centre of what it drives
@@ -496,11 +504,12 @@ foreach index [lsort -integer [array names channel_items]] {
 # The core reset synchronizer is clocked 0.45 ns ahead of the mean of the
 # registers, within sign-off's port skew limit of 0.5 ns. rst_n's removal
 # there counts from the clk_core pin, and the crossing's bound of one period
-# leaves room for only about 2 ns of delay cells ahead of it.
+# leaves room for only about 2 ns of delay cells ahead of it. Its buffer
+# enters the plain tree two levels early, about 0.4 ns.
 set sync_lead 0.45
 if {[llength $sync_items] > 0} {
     set top [drive_clusters $sync_items 8 [expr {1 << 30}] 1e9 clksync]
-    dict lappend entries 4 [lindex $top 0]
+    dict lappend entries 3 [lindex $top 0]
     lappend branch_entries [list [lindex [lindex $top 0] 2] reset]
 }
 
