@@ -216,12 +216,14 @@ proc pin_load {iterm} {
 }
 
 # Pin load and spanning tree wire of a net from the cluster's centre
+# An item may stand at a channel's mouth, so the wire runs to its pin.
 proc cluster_load {items} {
     set count [llength $items]
     set x [expr {[tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 0}]] / double($count)}]
     set y [expr {[tcl::mathop::+ 0 {*}[lmap item $items {lindex $item 1}]] / double($count)}]
     set load 0.0
     set distance {}
+    set items [lmap item $items {concat [pin_point [lindex $item 2]] [lrange $item 2 end]}]
     foreach item $items {
         set load [expr {$load + [pin_load [lindex $item 2]]}]
         lappend distance [expr {abs([lindex $item 0] - $x) + abs([lindex $item 1] - $y)}]
@@ -496,17 +498,33 @@ foreach iterm $plain {
 foreach index [lsort -integer [array names channel_items]] {
     lassign [subtree $channel_items($index) clkpins] top depth
     set top [drive_clusters $top 8 [expr {1 << 30}] 1e9 clkpins]
-    set entry [lindex $top 0]
+
+    # The branch's root stands among its loads, not at the channel's mouth,
+    # where it drove both halves of the channel from one end and clocked
+    # the far half about 0.3 ns after the near one.
+    set root [[lindex $top 0 2] getInst]
+    set loads {}
+    foreach iterm [[[$root findITerm X] getNet] getITerms] {
+        if {[$iterm isInputSignal]} {
+            lappend loads [item_of $iterm]
+        }
+    }
+    set x [expr {round([tcl::mathop::+ 0 {*}[lmap item $loads {lindex $item 0}]] / double([llength $loads]))}]
+    set y [expr {round([tcl::mathop::+ 0 {*}[lmap item $loads {lindex $item 1}]] / double([llength $loads]))}]
+    $root setLocation $x $y
+    $root swapMaster [$db findMaster [buffer_for [cluster_load $loads]]]
+    set entry [list $x $y [lindex $top 0 2]]
     dict lappend entries [expr {$depth + 1}] $entry
     lappend branch_entries [list [lindex $entry 2] $channel_macro($index)]
 }
 
-# The core reset synchronizer is clocked 0.45 ns ahead of the mean of the
-# registers, within sign-off's port skew limit of 0.5 ns. rst_n's removal
-# there counts from the clk_core pin, and the crossing's bound of one period
-# leaves room for only about 2 ns of delay cells ahead of it. Its buffer
-# enters the plain tree two levels early, about 0.4 ns.
-set sync_lead 0.45
+# The core reset synchronizer is clocked about 0.35 ns ahead of the mean of
+# the registers, so that with the balance's margin of 0.1 ns it stays within
+# sign-off's port skew limit of 0.5 ns. rst_n's removal there counts from
+# the clk_core pin, and the crossing's bound of one period leaves room for
+# only about 2 ns of delay cells ahead of it. Its buffer enters the plain
+# tree two levels early, about 0.4 ns.
+set sync_lead 0.35
 if {[llength $sync_items] > 0} {
     set top [drive_clusters $sync_items 8 [expr {1 << 30}] 1e9 clksync]
     dict lappend entries 3 [lindex $top 0]
