@@ -205,6 +205,8 @@ set ::buffer_loads {
     sg13g2_buf_8 0.095
     sg13g2_buf_16 0.190
 }
+
+# Clock wire of setRC.tcl, in pF per dbu
 set ::wire_load [expr {0.000145 / $dbu}]
 
 proc pin_load {iterm} {
