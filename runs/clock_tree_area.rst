@@ -187,9 +187,13 @@ sign-off are unchecked. At the scan hold stage the counted area is
 73,803 um2 (2.23 points) below main's, which would take the f05a4a9 run's
 53.79% to about 51.6% if the later stages added what they added there.
 
-The stage's hold repair stops with RSZ-3009 on both trees, which leaves
-the -3.75 ns hold at the fast corner open, and the worst setup slack
-(-4.335 ns) is the same path before and after.
+The worst setup slack is tdo's (-4.335 ns), the listed miss, and the
+-3.75 ns hold at the fast corner is on the segment outputs against the
+forwarded clock, which the repairs leave alone. Both are the same before
+and after. The stage's hold repair stops with RSZ-3009 on both trees, so
+the hold left at the stage's end (for example -1.03 ns before and
+-0.95 ns after from the hit-map macros' outputs to their compare flops)
+is left to the later stages, which were not run here.
 
 The four SRAM clock pins over 0.15 ns at the typical corner are on the
 unchanged SRAM branches, where up to 600 um of wire follows the last
