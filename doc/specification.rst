@@ -556,6 +556,18 @@ MBIST sends only the next operation into the macro band. Each layer registers
 it in its own channel and compares the read data of its two macros there, and
 one fail bit a macro comes back, so no BIST net runs between channels.
 
+Reset distribution
+~~~~~~~~~~~~~~~~~~
+
+Each synchronized reset (the core's 6,003 reset pins, the west link's 296
+and the east link's 129) is distributed by a buffer tree that the flow
+builds at placement like a clock tree: clusters of at most eight pins within
+80 um on ``sg13g2_buf_1``, then levels of ``buf_2``, ``buf_4`` and
+``buf_8``, with no cluster across two zones of the macro band. The release
+must reach the farthest flop within a core period after the synchronizer's
+clock edge; the chains of small buffers that general repair builds for such
+a net took 3.8 ns from the reset mux and missed recovery by 1.16 ns.
+
 Spares and decap
 ~~~~~~~~~~~~~~~~
 
@@ -658,7 +670,13 @@ there, each at the height of its bank pin or of the nearest cells on such
 pins, a cell shared by several channels is placed below the band, a gate
 whose every neighbour stands in one channel (such as a bank's MBIST compare
 gates) joins that channel, and the scan chains enter and leave each channel
-at its foot. Metal5, TopMetal1 and
+at its foot. A layer's window extraction that the placer leaves inside its
+channel (layer 3's, since the lane registers that take its windows stand
+right below channel 3) is spread on a grid over 240 by 160 um below the
+channel's foot, so that it neither crowds the channel's lowest rows nor
+piles up on one row at the foot. Every channel row starts with a decap cell
+at each macro edge, because the packed rows leave the decap stage no room
+beside the pin edges, where decap is wanted most. Metal5, TopMetal1 and
 TopMetal2 are blocked over every macro, so no signal crosses one. The
 two-port macro stands in the east of the core below the notch, turned R270
 with its pins toward the write stage and 60 um of rows to the east core edge
