@@ -1,6 +1,5 @@
 # Density fill in the top cell of the merged GDS (klayout -b -r)
 
-import sys
 import time
 
 import pya
@@ -25,45 +24,51 @@ def um(value):
     return int(round(value / dbu))
 
 
-def drawn(layer, datatype):
-    """Shapes of one layer in the top cell and its via cells, never inside placed cells."""
-    index = layout.find_layer(layer, datatype)
-    if index is None:
-        return pya.Region()
-    iterator = pya.RecursiveShapeIterator(layout, top, index)
-    iterator.unselect_cells([cell for cell in placed_cells])
-    return pya.Region(iterator)
-
-
 def outlines(cells):
     region = pya.Region()
     for instance in top.each_inst():
         if instance.cell_index in cells:
             region.insert(instance.bbox())
+    region.merge()
     return region
 
 
-# Placed cells by kind, each kept out of the fill by its outline
+def drawn(layer, datatype, inside=()):
+    """Shapes of one layer in the top cell, its vias and the given placed cells, flattened."""
+    index = layout.find_layer(layer, datatype)
+    if index is None:
+        return pya.Region()
+    iterator = pya.RecursiveShapeIterator(layout, top, index)
+    iterator.unselect_cells([cell for cell in placed_cells if cell not in inside])
+    return pya.Region(iterator)
+
+
+# Placed cells by kind
 placed_cells = set()
-macro_cells = set()
+sram_cells = set()
 pad_cells = set()
+filler_cells = set()
+block_cells = set()
 for instance in top.each_inst():
-    cell = instance.cell
-    if cell.name.startswith("VIA_"):
+    name = instance.cell.name
+    if name.startswith("VIA_"):
         continue
     placed_cells.add(instance.cell_index)
-    if not cell.name.startswith("sg13g2_") or cell.name.startswith("sg13g2_IOPad") \
-            or cell.name.startswith("sg13g2_Filler") or cell.name == "sg13g2_Corner":
-        macro_cells.add(instance.cell_index)
-        if not cell.name.startswith("RM_IHPSG13_"):
-            pad_cells.add(instance.cell_index)
+    if name.startswith("RM_IHPSG13_"):
+        sram_cells.add(instance.cell_index)
+    elif name.startswith(("sg13g2_IOPad", "sg13g2_Filler", "sg13g2_Corner", "bondpad")):
+        pad_cells.add(instance.cell_index)
+    elif name.startswith("sg13g2_fill_"):
+        filler_cells.add(instance.cell_index)
+    elif not name.startswith("sg13g2_"):
+        block_cells.add(instance.cell_index)
+logic_cells = placed_cells - sram_cells - pad_cells - filler_cells - block_cells
 
 every_outline = outlines(placed_cells)
-every_outline.merge()
-macro_outline = outlines(macro_cells)
-macro_outline.merge()
+block_outline = outlines(block_cells)
+sram_outline = outlines(sram_cells)
+logic_outline = outlines(logic_cells)
 pad_outline = outlines(pad_cells)
-pad_outline.merge()
 
 # Fill area: inside the seal ring and outside the analog block's
 # reservation. Metal also keeps out of the strips between the reservation
@@ -84,20 +89,48 @@ area = inner.sized(-um(3.0)) - reservation.sized(um(5.0))
 metal_area = area - strips.sized(um(5.0))
 
 
-def fill(name, region, patterns):
-    """Fills region with each pattern in turn, the next taking what the last left over."""
+def fill(name, region, patterns, space):
+    """Fills region with each pattern in turn, the next taking what the last left over.
+
+    Only a pattern's own shapes must lie inside the region, and the
+    leftover keeps space from every placed pattern.
+    """
+    # The region goes in 100 um tiles, because the leftover of a whole
+    # layer is one polygon with a hole for every fill shape, which takes the
+    # fill minutes per pattern.
+    tile = um(100.0)
+    pieces = []
+    for row in range(0, um(die_side), tile):
+        strip = region & pya.Region(pya.Box(0, row, um(die_side), row + tile))
+        for column in range(0, um(die_side), tile):
+            piece = strip & pya.Region(pya.Box(column, row, column + tile, row + tile))
+            if not piece.is_empty():
+                pieces.append(piece)
+
     scratch = layout.create_cell(f"fill_{name}")
-    remaining = region
-    count = 0
-    for pattern in patterns:
+    for count, pattern in enumerate(patterns):
         cell = layout.create_cell(f"fill_{name}_{count}")
+        footprint = pya.Box()
         for (layer, datatype), box in pattern["shapes"]:
-            cell.shapes(layout.layer(layer, datatype)).insert(pya.Box(*[um(value) for value in box]))
-        footprint = pya.Box(0, 0, um(pattern["pitch"][0]), um(pattern["pitch"][1]))
-        leftover = pya.Region()
-        scratch.fill_region(remaining, cell.cell_index(), footprint, None, leftover, pya.Vector(), None)
-        remaining = leftover
-        count += 1
+            shape = pya.Box(*[um(value) for value in box])
+            cell.shapes(layout.layer(layer, datatype)).insert(shape)
+            footprint += shape
+        step_x, step_y = pattern["pitch"]
+        origin = pattern.get("origin")
+        if origin is not None:
+            origin = pya.Vector(um(origin[0]), um(origin[1]))
+        leftovers = []
+        for piece in pieces:
+            leftover = pya.Region()
+            unfilled = pya.Region()
+            scratch.fill_region(piece, cell.cell_index(), footprint, pya.Vector(um(step_x), 0),
+                                pya.Vector(0, um(step_y)), origin, leftover, pya.Vector(um(space), um(space)),
+                                unfilled)
+            leftover += unfilled
+            if not leftover.is_empty():
+                leftovers.append(leftover)
+        pieces = leftovers
+
     added = {}
     for index in layout.layer_indexes():
         shapes = pya.Region(scratch.begin_shapes_rec(index))
@@ -115,48 +148,82 @@ die_area = die_side * die_side
 report = []
 
 # Activ and GatPoly
-# One pattern holds both, an Activ square and two GatPoly bars 1.1 um from
-# it, because the rows alone leave GatPoly under its 15 % minimum. They
-# stay 1.1 um from every placed cell, so no device layer lies over a cell.
+# They keep 1.1 um from every placed cell, so no device layer lies over a
+# cell, and Activ and GatPoly fill stay 1.1 um apart, so no fill crosses
+# into a gate. Fill cells carry most of the rows' Activ and GatPoly, which
+# leaves the pad ring's bands, the core margin and the macro halos to
+# bring both up to their minimums.
 start = time.time()
 front = area - every_outline.sized(um(1.1))
-for (layer, datatype) in [(1, 0), (5, 0), (6, 0), (31, 0)]:
+for (layer, datatype) in [(1, 0), (5, 0), (6, 0), (14, 0), (28, 0), (31, 0)]:
     front -= drawn(layer, datatype).sized(um(1.1))
-added = fill("front", front, [
-    {"pitch": (10.6, 5.0), "shapes": [((1, 22), (0.0, 0.0, 3.4, 3.4)),
-                                      ((5, 22), (4.5, 0.0, 9.5, 1.4)),
-                                      ((5, 22), (4.5, 2.5, 9.5, 3.9))]},
-    {"pitch": (4.5, 4.5), "shapes": [((1, 22), (0.0, 0.0, 3.4, 3.4))]},
-])
+
+# The 800 um windows around the empty notch need more Activ than the rest
+# of the die, and GatPoly has only a global minimum, so the quarter of the
+# die beside the notch takes Activ alone.
+window = 800.0
+corner = pya.Region(pya.Box(um(notch_x0 - window / 2), um(notch_y0 - window / 2), um(die_side), um(die_side)))
+activ_only = [
+    {"pitch": (6.0, 10.8), "shapes": [((1, 22), (0.0, 0.0, 4.8, 10.0))]},
+    {"pitch": (3.2, 3.2), "shapes": [((1, 22), (0.0, 0.0, 2.1, 2.1))]},
+]
+both = [
+    {"pitch": (10.6, 10.8), "shapes": [((1, 22), (0.0, 0.0, 3.6, 10.0)),
+                                       ((5, 22), (4.7, 0.0, 9.5, 10.0))]},
+    {"pitch": (6.6, 5.9), "shapes": [((1, 22), (0.0, 0.0, 2.2, 4.8)),
+                                     ((5, 22), (3.3, 0.0, 5.5, 4.8))]},
+    {"pitch": (3.2, 3.2), "shapes": [((1, 22), (0.0, 0.0, 2.1, 2.1))]},
+    {"pitch": (3.2, 3.2), "shapes": [((5, 22), (0.0, 0.0, 2.1, 2.1))]},
+]
+added = fill("front_corner", front & corner, activ_only, 1.1)
+for layer, value in fill("front", front - corner, both, 1.1).items():
+    added[layer] = added.get(layer, 0.0) + value
 report.append(("Activ, GatPoly", added, time.time() - start))
 
 # Metal1 to Metal5
-# Metal1 keeps clear of every cell, whose rails run to its edges. The
-# upper metals keep clear of macros and pads only, since the standard
-# cells have no metal above Metal1. The SRAMs have nothing above Metal4,
-# so Metal5 fills over them too, where the macro band would otherwise
-# leave 800 um windows under the coverage minimum.
-metals = [("Metal1", 8), ("Metal2", 10), ("Metal3", 30), ("Metal4", 50), ("Metal5", 67)]
-for name, layer in metals:
+# Fill keeps the kit's 0.42 um from drawn metal, flattened from the vias,
+# pads and fill cells, and clear of the SRAMs and the analog block. Metal1
+# keeps clear of the logic cells too, but goes between the rails of the
+# fill cells, since the rows hold more fill cells than logic. The SRAMs
+# have nothing above Metal4, so Metal5 fills over them too, where the macro
+# band would otherwise leave 800 um windows under the coverage minimum.
+# The fill cells' Metal1 rails leave a band of 2.5 um in every row, which
+# takes two bars on the row grid. Metal2 is the layer that the pads and the
+# routing leave emptiest, so its squares are larger, and Metal5, which the
+# SRAM band fills, needs no small shapes.
+row_height = 3.78
+row_bars = {"pitch": (4.5, row_height), "origin": (0.0, float(settings["core_y0"][0]) + 0.64),
+            "shapes": [((8, 22), (0.0, 0.0, 4.0, 1.0)), ((8, 22), (0.0, 1.5, 4.0, 2.5))]}
+metals = [("Metal1", 8, 3.0), ("Metal2", 10, 3.6), ("Metal3", 30, 3.0), ("Metal4", 50, 3.0), ("Metal5", 67, 3.0)]
+for name, layer, side in metals:
     start = time.time()
-    keep_out = every_outline if layer == 8 else pad_outline if layer == 67 else macro_outline
-    region = metal_area - keep_out.sized(um(1.0)) - drawn(layer, 0).sized(um(1.0))
-    added = fill(name, region, [
-        {"pitch": (4.5, 4.5), "shapes": [((layer, 22), (0.0, 0.0, 3.0, 3.0))]},
-        {"pitch": (2.5, 2.5), "shapes": [((layer, 22), (0.0, 0.0, 1.5, 1.5))]},
-    ])
+    keep_out = block_outline if layer == 67 else block_outline + sram_outline
+    if layer == 8:
+        keep_out += logic_outline
+    shapes = drawn(layer, 0, pad_cells | filler_cells | sram_cells)
+    region = metal_area - keep_out.sized(um(0.42)) - shapes.sized(um(0.42))
+    bar = (1.0, 4.0) if layer in (10, 50) else (4.0, 1.0)
+    patterns = [{"pitch": (4.2, 4.2), "shapes": [((layer, 22), (0.0, 0.0, side, side))]}]
+    if layer == 8:
+        patterns.append(row_bars)
+    if layer != 67:
+        patterns += [{"pitch": (bar[0] + 0.5, bar[1] + 0.5), "shapes": [((layer, 22), (0.0, 0.0) + bar)]},
+                     {"pitch": (1.5, 1.5), "shapes": [((layer, 22), (0.0, 0.0, 1.0, 1.0))]}]
+    added = fill(name, region, patterns, 0.42)
     report.append((name, added, time.time() - start))
 
 # TopMetal1 and TopMetal2
-# They fill over the SRAMs as Metal5 does. Fill squares must be 5 um wide at least (TM1Fil.a, TM2Fil.a) and 3 um
-# apart. At exactly 5 um they are not wide lines, and no square runs 50 um
-# beside another shape, so the wide-line spacing does not apply.
+# They fill over the SRAMs as Metal5 does. Fill squares must be 5 um wide
+# at least (TM1Fil.a, TM2Fil.a) and 3 um apart. At exactly 5 um they are
+# not wide lines, and no square runs 50 um beside another shape, so the
+# wide-line spacing does not apply.
 for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
     start = time.time()
-    region = metal_area - pad_outline.sized(um(3.5)) - drawn(layer, 0).sized(um(3.5))
+    keep_out = pad_outline + block_outline
+    region = metal_area - keep_out.sized(um(3.5)) - drawn(layer, 0).sized(um(3.5))
     added = fill(name, region, [
         {"pitch": (8.0, 8.0), "shapes": [((layer, 22), (0.0, 0.0, 5.0, 5.0))]},
-    ])
+    ], 3.0)
     report.append((name, added, time.time() - start))
 
 for name, added, seconds in report:
