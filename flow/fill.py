@@ -107,29 +107,34 @@ def fill(name, region, patterns, space):
             if not piece.is_empty():
                 pieces.append(piece)
 
+    # Each pattern steps from the origin and then once more from half a
+    # pitch beside it. A fixed grid keeps every shape on the 5 nm drawing
+    # grid, which klayout's own choice of origin in each polygon does not.
     scratch = layout.create_cell(f"fill_{name}")
-    for count, pattern in enumerate(patterns):
-        cell = layout.create_cell(f"fill_{name}_{count}")
+    pattern_cells = []
+    for pattern in patterns:
+        cell = layout.create_cell(f"fill_{name}_{len(pattern_cells)}")
+        pattern_cells.append(cell.cell_index())
         footprint = pya.Box()
         for (layer, datatype), box in pattern["shapes"]:
             shape = pya.Box(*[um(value) for value in box])
             cell.shapes(layout.layer(layer, datatype)).insert(shape)
             footprint += shape
-        step_x, step_y = pattern["pitch"]
-        origin = pattern.get("origin")
-        if origin is not None:
-            origin = pya.Vector(um(origin[0]), um(origin[1]))
-        leftovers = []
-        for piece in pieces:
-            leftover = pya.Region()
-            unfilled = pya.Region()
-            scratch.fill_region(piece, cell.cell_index(), footprint, pya.Vector(um(step_x), 0),
-                                pya.Vector(0, um(step_y)), origin, leftover, pya.Vector(um(space), um(space)),
-                                unfilled)
-            leftover += unfilled
-            if not leftover.is_empty():
-                leftovers.append(leftover)
-        pieces = leftovers
+        step_x, step_y = [um(value) for value in pattern["pitch"]]
+        origin = pya.Vector(*[um(value) for value in pattern.get("origin", (0.0, 0.0))])
+        half = pya.Vector(step_x // 10 * 5, 0 if "origin" in pattern else step_y // 10 * 5)
+        for start in (origin, origin + half):
+            leftovers = []
+            for piece in pieces:
+                leftover = pya.Region()
+                unfilled = pya.Region()
+                scratch.fill_region(piece, cell.cell_index(), footprint, pya.Vector(step_x, 0),
+                                    pya.Vector(0, step_y), start, leftover, pya.Vector(um(space), um(space)),
+                                    unfilled)
+                leftover += unfilled
+                if not leftover.is_empty():
+                    leftovers.append(leftover)
+            pieces = leftovers
 
     added = {}
     for index in layout.layer_indexes():
@@ -137,7 +142,6 @@ def fill(name, region, patterns, space):
         if not shapes.is_empty():
             top.shapes(index).insert(shapes)
             added[str(layout.get_info(index))] = shapes.area() * dbu * dbu
-    pattern_cells = [index for index in scratch.each_child_cell()]
     scratch.delete()
     for index in pattern_cells:
         layout.delete_cell(index)
@@ -164,16 +168,16 @@ for (layer, datatype) in [(1, 0), (5, 0), (6, 0), (14, 0), (28, 0), (31, 0)]:
 window = 800.0
 corner = pya.Region(pya.Box(um(notch_x0 - window / 2), um(notch_y0 - window / 2), um(die_side), um(die_side)))
 activ_only = [
-    {"pitch": (6.0, 10.8), "shapes": [((1, 22), (0.0, 0.0, 4.8, 10.0))]},
+    {"pitch": (5.4, 10.8), "shapes": [((1, 22), (0.0, 0.0, 4.8, 10.0))]},
     {"pitch": (3.2, 3.2), "shapes": [((1, 22), (0.0, 0.0, 2.1, 2.1))]},
 ]
 both = [
-    {"pitch": (10.6, 10.8), "shapes": [((1, 22), (0.0, 0.0, 3.6, 10.0)),
-                                       ((5, 22), (4.7, 0.0, 9.5, 10.0))]},
+    {"pitch": (9.9, 10.8), "shapes": [((1, 22), (0.0, 0.0, 2.8, 10.0)),
+                                      ((5, 22), (3.9, 0.0, 8.8, 10.0))]},
     {"pitch": (6.6, 5.9), "shapes": [((1, 22), (0.0, 0.0, 2.2, 4.8)),
                                      ((5, 22), (3.3, 0.0, 5.5, 4.8))]},
-    {"pitch": (3.2, 3.2), "shapes": [((1, 22), (0.0, 0.0, 2.1, 2.1))]},
     {"pitch": (3.2, 3.2), "shapes": [((5, 22), (0.0, 0.0, 2.1, 2.1))]},
+    {"pitch": (3.2, 3.2), "shapes": [((1, 22), (0.0, 0.0, 2.1, 2.1))]},
 ]
 added = fill("front_corner", front & corner, activ_only, 1.1)
 for layer, value in fill("front", front - corner, both, 1.1).items():
