@@ -89,21 +89,23 @@ area = inner.sized(-um(3.0)) - reservation.sized(um(5.0))
 metal_area = area - strips.sized(um(5.0))
 
 
-def fill(name, region, patterns, space):
+def fill(name, region, patterns, space, tile=100.0):
     """Fills region with each pattern in turn, the next taking what the last left over.
 
     Only a pattern's own shapes must lie inside the region, and the
     leftover keeps space from every placed pattern.
     """
-    # The region goes in 100 um tiles, because the leftover of a whole
-    # layer is one polygon with a hole for every fill shape, which takes the
-    # fill minutes per pattern.
-    tile = um(100.0)
+    # The region goes in tiles, 100 um for the metals, because the leftover
+    # of a whole layer is one polygon with a hole for every fill shape, which
+    # takes the fill minutes per pattern. Tiles keep the space apart, since
+    # each is filled on its own.
+    tile = um(tile)
+    gap = um(space / 2)
     pieces = []
     for row in range(0, um(die_side), tile):
-        strip = region & pya.Region(pya.Box(0, row, um(die_side), row + tile))
+        strip = region & pya.Region(pya.Box(0, row + gap, um(die_side), row + tile - gap))
         for column in range(0, um(die_side), tile):
-            piece = strip & pya.Region(pya.Box(column, row, column + tile, row + tile))
+            piece = strip & pya.Region(pya.Box(column + gap, row + gap, column + tile - gap, row + tile - gap))
             if not piece.is_empty():
                 pieces.append(piece)
 
@@ -179,8 +181,8 @@ both = [
     {"pitch": (3.2, 3.2), "shapes": [((5, 22), (0.0, 0.0, 2.1, 2.1))]},
     {"pitch": (3.2, 3.2), "shapes": [((1, 22), (0.0, 0.0, 2.1, 2.1))]},
 ]
-added = fill("front_corner", front & corner, activ_only, 1.1)
-for layer, value in fill("front", front - corner, both, 1.1).items():
+added = fill("front_corner", front & corner, activ_only, 1.1, 650.0)
+for layer, value in fill("front", front - corner, both, 1.1, 650.0).items():
     added[layer] = added.get(layer, 0.0) + value
 report.append(("Activ, GatPoly", added, time.time() - start))
 
@@ -227,7 +229,7 @@ for name, layer in [("TopMetal1", 126), ("TopMetal2", 134)]:
     region = metal_area - keep_out.sized(um(3.5)) - drawn(layer, 0).sized(um(3.5))
     added = fill(name, region, [
         {"pitch": (8.0, 8.0), "shapes": [((layer, 22), (0.0, 0.0, 5.0, 5.0))]},
-    ], 3.0)
+    ], 3.0, 650.0)
     report.append((name, added, time.time() - start))
 
 for name, added, seconds in report:
