@@ -182,7 +182,7 @@ both = [
     {"pitch": (3.2, 3.2), "shapes": [((1, 22), (0.0, 0.0, 2.1, 2.1))]},
 ]
 added = fill("front_corner", front & corner, activ_only, 1.1, 650.0)
-for layer, value in fill("front", front - corner, both, 1.1, 650.0).items():
+for layer, value in fill("front", front - corner.sized(um(1.1)), both, 1.1, 650.0).items():
     added[layer] = added.get(layer, 0.0) + value
 report.append(("Activ, GatPoly", added, time.time() - start))
 
