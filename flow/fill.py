@@ -193,14 +193,17 @@ report.append(("Activ, GatPoly", added, time.time() - start))
 # fill cells, since the rows hold more fill cells than logic. The SRAMs
 # have nothing above Metal4, so Metal5 fills over them too, where the macro
 # band would otherwise leave 800 um windows under the coverage minimum.
-# The fill cells' Metal1 rails leave a band of 2.5 um in every row, which
-# takes two bars on the row grid. Metal2 is the layer that the pads and the
-# routing leave emptiest, so its squares are larger, and Metal5, which the
-# SRAM band fills, needs no small shapes.
+# Metal2 is the layer that the pads and the routing leave emptiest, so its
+# squares are larger, and Metal5, which the SRAM band fills, needs no small
+# shapes.
+metals = [("Metal1", 8, 3.0), ("Metal2", 10, 3.6), ("Metal3", 30, 3.0), ("Metal4", 50, 3.0), ("Metal5", 67, 3.0)]
+
+# Between the fill cells' Metal1 rails, 0.44 um wide on the row edges, a
+# band of 2.5 um is left in every row. It takes two bars on the row grid.
 row_height = 3.78
 row_bars = {"pitch": (4.5, row_height), "origin": (0.0, float(settings["core_y0"][0]) + 0.64),
             "shapes": [((8, 22), (0.0, 0.0, 4.0, 1.0)), ((8, 22), (0.0, 1.5, 4.0, 2.5))]}
-metals = [("Metal1", 8, 3.0), ("Metal2", 10, 3.6), ("Metal3", 30, 3.0), ("Metal4", 50, 3.0), ("Metal5", 67, 3.0)]
+
 for name, layer, side in metals:
     start = time.time()
     keep_out = block_outline if layer == 67 else block_outline + sram_outline
