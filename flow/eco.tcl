@@ -340,8 +340,12 @@ puts "eco: router violations $violations_before before, $violations_after after,
 # dropped and the routed database goes on as it is.
 if {$violations_before > 0 && $violations_after > $violations_before} {
     puts "eco: dropped, the ECO route left more violations than it found; the routed database is kept as it is"
-    file copy -force [file join $build_dir 5_2_route.odb] [file join $build_dir 5_3_eco.odb]
-    file copy -force [file join $build_dir 5_2_route_drc.rpt] $drc_report
+    # The copies keep the routed database's date, which make then takes
+    # for an ECO older than its inputs, so they are dated now.
+    foreach {from to} [list 5_2_route.odb 5_3_eco.odb 5_2_route_drc.rpt [file tail $drc_report]] {
+        file copy -force [file join $build_dir $from] [file join $build_dir $to]
+        file mtime [file join $build_dir $to] [clock seconds]
+    }
     exit 0
 }
 
