@@ -263,7 +263,13 @@ the design was built, after both reviews.
        limit (0.5 ns) fails. On the second floorplan the synchronizer is
        a branch of the balanced tree and clk_core's port skew passes in
        the full run of f05a4a9, but recovery misses by 1.16 ns (167 reset
-       pins) and removal at the synchronizer's own flops by 0.22 ns; open.
+       pins) and removal at the synchronizer's own flops by 0.22 ns. The
+       far pins' miss came from the reset net's chains of small buffers;
+       with a buffer tree per synchronized reset (1f2dd13) they keep
+       +0.95 ns after the global route stage (fp25). In the release run
+       of e4fa399 (without it) recovery misses by 0.09 ns at the
+       synchronizer itself and removal by 0.19 ns there, which is the
+       case of this row; open.
    * - D7
      - The channel of layers 2 and 3 is 147 um high and takes the pins of
        rows C and D on both its edges, with a diode beside each SRAM input.
@@ -290,7 +296,10 @@ the design was built, after both reviews.
        window extraction stood, while channel 0, whose extraction stood
        below the band, had 55. Moving every layer's extraction below its
        channel (fp23) took channel 3 to 740 but piled the gates at its
-       foot (4,108) and ended at 5,785; reverted. Open.
+       foot (4,108) and ended at 5,785; reverted. The release run of
+       e4fa399 left 3,669 (2,985 in and below channel 3). With layer 3's
+       extraction held on a grid below the foot (34aa093) fp25 had
+       2,339 after the same seven rounds and 678 after twelve. Open.
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 
@@ -326,7 +335,16 @@ this table, and the figures name their run.
        stubs and TopMetal fill pass sign-off DRC, but global Activ,
        Metal1 and Metal2 density and 35 windows of 800 um miss, and the
        step that adds decap after the routed repair is off, since it
-       filled the whole empty core (b4ab239); open.
+       filled the whole empty core (b4ab239). The release run of e4fa399
+       misses the same rules (39 density errors). The fill was rebuilt
+       since (be8ff22: fill spaced to the kit's rules, metal fill between
+       the filler cells' rails and in the pad cells, tiles of 100 um): on
+       the f05a4a9 layout the kit's density deck finds every global and
+       windowed density within its limits (Activ 36.50%, the lowest
+       800 um window 28.4%) and its fill tables no error; not yet through
+       sign-off on a full run. Every channel row now starts with a decap
+       cell at both macro edges (e2728d6), which left 0 tiles under 4% at
+       the global route stage of fp26 (13 in the release run); open.
      - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;
        scripts/check_utilization.py; run record "Decap by tile"
    * - F2
@@ -340,7 +358,8 @@ this table, and the figures name their run.
        floorplan the offset at the slow corner is 1.26 to 1.37 ns after
        the clock tree (fp24), against 0.99 to 1.26 ns in the full run of
        f05a4a9, where the gated pin registers of banks 0 to 3 came
-       early. Hold at the macro inputs was repaired by the scan hold
+       early. The clock tree with buffers sized to their loads (625995f)
+       gives 1.24 to 1.41 ns on f05a4a9's database (runs/clock_tree_area.rst). Hold at the macro inputs was repaired by the scan hold
        stage with the rest (1,747 buffers in that run) and is not
        counted apart.
      - clock figures of runs/clock_trees_second.rst, "On the second
@@ -361,7 +380,11 @@ this table, and the figures name their run.
        by 1,874.88 um. Utilization counts macros and every standard cell
        but filler and decap, as sign-off does; the placed second floorplan
        reads 47.7% (floorplan check). The area each stage adds is recorded
-       by class.
+       by class. The release run of e4fa399 ends above the 52% (see the
+       README's target table); the clock tree with buffers sized to their
+       loads (625995f) took the clock tree cells from 92,052 to 34,354 um2
+       and fp26 reads 51.66% after the global route stage; open until a
+       full run confirms it.
      - scripts/check_utilization.py; sign-off's goal on die_area_um2; run
        record "Standard-cell area by stage"
    * - F5

@@ -846,3 +846,8 @@ to place layer 3's extraction without a new pile, then a full run. The
 routed repair has not yet run on a clean route, and the final stage's
 decap in routed gaps needs a bound to the tiles of logic and a way round
 the name lookup that hangs after the repair.
+
+Release 1.0 (e4fa399) is the next full run on this floorplan, with the
+flow above and the notch fixed; it left 3,669 violations, and the fixes
+judged on its floorplan afterwards (layer 3's extraction spread below the
+foot among them) are in runs/release_run.rst.
