@@ -264,6 +264,13 @@ segment comes out. ``-r DIR`` checks a copy of the RTL in another folder.
 A copy in which seg_tx's reset no longer clears seg_valid failed with 17
 unknown values, as it must.
 
+``-n NETLIST`` runs the same bench on a gate-level netlist, with the kit's
+cell models and a 0.1 ns delay on every flop output (as in the scan shift
+simulation), and ``make signoff`` runs it on the final layout's netlist
+(own check ``own-xprop``). On the final netlist of release 1.0 (e4fa399)
+it passed in 9 seconds; a copy of that netlist with the reset pin of
+seg_tx's seg_valid flop left open failed with 1,384 unknown values.
+
 Limits
 ------
 

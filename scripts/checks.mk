@@ -15,7 +15,7 @@ CHECK_SDC := $(wildcard constraints/*.sdc)
 FAULT_DB ?= $(or $(BUILD),build/flow)/3_place.odb
 FAULT_GDS ?= $(FINAL_GDS)
 
-OWN_CHECKS := own-spares own-decap own-tm2-spacing own-notch own-utilization own-bsdl own-scan-shift own-clock-slew
+OWN_CHECKS := own-spares own-decap own-tm2-spacing own-notch own-utilization own-bsdl own-scan-shift own-xprop own-clock-slew
 SIGNOFF_CHECKS += own-checks
 
 .PHONY: own-checks own-checks-faults own-netlist area-by-stage $(OWN_CHECKS)
@@ -54,6 +54,9 @@ own-bsdl: own-netlist
 
 own-scan-shift: own-netlist
 	@$(call own_check,scan_shift,bash scripts/scan_shift_sim.sh -d $(FINAL_ODB) -n $(FINAL_NETLIST) -o $(CHECKS_BUILD)/scan)
+
+own-xprop: own-netlist
+	@$(call own_check,xprop,bash scripts/xprop_check.sh -n $(FINAL_NETLIST) -o $(CHECKS_BUILD)/xprop)
 
 # The SDC sets no clock-path transition limit, so there is no clock slew of
 # ours to measure. Should one be added, this fails until a script measures it.

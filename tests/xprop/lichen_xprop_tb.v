@@ -199,3 +199,9 @@ module lichen_xprop_tb;
     end
 
 endmodule
+
+// The bond pads of a layout's netlist carry no logic.
+module bondpad_70x70 (
+    inout wire pad
+);
+endmodule
