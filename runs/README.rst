@@ -124,7 +124,8 @@ lines that matter.
        70 LVS shorts, 183 antenna nets, notch check passes; with layer 3's
        extraction spread below its channel, reset trees and edge decap
        (fp25) 2,339 after seven rounds and 678 after twelve; with the
-       resized clock tree (fp26) 51.66 % utilization at global route
+       resized clock tree (fp26) 51.66 % utilization at global route and
+       2,113 router violations after seven rounds
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at
@@ -523,10 +524,12 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
        1,863 / 1,630 / 1,169 / 763 / 678); stopped in round 12
      - 929,296 (utilization 53.61 %)
    * - fp26, fp25's spares database with 625995f, 4 threads, router at 6
-     - global route stage
+     - global route stage, detailed route
      - -1.30 after the third route
      - -524 before repair; -112 after (every group)
      - -3.73 (seg outputs, two corners loaded); -0.49 clk_core (fast)
      - 0 edges each route
-     - route running at the time of this record
+     - 2,113 router violations after seven rounds (44,341 / 22,889 /
+       21,969 / 6,990 / 4,001 / 2,861 / 2,113), router still running at
+       the time of this record
      - 864,636 (utilization 51.66 %)

@@ -171,13 +171,15 @@ for the router).
    * - Router violations after rounds 0 to 6
      - 45,207 / 25,544 / 23,942 / 8,642 / 5,788 / 4,325 / 3,669
      - 44,006 / 22,863 / 21,901 / 6,739 / 4,060 / 2,966 / 2,339
-     - see below
+     - 44,341 / 22,889 / 21,969 / 6,990 / 4,001 / 2,861 / 2,113
 
 fp25's router went on after round 6 with 1,863 / 1,630 / 1,169 / 763 / 678
 in rounds 7 to 11 (about 5 minutes a round), and was stopped in round 12 to
 free its threads for fp26's route. The route stage of the flow stops after
 round 6 (``ROUTE_ITERS`` 6), so a longer bound is the next setting to try
-once the full run's time allows it.
+once the full run's time allows it. fp26's router (6 threads, no bound)
+was still running when these records were written; its counts after
+round 6 are in its own log only.
 
 What the comparison does not show: fp25 has four changes at once, so the
 share of each in the route is not known; the drop in scan hold buffers
