@@ -106,7 +106,7 @@ summary finds the two files' hashes changed. The fix dates the copies
    :width: 500
 
 The picture shows the release layout with the router's remaining
-violations in red, nearly all in and below channel 3. The analog block now
+violations in red, most of them in and below channel 3. The analog block now
 stands on the notch's west edge.
 
 Fixes judged after the release run
