@@ -341,8 +341,10 @@ this table, and the figures name their run.
        the filler cells' rails and in the pad cells, tiles of 100 um): on
        the f05a4a9 layout the kit's density deck finds every global and
        windowed density within its limits (Activ 36.50%, the lowest
-       800 um window 28.4%) and its fill tables no error; not yet through
-       sign-off on a full run. Every channel row now starts with a decap
+       800 um window 28.4%) and its fill tables no error. On the release
+       run's merged GDS, refilled in a copy of its build, sign-off DRC
+       finds no density or fill error (only the route's 552) and LVS the
+       same 70 shorts as the release; no full run has built it yet. Every channel row now starts with a decap
        cell at both macro edges (e2728d6), which left 0 tiles under 4% at
        the global route stage of fp26 (13 in the release run); open.
      - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;

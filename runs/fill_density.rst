@@ -214,3 +214,25 @@ What failed or went unchecked
   Via4, Metal5 and TopMetal2 of the routed layout at the notch's corner, from
   the old floorplan), and no fill shape lies inside the notch, so the fill
   adds nothing there.
+
+Sign-off on the release layout
+------------------------------
+
+After the release run of e4fa399, its merged GDS (``6_merged.gds``) was
+filled again with this fill in a copy of that run's build folder, at the
+commit that carries this section, and the sign-off command ran its DRC
+and LVS groups on the result (``signoff run signoff/lichen_chip.toml
+--only drc,lvs -j 8``, 40 minutes)::
+
+    fill: Activ, GatPoly: 1/22 5.3 %, 5/22 4.6 % of the die (13 s)
+    fill: Metal1: 8/22 19.1 % of the die (70 s)
+    fill: Metal2: 10/22 29.8 % of the die (56 s)
+
+DRC kept only the unclean route's errors, exactly the release's: M2.a 13,
+M2.b 419, M3.b 55, M4.b 40, M5.b 19 and TM1.b 6, 552 in all. The 39
+density errors of the release (AFil.g, AFil.g2, M1.j, M1Fil.h, M2.j,
+M2Fil.h, M3Fil.h, M4Fil.h) are gone, and no fill rule fires. LVS found
+the same 70 shorts as the release (the route's), so the metal fill inside
+the pad cells adds none. The notch and TopMetal2 spacing checks pass on
+the refilled GDS. The fill took 3 min 29 s.
+
