@@ -178,8 +178,8 @@ in rounds 7 to 11 (about 5 minutes a round), and was stopped in round 12 to
 free its threads for fp26's route. The route stage of the flow stops after
 round 6 (``ROUTE_ITERS`` 6), so a longer bound is the next setting to try
 once the full run's time allows it. fp26's router (6 threads, no bound)
-was still running when these records were written; its counts after
-round 6 are in its own log only.
+went on with 1,805 / 1,656 / 1,348 in rounds 7 to 9 and was still running when
+these records were written.
 
 What the comparison does not show: fp25 has four changes at once, so the
 share of each in the route is not known; the drop in scan hold buffers
