@@ -28,6 +28,16 @@ if {!$scan} {
     set_max_delay -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_link] $core_period
     set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_link]
 
+    # rst_n reaches each reset synchronizer after the other domain's budget for it (45% of that clock's period),
+    # so, as for trst_n, its bound there is that budget plus one core period. It is one bit into a two-stage
+    # synchronizer, with no partner bits whose skew the one-period bound limits, and its own domain's recovery
+    # and removal at the synchronizer stay as they are. With one period, removal against the balanced core tree
+    # and the bound left no room between them (design review D6).
+    set_max_delay -ignore_clock_latency -from [get_clocks clk_link] \
+        -to [get_pins *.u_core_reset_sync.stage*/RESET_B] [expr {4.5 + $core_period}]
+    set_max_delay -ignore_clock_latency -from [get_clocks clk_core] \
+        -to [get_pins *.u_link_*_reset_sync.stage*/RESET_B] [expr {0.45 * $core_period + $core_period}]
+
     # The boundary register samples the link pins and outputs at any time, as SAMPLE allows.
     set_max_delay -ignore_clock_latency -from [get_clocks clk_link] -to [get_clocks tck] 10.0
     set_false_path -hold -from [get_clocks clk_link] -to [get_clocks tck]
