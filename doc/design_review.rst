@@ -268,8 +268,17 @@ the design was built, after both reviews.
        with a buffer tree per synchronized reset (1f2dd13) they keep
        +0.95 ns after the global route stage (fp25). In the release run
        of e4fa399 (without it) recovery misses by 0.09 ns at the
-       synchronizer itself and removal by 0.19 ns there, which is the
-       case of this row; open.
+       synchronizer itself and removal by 0.19 ns there. That recovery
+       miss is the crossing's bound, not the core budget: rst_n launched
+       4.5 ns after a clk_link edge had one core period to reach the core
+       synchronizer, and the delay cells that removal needs did not fit.
+       The bound there is now the other domain's budget plus one core
+       period, as for trst_n (f34e1d3): on the clock tree stage of
+       a4244c1's placement (fp27) the core synchronizer gets 20 delay
+       cells, removal +0.15 ns, and its worst max slack is +1.50 ns, and
+       the clock tree stage's hold repair no longer stops (RSZ-3009);
+       after the global route stage recovery there keeps +1.26 ns. Open
+       until a full run's sign-off carries it.
    * - D7
      - The channel of layers 2 and 3 is 147 um high and takes the pins of
        rows C and D on both its edges, with a diode beside each SRAM input.
