@@ -15,6 +15,7 @@ set decap_free_share 0.5
 set decap_pin_depth 50.0
 set decap_driver_reach 50.0
 set decap_wire_clearance 0.3
+set decap_gap_limit 20.0
 
 proc decap_masters {} {
     set db [ord::get_db]
@@ -41,7 +42,9 @@ proc is_decap {master} {
 }
 
 # Free spans of every row, each cut at the tile lines so that a cell placed
-# in it has its centre in the span's tile: {tile y orient x0 x1 origin}
+# in it has its centre in the span's tile: {tile y orient x0 x1 origin
+# span_x0 span_x1 ends}. The last three give the whole free span and how
+# many of its two ends are standard cells rather than the row's end.
 proc row_gaps {} {
     global decap_tile
     set block [ord::get_db_block]
@@ -81,12 +84,14 @@ proc row_gaps {} {
         lappend occupied [list [$box xMax] [$box xMax]]
         foreach span $occupied {
             lassign $span start end
+            set span_x0 $cursor
+            set ends [expr {($cursor > [$box xMin]) + ($start < [$box xMax])}]
             while {$cursor < $start} {
                 set line [expr {[$die xMin] + (($cursor - [$die xMin]) / $size + 1) * $size}]
                 set stop [expr {min($start, $line)}]
                 if {$stop - $cursor >= $site} {
                     lappend gaps [list [decap_tile_of [expr {($cursor + $stop) / 2}] [expr {$y + $row_height / 2}]] \
-                        $y [$row getOrient] $cursor $stop [$box xMin]]
+                        $y [$row getOrient] $cursor $stop [$box xMin] $span_x0 $start $ends]
                 }
                 # A gap cut at a tile line goes on at the next site.
                 set cursor [expr {[$box xMin] + (($stop - [$box xMin] + $site - 1) / $site) * $site}]
@@ -417,13 +422,16 @@ proc fill_span {key goal y orient x0 x1} {
     }
 }
 
-# Signal-net Metal1 and Via1 shapes, grown by the clearance, in bins of a
-# row and 20 um
+# Keep-out boxes for routed decap, in bins of a row and 20 um: signal-net
+# Metal1 and Via1 shapes and signal pins, each grown by the clearance, and
+# the hard placement blockages
 proc routed_blockages {origin_y row_height bin} {
     global decap_wire_clearance
     set block [ord::get_db_block]
     set clearance [expr {round($decap_wire_clearance * [$block getDbUnitsPerMicron])}]
-    set found [dict create]
+    set boxes {}
+
+    # Routing
     set paths [odb::new_dbWirePathItr]
     set path [odb::new_dbWirePath]
     set shape [odb::new_dbWirePathShape]
@@ -450,24 +458,55 @@ proc routed_blockages {origin_y row_height bin} {
                 } elseif {[[odb::dbWirePathShape_layer_get $shape] getName] ne "Metal1"} {
                     continue
                 }
-                set x0 [expr {[$box xMin] - $clearance}]
-                set x1 [expr {[$box xMax] + $clearance}]
-                set y0 [expr {[$box yMin] - $clearance}]
-                set y1 [expr {[$box yMax] + $clearance}]
-                for {set row [expr {($y0 - $origin_y) / $row_height}]} {$row <= ($y1 - $origin_y) / $row_height} {incr row} {
-                    for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
-                        dict lappend found "$row,$column" [list $x0 $x1 $y0 $y1]
-                    }
+                lappend boxes [list [expr {[$box xMin] - $clearance}] [expr {[$box xMax] + $clearance}] \
+                    [expr {[$box yMin] - $clearance}] [expr {[$box yMax] + $clearance}]]
+            }
+        }
+    }
+
+    # Signal pins of the standard cells
+    foreach inst [$block getInsts] {
+        if {![[$inst getMaster] isCore]} {
+            continue
+        }
+        foreach iterm [$inst getITerms] {
+            if {[$iterm getSigType] in {POWER GROUND}} {
+                continue
+            }
+            foreach {layer rect} [join [$iterm getGeometries]] {
+                if {[$layer getName] eq "Metal1"} {
+                    lappend boxes [list [expr {[$rect xMin] - $clearance}] [expr {[$rect xMax] + $clearance}] \
+                        [expr {[$rect yMin] - $clearance}] [expr {[$rect yMax] + $clearance}]]
                 }
+            }
+        }
+    }
+
+    foreach blockage [$block getBlockages] {
+        if {![$blockage isSoft]} {
+            set box [$blockage getBBox]
+            lappend boxes [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]]
+        }
+    }
+
+    set found [dict create]
+    foreach box $boxes {
+        lassign $box x0 x1 y0 y1
+        for {set row [expr {($y0 - $origin_y) / $row_height}]} {$row <= ($y1 - $origin_y) / $row_height} {incr row} {
+            for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+                dict lappend found "$row,$column" $box
             }
         }
     }
     return $found
 }
 
-# Decap after the routed repair, in every gap span clear of Metal1 and Via1
+# Decap after the routed repair. A gap takes decap only where it lies among
+# placed logic: a free span of at most decap_gap_limit beside a standard
+# cell, in a tile that holds logic. Longer spans, empty rows, tiles without
+# logic and the hard blockages are left to filler.
 proc add_routed_decap {} {
-    global decap_count
+    global decap_count decap_gap_limit
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set rows [$block getRows]
@@ -475,14 +514,21 @@ proc add_routed_decap {} {
     set site_width [[[lindex $rows 0] getSite] getWidth]
     set origin_y [tcl::mathfunc::min {*}[lmap row $rows {[$row getBBox] yMin}]]
     set bin [expr {20 * $dbu}]
+    set limit [expr {round($decap_gap_limit * $dbu)}]
     lassign [decap_masters] large small
     set decap_count 0
 
+    tile_areas logic before
     set blockages [routed_blockages $origin_y $row_height $bin]
     set added 0
     set added_area 0.0
+    set skipped 0
     foreach gap [row_gaps] {
-        lassign $gap key y orient x0 x1 origin
+        lassign $gap key y orient x0 x1 origin span_x0 span_x1 ends
+        if {![info exists logic($key)] || $ends == 0 || $span_x1 - $span_x0 > $limit} {
+            incr skipped
+            continue
+        }
         set band [expr {($y - $origin_y) / $row_height}]
         set blocked {}
         for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
@@ -513,15 +559,24 @@ proc add_routed_decap {} {
         }
     }
 
-    tile_areas logic decap
+    tile_areas counted after
     set logic_total 0.0
-    set decap_total 0.0
+    set decap_before 0.0
+    set decap_after 0.0
+    set lowest_before 1.0
+    set lowest_after 1.0
     foreach key [array names logic] {
         set logic_total [expr {$logic_total + $logic($key)}]
+        set share_before [expr {[info exists before($key)] ? $before($key) : 0.0}]
+        set share_after [expr {[info exists after($key)] ? $after($key) : 0.0}]
+        set decap_before [expr {$decap_before + $share_before}]
+        set decap_after [expr {$decap_after + $share_after}]
+        set lowest_before [expr {min($lowest_before, $share_before / $logic($key))}]
+        set lowest_after [expr {min($lowest_after, $share_after / $logic($key))}]
     }
-    foreach key [array names decap] {
-        set decap_total [expr {$decap_total + $decap($key)}]
-    }
-    puts [format "decap: %d cells, %.0f um2 added in routed gaps; decap %.0f um2, %.2f %% of %.0f um2 of standard cells" \
-        $added $added_area $decap_total [expr {100.0 * $decap_total / $logic_total}] $logic_total]
+    puts [format "decap: %d cells, %.0f um2 added in routed gaps among logic (%d gap pieces left to filler)" \
+        $added $added_area $skipped]
+    puts [format "decap: %.0f um2 before, %.0f um2 after, %.2f %% to %.2f %% of %.0f um2 of standard cells, lowest tile %.2f %% to %.2f %%" \
+        $decap_before $decap_after [expr {100.0 * $decap_before / $logic_total}] [expr {100.0 * $decap_after / $logic_total}] \
+        $logic_total [expr {100.0 * $lowest_before}] [expr {100.0 * $lowest_after}]]
 }

@@ -1,29 +1,58 @@
-# Filler cells of the routed design
+# Routed decap and filler cells
 
 source flow/setup.tcl
 source flow/lib.tcl
+source flow/decap.tcl
 
 read_kit slow
-read_db [file join $build_dir 5_3_eco.odb]
+
+# The routed repair's database is read through DEF into a fresh database,
+# because its instance name table is left inconsistent by that stage. The
+# table is rebuilt when the block reaches 81,920 instances, and on that
+# database the rebuild never returns, so both decap and filler placement
+# hung. DEF carries everything later stages read except the dont-touch
+# marks and the supply connection rules, which are copied over.
+set eco_db [odb::dbDatabase_create]
+odb::read_db $eco_db [file join $build_dir 5_3_eco.odb]
+set eco_block [[$eco_db getChip] getBlock]
+set eco_def [file join $build_dir 5_3_eco_rebuilt.def]
+odb::write_def $eco_block $eco_def
+set kept_insts [lmap inst [$eco_block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]
+set kept_nets [lmap net [$eco_block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]
+set supply_rules [lmap rule [$eco_block getGlobalConnects] {
+    list [[$rule getNet] getName] [$rule getInstPattern] [$rule getPinPattern]
+}]
+odb::dbDatabase_destroy $eco_db
+
+read_def $eco_def
+file delete $eco_def
+set block [ord::get_db_block]
+foreach name $kept_insts {
+    [$block findInst $name] setDoNotTouch 1
+}
+foreach name $kept_nets {
+    [$block findNet $name] setDoNotTouch 1
+}
+foreach rule $supply_rules {
+    lassign $rule net inst_pattern pin_pattern
+    odb::dbGlobalConnect_create [$block findNet $net] NULL $inst_pattern $pin_pattern
+}
+puts "final: [llength [$block getInsts]] instances read through DEF, [llength $kept_insts] instances and [llength $kept_nets] nets dont-touch, [llength $supply_rules] supply rules"
+
 source $platform_dir/setRC.tcl
 set_thread_count $threads
 
+# Decap in routed gaps
+add_routed_decap
+
 # Filler cells
-# The decap placed at global route stays, and no more is added here. The
-# step that filled routed gaps clear of Metal1 and Via1 (add_routed_decap)
-# filled every gap of the second floorplan's core, empty regions included:
-# 97,313 cells, 140% of the standard-cell area, 633 of them outside their
-# rows (DPL-0004), on the full run of f05a4a9. It also hangs when it runs
-# on a database from which the routed repair has removed cells (the
-# lookup of a free instance name never returns).
 filler_placement {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
 check_placement -verbose
 global_connect
 check_supplies
 
-set fill_count [llength [lsearch -all -glob [lmap inst [[ord::get_db_block] getInsts] {[$inst getMaster] getName}] sg13g2_fill_*]]
+set fill_count [llength [lsearch -all -glob [lmap inst [$block getInsts] {[$inst getMaster] getName}] sg13g2_fill_*]]
 puts "final: $fill_count filler cells"
 
 write_db [file join $build_dir 6_final.odb]
 write_def [file join $build_dir 6_final.def]
-
