@@ -183,9 +183,9 @@ $(BUILD)/final.stamp: $(BUILD)/5_3_eco.odb FORCE
 	@$(STAMP) $(BUILD)/5_3_eco.odb flow/final.tcl flow/decap.tcl $(LIBRARY) -- "$(KIT)"
 
 $(BUILD)/6_final.odb: $(BUILD)/final.stamp
-	@echo "filler cells"
+	@echo "routed decap and filler cells"
 	@$(call run,6_final,$(OPENROAD) flow/final.tcl)
-	@grep "^final:" $(LOGS)/6_final.log
+	@grep "^final:\|^decap:" $(LOGS)/6_final.log
 
 # Views that the GDS is merged from, and the kit's KLayout setup that its
 # seal ring script needs

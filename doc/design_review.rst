@@ -334,8 +334,13 @@ this table, and the figures name their run.
        nothing above Metal4. In the full run of f05a4a9 the supply
        stubs and TopMetal fill pass sign-off DRC, but global Activ,
        Metal1 and Metal2 density and 35 windows of 800 um miss, and the
-       step that adds decap after the routed repair is off, since it
-       filled the whole empty core (b4ab239). The release run of e4fa399
+       step that adds decap after the routed repair was off, since it
+       filled the whole empty core (b4ab239). It is on again, for gaps of
+       up to 20 um beside logic in tiles of logic, clear of signal Metal1,
+       Via1 and pins by 0.3 um: on the release's route it adds 374,828 um2
+       (decap 16.8% to 57.1% of the logic) and moves global Activ, GatPoly
+       and Metal1 by under one point; sign-off DRC has not judged it yet
+       (run record "Decap in routed gaps"). The release run of e4fa399
        misses the same rules (39 density errors). The fill was rebuilt
        since (be8ff22: fill spaced to the kit's rules, metal fill between
        the filler cells' rails and in the pad cells, tiles of 100 um): on
@@ -348,7 +353,8 @@ this table, and the figures name their run.
        cell at both macro edges (e2728d6), which left 0 tiles under 4% at
        the global route stage of fp26 (13 in the release run); open.
      - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;
-       scripts/check_utilization.py; run record "Decap by tile"
+       scripts/check_utilization.py; run records "Decap by tile" and "Decap
+       in routed gaps"
    * - F2
      - A 0.8 ns early SRAM clock leaves -0.05 ns of write hold at A_DIN and
        A_BIST_DIN at the slow corner, and a pin register 0.3 ns early

@@ -6,19 +6,29 @@ source flow/decap.tcl
 
 read_kit slow
 
-# The routed repair's database is read through DEF into a fresh database,
-# because its instance name table is left inconsistent by that stage. The
-# table is rebuilt when the block reaches 81,920 instances, and on that
-# database the rebuild never returns, so both decap and filler placement
-# hung. DEF carries everything later stages read except the dont-touch
-# marks and the supply connection rules, which are copied over.
+# The routed repair's database is read through DEF into a fresh database.
+# On a database written by that stage, odb never returns when its instance
+# name table grows at the 81,920th instance, which stopped decap and filler
+# placement alike, and a table built from DEF grows as it should. DEF keeps
+# all that later stages read but the dont-touch marks and the supply
+# connection rules, which are copied over.
 set eco_db [odb::dbDatabase_create]
 odb::read_db $eco_db [file join $build_dir 5_3_eco.odb]
 set eco_block [[$eco_db getChip] getBlock]
 set eco_def [file join $build_dir 5_3_eco_rebuilt.def]
 odb::write_def $eco_block $eco_def
-set kept_insts [lmap inst [$eco_block getInsts] {expr {[$inst isDoNotTouch] ? [$inst getName] : [continue]}}]
-set kept_nets [lmap net [$eco_block getNets] {expr {[$net isDoNotTouch] ? [$net getName] : [continue]}}]
+set kept_insts {}
+foreach inst [$eco_block getInsts] {
+    if {[$inst isDoNotTouch]} {
+        lappend kept_insts [$inst getName]
+    }
+}
+set kept_nets {}
+foreach net [$eco_block getNets] {
+    if {[$net isDoNotTouch]} {
+        lappend kept_nets [$net getName]
+    }
+}
 set supply_rules [lmap rule [$eco_block getGlobalConnects] {
     list [[$rule getNet] getName] [$rule getInstPattern] [$rule getPinPattern]
 }]

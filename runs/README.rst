@@ -94,6 +94,11 @@ lines that matter.
      - global route and final stage trials
      - 4% in every tile of logic but two 96% full ones; routed gaps take
        299,465 um2 more, clear of Metal1 and Via1
+   * - `Decap in routed gaps <routed_decap.rst>`_
+     - final stage on the release's route and on f05a4a9's ECO output
+     - 33,296 cells (374,828 um2) in gaps of up to 20 um beside logic, none
+       outside tiles of logic; the ECO output read through DEF, since odb
+       hung growing its instance name table at 81,920 instances
    * - `Routed repair <routed_eco.rst>`_
      - routed repair on the second full run's route
      - only new and resized cells moved (2,386, 3,979 decap cells freed);

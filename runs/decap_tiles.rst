@@ -32,7 +32,8 @@ The packed cells are rerouted incrementally. A tile that stays short is
 reported and the stage goes on, so that the decap check fails on it rather
 than the flow. ``add_routed_decap`` runs after the routed repair, before the
 filler cells, and puts decap into every gap span that no signal Metal1 or
-Via1 shape comes within 0.3 um of.
+Via1 shape comes within 0.3 um of. It was later held to gaps among logic (run
+record "Decap in routed gaps").
 
 The check (``scripts/check_decap.py``) now holds every tile to 4% of its own
 logic, with the tiles on the die's grid as the flow counts them. A new fault
