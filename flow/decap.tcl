@@ -4,9 +4,9 @@
 # macros' pin edges and the output pad drivers get half of their free sites.
 # Otherwise no tile gives decap more than about half of its free sites,
 # because decap in three quarters of every gap left the routed repair no
-# room, and its legalization moved 12,999 cells. After the routed repair, every gap span
-# clear of Metal1 and Via1 takes decap and the rest goes to filler, so decap
-# carries most of the Activ, GatPoly and Metal1 density.
+# room, and its legalization moved 12,999 cells. After the routed repair,
+# the short gaps among logic that are clear of Metal1 and Via1 take decap
+# as well, and the rest goes to filler.
 
 set decap_tile 100.0
 set decap_minimum 0.04

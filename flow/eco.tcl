@@ -205,7 +205,7 @@ if {[catch {
     set locked {}
     foreach inst [$block getInsts] {
         if {![info exists start([$inst getName])] && [$inst getPlacementStatus] in {PLACED FIRM}} {
-            lappend locked [list $inst [$inst getPlacementStatus]]
+            lappend locked [list [$inst getName] [$inst getPlacementStatus]]
             $inst setPlacementStatus LOCKED
         }
     }
@@ -226,8 +226,16 @@ if {[catch {
         set unplaced [unplaced_cells $placer_report $unplaced]
         puts "eco: [llength $unplaced] cells unplaced within $reach um"
     }
+    # Cells are found again by name, because free_room has destroyed some of
+    # the locked decap. Setting the status through a destroyed instance's
+    # handle corrupts odb's instance table, and a later stage then hangs
+    # when that table grows.
     foreach entry $locked {
-        [lindex $entry 0] setPlacementStatus [lindex $entry 1]
+        lassign $entry name status
+        set inst [$block findInst $name]
+        if {$inst ne "NULL"} {
+            $inst setPlacementStatus $status
+        }
     }
     puts [format "eco: %d decap cells removed, %.1f um2" $decap_removed [expr {$decap_removed_area / double($dbu * $dbu)}]]
     if {!$placed} {

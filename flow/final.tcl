@@ -7,11 +7,12 @@ source flow/decap.tcl
 read_kit slow
 
 # The routed repair's database is read through DEF into a fresh database.
-# On a database written by that stage, odb never returns when its instance
-# name table grows at the 81,920th instance, which stopped decap and filler
-# placement alike, and a table built from DEF grows as it should. DEF keeps
-# all that later stages read but the dont-touch marks and the supply
-# connection rules, which are copied over.
+# A repair that set the placement status of decap it had destroyed (as
+# flow/eco.tcl did until it looked cells up by name again) leaves odb's
+# instance table corrupt, and adding cells to such a database hangs at the
+# 81,920th instance, where the table grows. DEF keeps all that later stages
+# read but the dont-touch marks and the supply connection rules, which are
+# copied over.
 set eco_db [odb::dbDatabase_create]
 odb::read_db $eco_db [file join $build_dir 5_3_eco.odb]
 set eco_block [[$eco_db getChip] getBlock]

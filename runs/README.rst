@@ -97,8 +97,8 @@ lines that matter.
    * - `Decap in routed gaps <routed_decap.rst>`_
      - final stage on the release's route and on f05a4a9's ECO output
      - 33,296 cells (374,828 um2) in gaps of up to 20 um beside logic, none
-       outside tiles of logic; the ECO output read through DEF, since odb
-       hung growing its instance name table at 81,920 instances
+       outside tiles of logic. The hang came from the ECO setting the status
+       of destroyed decap, which corrupts odb's instance table.
    * - `Routed repair <routed_eco.rst>`_
      - routed repair on the second full run's route
      - only new and resized cells moved (2,386, 3,979 decap cells freed);

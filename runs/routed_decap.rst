@@ -69,22 +69,40 @@ The hang is not in the name lookup. Every run below creates unplaced
      - 113,885 filler cells in 0.5 s
 
 A stack sample of the hung process ends in
-``odb::dbHashTable<odb::_dbInst>::find``. The point does not depend on the
-names, only on the count, which is where the instance name table grows, so
-the table that the ECO stage wrote cannot be rebuilt. Destroying instances
-alone does not break it, nor do create and destroy undone through
-``beginEco``/``undoEco`` from Tcl. Which step of the ECO stage leaves it so
-(its repair, legalization or incremental route) is not yet known.
+``odb::dbHashTable<odb::_dbInst>::find``. The point depends only on the
+count, which is where odb's instance name table grows, so the table that
+the ECO stage wrote was corrupt. The ECO stage was run again on a copy of
+f05a4a9's routed database, with the database written after each step. It
+was sound after the setup and hold repair and corrupt after legalization.
+There, every routed cell is set to LOCKED and its status is put back
+afterwards through the handles kept in a list, but ``free_room`` has
+destroyed some of those cells (decap) in between. The smallest case takes
+one decap cell of the release's routed database::
 
-The final stage now reads ``5_3_eco.odb`` into a scratch database, writes
-it to DEF and reads that DEF into the main database, which builds a fresh
-table. DEF leaves out the dont-touch marks (1,703 instances and 17 nets in
-the release) and the nine supply connection rules, which are copied over by
-name. The rebuilt release database has the same instances, nets, pins,
-rows, blockages, placement states and wire length as the original, and the
-Verilog netlist of its 54,237 instances other than decap and filler is the
-same as that of the release's ``6_final.odb``. The whole final stage on the
-ECO output of f05a4a9 now ends in 22 s::
+    $inst setPlacementStatus LOCKED
+    odb::dbInst_destroy $inst
+    $inst setPlacementStatus FIRM
+
+After these three lines, creating 100,000 instances hangs at the 81,920th.
+Without the last line they go in in 0.4 s.
+
+``flow/eco.tcl`` now keeps the names of the locked cells and finds each
+again before setting its status back, skipping the destroyed ones. Run
+again on f05a4a9's route, the legalization gave the same figures as
+before (482 decap cells removed, 579 cells moved) and its database took
+100,000 new instances in 0.4 s and 113,885 filler cells.
+
+Databases written by the ECO stage before this fix (such as f05a4a9's)
+keep the corrupt table, so the final stage reads ``5_3_eco.odb`` into a
+scratch database, writes it to DEF and reads that DEF into the main
+database, which builds a fresh table. DEF leaves out the dont-touch marks
+(1,703 instances and 17 nets in the release) and the nine supply
+connection rules, which are copied over by name. The rebuilt release
+database has the same instances, nets, pins, rows, blockages, placement
+states and wire length as the original, and the Verilog netlist of its
+54,237 instances other than decap and filler is the same as that of the
+release's ``6_final.odb``. The whole final stage on the ECO output of
+f05a4a9 now ends in 22 s::
 
     final: 66507 instances read through DEF, 1762 instances and 17 nets dont-touch, 9 supply rules
     decap: 33438 cells, 376925 um2 added in routed gaps among logic (4359 gap pieces left to filler)
@@ -155,6 +173,5 @@ Sign-off DRC was not run on the new layout, so the density maximums
 (global Activ 55%, Metal1 60%, and Activ 65% in any 800 um window) and the
 spacing of the new cells are judged only by the figures above. A decap
 cell carries about as much Activ and GatPoly as the filler cell that it
-replaces, and the global coverage rose by under one point. The ECO step
-that breaks the name table has not been found, so any other stage that
-reads ``5_3_eco.odb`` and adds many instances would hang in the same way.
+replaces, and the global coverage rose by under one point. The fixed ECO
+stage was run only up to its legalization, not through its route.
