@@ -34,8 +34,9 @@ A gap now takes decap only where it lies among placed logic:
   west routing margin), and of every signal Metal1 and Via1 shape and
   every signal pin of a standard cell, each grown by 0.3 um.
 
-Spans that fail these rules go to filler. The Metal1 spacing is 0.18 um, so
-the 0.3 um margin keeps the routing's DRC as it was. On the release's
+Spans that fail these rules go to filler. The Metal1 spacing is 0.18 um
+(M1.b), so the 0.3 um margin is meant to leave the routing's DRC as it
+was. On the release's
 routed database no signal Metal1 or Via1 shape has its centre outside a
 standard cell, so the margin mostly trims gap ends beside pins. Without
 the keep-out boxes the same rules would have added 1,872 more cells
