@@ -335,12 +335,7 @@ this table, and the figures name their run.
        stubs and TopMetal fill pass sign-off DRC, but global Activ,
        Metal1 and Metal2 density and 35 windows of 800 um miss, and the
        step that adds decap after the routed repair was off, since it
-       filled the whole empty core (b4ab239). It is on again, for gaps of
-       up to 20 um beside logic in tiles of logic, clear of signal Metal1,
-       Via1 and pins by 0.3 um: on the release's route it adds 374,828 um2
-       (decap 16.8% to 57.1% of the logic) and moves global Activ, GatPoly
-       and Metal1 by under one point; sign-off DRC has not judged it yet
-       (run record "Decap in routed gaps"). The release run of e4fa399
+       filled the whole empty core (b4ab239). The release run of e4fa399
        misses the same rules (39 density errors). The fill was rebuilt
        since (be8ff22: fill spaced to the kit's rules, metal fill between
        the filler cells' rails and in the pad cells, tiles of 100 um): on
@@ -349,7 +344,13 @@ this table, and the figures name their run.
        800 um window 28.4%) and its fill tables no error. On the release
        run's merged GDS, refilled in a copy of its build, sign-off DRC
        finds no density or fill error (only the route's 552) and LVS the
-       same 70 shorts as the release; no full run has built it yet. Every channel row now starts with a decap
+       same 70 shorts as the release; no full run has built it yet. The
+       step after the routed repair is on again, for gaps of up to 20 um
+       beside logic in tiles of logic, clear of signal Metal1, Via1 and
+       pins by 0.3 um. On the release's route it adds 374,828 um2 (decap
+       16.8% to 57.1% of the logic) and moves global Activ, GatPoly and
+       Metal1 by under one point, and sign-off DRC has not judged it yet
+       (run record "Decap in routed gaps"). Every channel row now starts with a decap
        cell at both macro edges (e2728d6), which left 0 tiles under 4% at
        the global route stage of fp26 (13 in the release run); open.
      - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;
