@@ -567,12 +567,12 @@ proc add_routed_decap {} {
     set lowest_after 1.0
     foreach key [array names logic] {
         set logic_total [expr {$logic_total + $logic($key)}]
-        set share_before [expr {[info exists before($key)] ? $before($key) : 0.0}]
-        set share_after [expr {[info exists after($key)] ? $after($key) : 0.0}]
-        set decap_before [expr {$decap_before + $share_before}]
-        set decap_after [expr {$decap_after + $share_after}]
-        set lowest_before [expr {min($lowest_before, $share_before / $logic($key))}]
-        set lowest_after [expr {min($lowest_after, $share_after / $logic($key))}]
+        set area_before [expr {[info exists before($key)] ? $before($key) : 0.0}]
+        set area_after [expr {[info exists after($key)] ? $after($key) : 0.0}]
+        set decap_before [expr {$decap_before + $area_before}]
+        set decap_after [expr {$decap_after + $area_after}]
+        set lowest_before [expr {min($lowest_before, $area_before / $logic($key))}]
+        set lowest_after [expr {min($lowest_after, $area_after / $logic($key))}]
     }
     puts [format "decap: %d cells, %.0f um2 added in routed gaps among logic (%d gap pieces left to filler)" \
         $added $added_area $skipped]
