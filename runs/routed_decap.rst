@@ -94,9 +94,9 @@ before (482 decap cells removed, 579 cells moved) and its database took
 100,000 new instances in 0.4 s and 113,885 filler cells.
 
 Databases written by the ECO stage before this fix (such as f05a4a9's)
-keep the corrupt table, so the final stage reads ``5_3_eco.odb`` into a
-scratch database, writes it to DEF and reads that DEF into the main
-database, which builds a fresh table. DEF leaves out the dont-touch marks
+keep the corrupt table. While the fix was being traced, the final stage
+read ``5_3_eco.odb`` into a scratch database, wrote it to DEF and read that
+DEF into the main database, which builds a fresh table. DEF leaves out the dont-touch marks
 (1,703 instances and 17 nets in the release) and the nine supply
 connection rules, which are copied over by name. The rebuilt release
 database has the same instances, nets, pins, rows, blockages, placement
@@ -110,6 +110,9 @@ f05a4a9 now ends in 22 s::
     [INFO DPL-0001] Placed 85514 filler instances.
 
 The same script with a plain ``read_db`` gave no ``decap:`` line in 300 s.
+With the ECO stage fixed, its databases no longer need this, so the final
+stage reads ``5_3_eco.odb`` directly again. An ECO database written before
+the fix has to be rebuilt through DEF by hand, as above.
 
 Release database
 ----------------
