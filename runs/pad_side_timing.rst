@@ -179,3 +179,38 @@ What failed or went unchecked
   sign-off's crossings check passes (20 of 20, with the flop now named
   ``*flag_out.u_pad_flop``), and the scan shift simulation passes on all
   16 chains.
+
+Three attempts at the overflow budget
+-------------------------------------
+
+The flag's budget has had three different fixes, each built and timed:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Built through
+     - overflow setup, slow (ns)
+   * - pad at the west end of the south edge, flag flops on a branch of
+       their own from the west link mux, a ``sg13g2_buf_8`` at the pad
+       (13e4cc9)
+     - scan hold
+     - -0.69 (from -4.64)
+   * - EXTEST select and flag flop as kit cells in the RTL
+       (``sg13g2_mux2_2``, ``sg13g2_dfrbpq_1``), smaller buffers on the
+       west mux's output
+     - clock tree
+     - -0.35
+   * - every further cell change in a timed session: larger west mux,
+       flop out of scan, branch straight from the hit_clk pad
+     - not built (timed on the database)
+     - -0.008 with all of them together
+
+The routed design of release 1.0 misses by 0.13 ns at the slow corner.
+The cause is the pad itself: the 16 mA pad takes 3.40 to 3.57 ns of the
+5.20 ns at the 5 pF board load, and the kit has no faster output pad at
+that load. The short branch that the budget needs also puts the flag flop
+0.82 ns ahead of clk_link's mean arrival at the slow corner, against
+sign-off's port skew limit of 0.5 ns. Clocking it 0.32 ns later to meet
+that limit would take the overflow miss to about 0.45 ns, so the flop
+stays where the budget is best and both figures stay listed.
