@@ -358,8 +358,9 @@ this table, and the figures name their run.
        beside logic in tiles of logic, clear of signal Metal1, Via1 and
        pins by 0.3 um. On the release's route it adds 374,828 um2 (decap
        16.8% to 57.1% of the logic) and moves global Activ, GatPoly and
-       Metal1 by under one point, and sign-off DRC has not judged it yet
-       (run record "Decap in routed gaps"). Every channel row now starts with a decap
+       Metal1 by under one point. Sign-off DRC on that layout finds only
+       the route's 552 errors and LVS the same 70 shorts (run record
+       "Decap in routed gaps"). Every channel row now starts with a decap
        cell at both macro edges (e2728d6), which left 0 tiles under 4% at
        the global route stage of fp26 (13 in the release run); open.
      - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;

@@ -170,12 +170,23 @@ a pin or is narrower than a ``sg13g2_decap_4``. They are for the global
 route stage. Over all 278 tiles of logic the median decap share went from
 5.1% to 49.5%.
 
+Sign-off DRC and LVS
+--------------------
+
+The sign-off command ran its DRC and LVS groups on that GDS (routed decap,
+the current fill, in a build folder of its own, ``signoff run
+signoff/lichen_chip.toml --only drc,lvs -j 6``, 56 minutes)::
+
+    OPEN  lvs          28 of 29 items passed, 939 s
+    OPEN  drc          3 of 9 items passed, 2434 s
+
+DRC found exactly the release route's 552 errors (M2.a 13, M2.b 419, M3.b
+55, M4.b 40, M5.b 19, TM1.b 6) and nothing else, so neither the new decap
+nor the density limits add an error. LVS found the same 70 shorts as the
+release, all from the unclean route.
+
 Not checked
 -----------
 
-Sign-off DRC was not run on the new layout, so the density maximums
-(global Activ 55%, Metal1 60%, and Activ 65% in any 800 um window) and the
-spacing of the new cells are judged only by the figures above. A decap
-cell carries about as much Activ and GatPoly as the filler cell that it
-replaces, and the global coverage rose by under one point. The fixed ECO
-stage was run only up to its legalization, not through its route.
+The fixed ECO stage was run only up to its legalization, not through its
+route. No full run has built the routed decap yet.
