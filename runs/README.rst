@@ -97,8 +97,10 @@ lines that matter.
    * - `Decap in routed gaps <routed_decap.rst>`_
      - final stage on the release's route and on f05a4a9's ECO output
      - 33,296 cells (374,828 um2) in gaps of up to 20 um beside logic, none
-       outside tiles of logic. The hang came from the ECO setting the status
-       of destroyed decap, which corrupts odb's instance table.
+       outside tiles of logic; sign-off DRC on that layout finds only the
+       route's 552 errors, LVS the same 70 shorts. The hang came from the
+       ECO setting the status of destroyed decap, which corrupts odb's
+       instance table.
    * - `Routed repair <routed_eco.rst>`_
      - routed repair on the second full run's route
      - only new and resized cells moved (2,386, 3,979 decap cells freed);
@@ -131,6 +133,13 @@ lines that matter.
        (fp25) 2,339 after seven rounds and 678 after twelve; with the
        resized clock tree (fp26) 51.66 % utilization at global route and
        2,113 router violations after seven rounds
+   * - `Full run of a4244c1: sixteen rounds of the router <full_run_a4244c1.rst>`_
+     - floorplan to detailed route (not ended)
+     - 2,107 router violations after seven rounds (release 3,669), 599
+       after fifteen, each round past twelve 27 to 54 minutes; clk_core
+       -0.93 ns after the global route stage; no routed repair or
+       sign-off result; the reset crossing's new bound (fp27) ends the
+       clock tree stage's RSZ-3009 stop
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at
@@ -538,3 +547,28 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
        21,969 / 6,990 / 4,001 / 2,861 / 2,113), router still running at
        the time of this record
      - 864,636 (utilization 51.66 %)
+   * - a4244c1 (``make signoff`` in a clean clone, 8 threads, the ECO
+       stage's fix of 7071340 applied before that stage)
+     - global route stage, detailed route (not ended)
+     - -0.93 clk_core after the third route
+     - -566 before repair; -81 after (every group)
+     - -3.69 (seg outputs, two corners loaded)
+     - 0 edges each route
+     - 599 router violations after fifteen rounds (42,613 / 22,290 /
+       21,051 / 6,169 / 3,497 / 2,640 / 2,107 / 1,771 / 1,445 / 1,364 /
+       924 / 791 / 750 / 745 / 599); round sixteen not ended at the time
+       of this record
+     - not read
+   * - fp27, a4244c1's spares database with f34e1d3 (rst_n's crossing
+       bound), 3 threads to scan hold, 4 for the global route, router at 6
+     - clock tree, global route stage, detailed route (not ended)
+     - -1.70 clk_core after the third route
+     - -492 before repair; -203 after (every group)
+     - -3.71 (seg outputs, two corners loaded); core reset synchronizer
+       removal +0.15 at the clock tree stage, recovery +1.26 after the
+       global route
+     - 0 edges each route
+     - 697 router violations after fifteen rounds (42,854 / 22,786 /
+       21,093 / 6,879 / 3,593 / 2,500 / 2,255 / 1,886 / 1,782 / 1,531 /
+       1,054 / 1,002 / 927 / 906 / 697)
+     - not read

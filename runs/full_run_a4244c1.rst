@@ -1,0 +1,149 @@
+Full run of a4244c1: sixteen rounds of the router
+=================================================
+
+The fixes judged after release 1.0 (the extraction spread below channel
+3, the reset buffer trees, decap at the macro edges of the channel rows,
+the resized clock tree, the EXTEST net's repair and the new fill) had been
+through a detailed route only in trials. ``make signoff FLOW_THREADS=8
+SIGNOFF_JOBS=8 SIGNOFF_ARGS=--record`` ran on a clean clone of a4244c1,
+which also raises the router's bound from seven rounds to sixteen
+(``ROUTE_ITERS`` 15), because fp25's count still fell by 10 to 35% a round
+after round seven.
+
+While the route was running, the ECO stage's fault in odb's instance table
+was found (run record "Decap in routed gaps"). Left in, a kept ECO would
+have hung the final stage's filler placement, as in the full run of
+f05a4a9, so the fix to ``flow/eco.tcl`` from 7071340 was applied to the
+clone before the ECO stage started. The run is therefore a4244c1 with
+that one file changed.
+
+Stages up to the route
+----------------------
+
+Synthesis to scan hold took 11 minutes and the global route stage 24.
+Placement, the clock trees and the global route gave the same figures as
+the trials on the same flow:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0 (e4fa399)
+     - a4244c1
+   * - clk_core tree
+     - 8 levels
+     - 8 levels, 1,242 buffers, 184 clock gates, 9 SRAM pin branches
+   * - Hold buffers (clock tree stage, scan hold)
+     - 0, 1,452
+     - 0, 853
+   * - Global route, edges over capacity
+     - 0 in each route
+     - 0 in each route
+   * - clk_core setup after the third route (ns)
+     - -2.26
+     - -0.93
+   * - Decap at the global route stage
+     - 13 tiles under 4%
+     - lowest tile 5.00%, 154,600 um2
+
+The worst setup slack of every stage (-4.36 ns) is tdo (design review R6).
+
+In both runs the clock tree stage's hold repair stopped at once with
+RSZ-3009 on the rst_n fanout buffer ahead of the core reset synchronizer,
+so the scan hold stage did all of the hold repair. This is why fp25 and
+fp26, where the clock tree stage's repair ran through (1,496 and 990
+buffers there), showed only 126 and 121 at scan hold. With the bound of
+design review D6 (f34e1d3) the stage runs through on this database too
+(fp27: 764 and 190).
+
+Detailed route
+--------------
+
+The router's sixteen rounds, with the minutes that each took (8 threads):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+   * - Violations
+     - 42,613
+     - 22,290
+     - 21,051
+     - 6,169
+     - 3,497
+     - 2,640
+     - 2,107
+     - 1,771
+   * - Minutes
+     - 7.7
+     - 7.0
+     - 5.7
+     - 10.2
+     - 8.8
+     - 7.9
+     - 6.1
+     - 4.7
+
+.. list-table::
+   :header-rows: 1
+
+   * - Round
+     - 9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+     - 15
+     - 16
+   * - Violations
+     - 1,445
+     - 1,364
+     - 924
+     - 791
+     - 750
+     - 745
+     - 599
+     - 568 at 90%
+   * - Minutes
+     - 16.1
+     - 10.6
+     - 13.4
+     - 10.2
+     - 54
+     - 27
+     - 32
+     - not ended
+
+After seven rounds the route had 2,107 violations against the release's
+3,669. From round 13 on, each round spent most of its time in a few
+workers on one core while the others waited, and the count fell by under
+20% a round. The same flow with the bound of design review D6 (fp27, the
+same placement database, router at 6 threads) gave 42,854 / 22,786 /
+21,093 / 6,879 / 3,593 / 2,500 / 2,255 / 1,886 / 1,782 / 1,531 / 1,054 /
+1,002 / 927 / 906 / 697 in fifteen rounds, with the same tail.
+
+The sixteenth round started at 20:42 and reached 90% with 568 violations
+at 20:54. At the time of this record it had not ended, so the routed
+repair, the final stage, the GDS and the sign-off command had not run.
+This run has no sign-off result, and its violation report, layout picture
+and routed timing are not recorded here.
+
+What failed or went unchecked
+-----------------------------
+
+* The route is not clean after sixteen rounds, and the rounds past twelve
+  cost far more time than they removed: the route stage took over four hours,
+  where the release's whole run took 3 h 35 min.
+* The run is not a pure build of a4244c1: ``flow/eco.tcl`` carries the
+  fix of 7071340, applied to the clone before its ECO stage.
+* The router writes its violation report only at the end, so the places
+  where the late rounds stall are not known from the rounds themselves.
