@@ -134,9 +134,10 @@ lines that matter.
        resized clock tree (fp26) 51.66 % utilization at global route and
        2,113 router violations after seven rounds
    * - `Full run of a4244c1: sixteen rounds of the router <full_run_a4244c1.rst>`_
-     - floorplan to detailed route (not ended)
-     - 2,107 router violations after seven rounds (release 3,669), 599
-       after fifteen, each round past twelve 27 to 54 minutes; clk_core
+     - floorplan to detailed route (routed repair not ended)
+     - 2,107 router violations after seven rounds (release 3,669), 566
+       after sixteen (476 in and below channel 3), each round past twelve
+       25 to 54 minutes; clk_core
        -0.93 ns after the global route stage; no routed repair or
        sign-off result; the reset crossing's new bound (fp27) ends the
        clock tree stage's RSZ-3009 stop
@@ -549,15 +550,14 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 864,636 (utilization 51.66 %)
    * - a4244c1 (``make signoff`` in a clean clone, 8 threads, the ECO
        stage's fix of 7071340 applied before that stage)
-     - global route stage, detailed route (not ended)
+     - global route stage, detailed route
      - -0.93 clk_core after the third route
      - -566 before repair; -81 after (every group)
      - -3.69 (seg outputs, two corners loaded)
      - 0 edges each route
-     - 599 router violations after fifteen rounds (42,613 / 22,290 /
+     - 566 router violations after sixteen rounds (42,613 / 22,290 /
        21,051 / 6,169 / 3,497 / 2,640 / 2,107 / 1,771 / 1,445 / 1,364 /
-       924 / 791 / 750 / 745 / 599); round sixteen not ended at the time
-       of this record
+       924 / 791 / 750 / 745 / 599 / 566), 159 antenna nets
      - not read
    * - fp27, a4244c1's spares database with f34e1d3 (rst_n's crossing
        bound), 3 threads to scan hold, 4 for the global route, router at 6
@@ -570,5 +570,5 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 0 edges each route
      - 697 router violations after fifteen rounds (42,854 / 22,786 /
        21,093 / 6,879 / 3,593 / 2,500 / 2,255 / 1,886 / 1,782 / 1,531 /
-       1,054 / 1,002 / 927 / 906 / 697)
+       1,054 / 1,002 / 927 / 906 / 697); stopped in round sixteen
      - not read

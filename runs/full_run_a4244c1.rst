@@ -112,7 +112,7 @@ The router's sixteen rounds, with the minutes that each took (8 threads):
      - 750
      - 745
      - 599
-     - 568 at 90%
+     - 566
    * - Minutes
      - 16.1
      - 10.6
@@ -121,7 +121,7 @@ The router's sixteen rounds, with the minutes that each took (8 threads):
      - 54
      - 27
      - 32
-     - not ended
+     - 25
 
 After seven rounds the route had 2,107 violations against the release's
 3,669. From round 13 on, each round spent most of its time in a few
@@ -131,19 +131,33 @@ same placement database, router at 6 threads) gave 42,854 / 22,786 /
 21,093 / 6,879 / 3,593 / 2,500 / 2,255 / 1,886 / 1,782 / 1,531 / 1,054 /
 1,002 / 927 / 906 / 697 in fifteen rounds, with the same tail.
 
-The sixteenth round started at 20:42 and reached 90% with 568 violations
-at 20:54. At the time of this record it had not ended, so the routed
-repair, the final stage, the GDS and the sign-off command had not run.
-This run has no sign-off result, and its violation report, layout picture
-and routed timing are not recorded here.
+The route stage ended at 21:14, after 4 h 6 min, with 566 violations and
+159 nets over the antenna ratio (so no diodes). 476 of the 566 lie in
+channel 3 (257) and at its foot (219), 68 at the foot of channel 1 and 17
+in channel 1; 224 are Metal2 shorts, 113 Metal3 shorts, 89 Metal2 spacing
+and 67 Metal5 shorts. Channel 3 is still the hot spot, as in the release
+(2,243 of 3,669 in the channel and 742 at its foot).
+
+.. image:: routed_a4244c1.png
+   :width: 500
+
+The routed database of a4244c1 with the router's 566 violations marked,
+nearly all of them in the lower half of channel 3 (the rightmost channel)
+and at its foot.
+
+The routed repair had started at the time of this record. Its result, the
+final stage, the GDS and the sign-off command did not end before the
+stop, so this run has no sign-off result.
 
 What failed or went unchecked
 -----------------------------
 
 * The route is not clean after sixteen rounds, and the rounds past twelve
-  cost far more time than they removed: the route stage took over four hours,
-  where the release's whole run took 3 h 35 min.
+  cost far more time than they removed (791 to 566 in 2 h 18 min): the
+  route stage took 4 h 6 min, where the release's whole run took 3 h 35
+  min. The bound is back to twelve rounds (``ROUTE_ITERS`` 11) and the
+  router writes a violation report after every round.
 * The run is not a pure build of a4244c1: ``flow/eco.tcl`` carries the
   fix of 7071340, applied to the clone before its ECO stage.
-* The router writes its violation report only at the end, so the places
-  where the late rounds stall are not known from the rounds themselves.
+* The router wrote its violation report only at the end, so which places
+  stalled the late rounds is known only from the final report.
