@@ -10,11 +10,11 @@ export FLOW_BUILD := build/flow
 # theirs. The builds of the second floorplan ran at this one.
 export FLOW_THREADS ?= 8
 # Rounds of the detailed router: the first route, and each route after an
-# antenna repair or the routed repair (flow/route.tcl). Sixteen rounds for
-# the first route: on the release's floorplan with the later placement
-# fixes the count still fell by 10-35% a round after round 7 (2,339 after
-# seven rounds, 678 after twelve, runs/release_run.rst).
-export ROUTE_ITERS ?= 15
+# antenna repair or the routed repair (flow/route.tcl). Twelve rounds for
+# the first route: after round 12 each round took 27 to 54 minutes on one
+# or two cores and removed under 20% (791 to 599 in three rounds, full run
+# of a4244c1), so sixteen rounds put the whole run past six hours.
+export ROUTE_ITERS ?= 11
 export ROUTE_REPAIR_ITERS ?= 3
 export CLOCK_PERIOD_NS := 7.2727
 

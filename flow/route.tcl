@@ -29,10 +29,13 @@ proc router_violations {report} {
 set drc_report [file join $build_dir 5_2_route_drc.rpt]
 file delete -force $drc_report
 
+# A violation report after every round from the second on
+# (5_2_route_drc.rpt-N.rpt), since the last rounds stall in a few places
+# that the final report alone shows only hours later.
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
 detailed_route \
     -droute_end_iter $route_iters -verbose 1 \
-    -output_drc $drc_report
+    -output_drc $drc_report -drc_report_iter_step 1
 
 # Antennas
 # Diodes go in only on a clean route. On a route that still had 3,556

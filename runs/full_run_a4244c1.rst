@@ -145,9 +145,21 @@ The routed database of a4244c1 with the router's 566 violations marked,
 nearly all of them in the lower half of channel 3 (the rightmost channel)
 and at its foot.
 
-The routed repair had started at the time of this record. Its result, the
-final stage, the GDS and the sign-off command did not end before the
-stop, so this run has no sign-off result.
+The routed repair found, on the extracted route::
+
+    eco: before repair, setup WNS -4.288 ns TNS -185.9 ns (slow), hold WNS -3.622 ns TNS -60.7 ns (fast), 169 slew, 93 load and 9 fanout misses
+    eco: after repair, changed nets estimated, setup WNS -4.288 ns TNS -55.2 ns (slow), hold WNS -3.622 ns TNS -60.1 ns (fast), 28 slew, 66 load and 0 fanout misses
+    eco: 547 decap cells removed, 4911.6 um2
+    eco: 1169 cells changed in master, place or pins, 2668 nets to route again
+    eco: router violations 566 before, 1400 after, 193 nets over the antenna ratio
+    eco: dropped, the ECO route left more violations than it found; the routed database is kept as it is
+
+Its four rounds went 21,557 / 4,856 / 4,469 / 1,400, so the route of the
+2,668 touched nets was still converging when the bound stopped it, and the
+ECO was dropped as in the release (3,669 to 3,944). The worst setup figure
+is tdo's and the worst hold figure is the seg outputs' with two corners
+loaded (not real, see the README's open list); the setup TNS of the route before repair, -186 ns, is half the
+release's -368 ns.
 
 What failed or went unchecked
 -----------------------------
