@@ -134,13 +134,14 @@ lines that matter.
        resized clock tree (fp26) 51.66 % utilization at global route and
        2,113 router violations after seven rounds
    * - `Full run of a4244c1: sixteen rounds of the router <full_run_a4244c1.rst>`_
-     - floorplan to detailed route (routed repair not ended)
+     - floorplan to sign-off
      - 2,107 router violations after seven rounds (release 3,669), 566
        after sixteen (476 in and below channel 3), each round past twelve
        25 to 54 minutes; clk_core
-       -0.93 ns after the global route stage; no routed repair or
-       sign-off result; the reset crossing's new bound (fp27) ends the
-       clock tree stage's RSZ-3009 stop
+       -0.93 ns after the global route stage; routed repair dropped
+       (1,400); SIGNOFF FAIL (hold at 1 to 5 scan inputs), 81 DRC, 33 LVS
+       shorts, 159 antenna nets; the reset crossing's new bound (fp27)
+       ends the clock tree stage's RSZ-3009 stop
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at
@@ -550,7 +551,7 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 864,636 (utilization 51.66 %)
    * - a4244c1 (``make signoff`` in a clean clone, 8 threads, the ECO
        stage's fix of 7071340 applied before that stage)
-     - global route stage, detailed route
+     - sign-off
      - -0.93 clk_core after the third route
      - -566 before repair; -81 after (every group)
      - -3.69 (seg outputs, two corners loaded)

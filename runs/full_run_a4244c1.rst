@@ -161,6 +161,63 @@ is tdo's and the worst hold figure is the seg outputs' with two corners
 loaded (not real, see the README's open list); the setup TNS of the route before repair, -186 ns, is half the
 release's -368 ns.
 
+Sign-off
+--------
+
+The final stage (filler only, since the routed decap came later), the GDS
+and the sign-off command ran on the routed database (``-j 8``, 21:27 to
+22:09)::
+
+    SIGNOFF FAIL lichen_chip (not signed off): 22 passed; failed: slack; open: routing, antenna, drc, lvs, clocks, electrical; not applicable: frozen, rebuilt, levels, faults, record
+
+runs/signoff_a4244c1.rst has every check (generated in the run's clone).
+The make views step and the project's own checks had not ended at the
+time of this record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - a4244c1
+     - Release 1.0
+   * - routing
+     - open: 157 shorts, 533 rule markers (Metal2 203 short and 86
+       spacing, Metal3 110 and 3, Metal4 45 and 20, Metal5 64 and 2)
+     - open: 3,465 and 1,234 shorts
+   * - lvs
+     - open: 33 shorts
+     - open: 70 shorts
+   * - antenna
+     - open: 159 nets
+     - open: 183 nets
+   * - electrical
+     - open: 337 slew and 99 load pins at the slow corner
+     - open: 350 and 98
+   * - clocks
+     - open: clk_link port skew 0.84 ns at the overflow flag flop (D5),
+       clk_core 0.57 ns at the core reset synchronizer
+     - open: clk_link 0.82 ns; clk_core passed (0.40 ns)
+   * - slack
+     - fail: hold misses at 1 to 5 scan inputs (SCD) per mode and corner,
+       up to 0.14 ns, which no pending row listed; setup, recovery,
+       removal and tdo open
+     - open (hold met everywhere)
+   * - drc
+     - open: 81 (M2.a 3, M2.b 63, M3.b 3, M4.b 10, M5.b 1 from the
+       route, and one TopMetal2 wide-line spacing, TM2.bR, at (1759,
+       1759) um, not traced); no density or fill error
+     - open: 591
+   * - all others
+     - pass
+     - pass
+
+Hold at the scan inputs is new: the scan hold stage repaired it on
+placement estimates, and the routed repair that would have repaired it on
+the extracted route was dropped. It now has a pending row. The core
+reset synchronizer stands 0.57 ns ahead of clk_core's mean arrival at the
+slow corner (limit 0.5 ns, 0.40 ns in the release); this is not traced
+yet.
+
 What failed or went unchecked
 -----------------------------
 
