@@ -520,13 +520,15 @@ foreach index [lsort -integer [array names channel_items]] {
     lappend branch_entries [list [lindex $entry 2] $channel_macro($index)]
 }
 
-# The core reset synchronizer is clocked about 0.35 ns ahead of the mean of
-# the registers, so that with the balance's margin of 0.1 ns it stays within
-# sign-off's port skew limit of 0.5 ns. rst_n's removal there counts from
-# the clk_core pin, and the crossing's bound of one period leaves room for
-# only about 2 ns of delay cells ahead of it. Its buffer enters the plain
-# tree two levels early, about 0.4 ns.
-set sync_lead 0.35
+# The core reset synchronizer is clocked about 0.1 ns ahead of the mean of
+# the registers. Sign-off's port skew limit is 0.5 ns: at a lead of 0.35 ns
+# (0.41 ns at this stage) the full run of a4244c1 signed off 0.57 ns on the
+# routed tree, 0.15 ns more than this stage's estimate. rst_n's removal
+# there counts from the clk_core pin; with the crossing's bound of the
+# other domain's budget plus one period (design review D6) the delay cells
+# ahead of it keep over 1.2 ns of that bound at this lead. Its buffer enters
+# the plain tree two levels early.
+set sync_lead 0.1
 if {[llength $sync_items] > 0} {
     set top [drive_clusters $sync_items 8 [expr {1 << 30}] 1e9 clksync]
     dict lappend entries 3 [lindex $top 0]
