@@ -247,6 +247,37 @@ foreach inst [concat [insts_of $hitmap_macro] [insts_of $segment_macro]] {
     }
 }
 
+# Signals keep 5 um from wide TopMetal2
+# The kit's TM2.bR asks 5 um between TopMetal2 lines that run side by side
+# for over 50 um where one of them is wider than 2.5 um, and the router's
+# rules know only TM2.b's 2 um. The full run of a4244c1 left a 57 um signal
+# wire 3.2 um from the ring's stripe along the notch (sign-off DRC, TM2.bR).
+# Every supply shape on TopMetal2 wider than 2.5 um (ring, stripes, straps,
+# stubs) is blocked for routing 3 um beyond its edges, so that the router's
+# own 2 um spacing to the blockage makes the 5 um.
+set top_metal2_layer [[ord::get_db_tech] findLayer TopMetal2]
+set wide_limit [expr {round(2.5 * $dbu)}]
+set keep_off [expr {round(3.0 * $dbu)}]
+set wide_shapes 0
+foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
+    foreach swire [$net getSWires] {
+        foreach box [$swire getWires] {
+            if {[$box isVia] || [$box getTechLayer] ne $top_metal2_layer
+                || min([$box getDX], [$box getDY]) <= $wide_limit} {
+                continue
+            }
+            odb::dbObstruction_create $block $top_metal2_layer \
+                [expr {[$box xMin] - $keep_off}] [expr {[$box yMin] - $keep_off}] \
+                [expr {[$box xMax] + $keep_off}] [expr {[$box yMax] + $keep_off}]
+            incr wide_shapes
+        }
+    }
+}
+puts "pdn: $wide_shapes wide TopMetal2 supply shapes kept 3 um clear of signal routing"
+if {$wide_shapes == 0} {
+    error "no wide TopMetal2 supply shape found"
+}
+
 # Every supply pin on its net, and both nets whole
 global_connect
 foreach net [list $power_net $ground_net] {
