@@ -180,8 +180,23 @@ foreach {bank_even bank_odd} $band_banks {
     lappend ::zone_edges [list [[$bank_even getBBox] xMax] [[$bank_odd getBBox] xMin]]
 }
 set ::mouth_y [expr {$::band_y0 - round(30.0 * $dbu)}]
+# The strip east of the two-port macro, behind its back, is a zone of its
+# own too: a leaf net of the macro's pin branch joined two MBIST compare
+# registers there with seven registers at the macro's pin edge, 212 um
+# apart across the macro, and its route around the macro's end gave those
+# two clock pins 190 ps of slew at the typical corner in the full run of
+# db4f87b (limit 150 ps). A cluster buffer there counts at the next level
+# as standing 30 um below the macro.
+set segment_box [[lindex [insts_of $segment_macro] 0] getBBox]
+set ::behind_x0 [$segment_box xMax]
+set ::behind_y0 [$segment_box yMin]
+set ::behind_y1 [$segment_box yMax]
+set ::below_segment_y [expr {$::behind_y0 - round(30.0 * $dbu)}]
 proc point_zone {x y} {
     if {$y <= $::band_y0} {
+        if {$x > $::behind_x0 && $y >= $::behind_y0 && $y <= $::behind_y1} {
+            return "behind"
+        }
         return ""
     }
     set zone 0
@@ -328,7 +343,9 @@ proc drive_clusters {items size span load prefix} {
         $inst setPlacementStatus PLACED
         lappend ::tree_cells $inst
         set zone [point_zone {*}[lrange [lindex $cluster 0] 0 1]]
-        if {$zone ne "" && [dict get $zone_clusters $zone] == 1} {
+        if {$zone eq "behind" && [dict get $zone_clusters $zone] == 1} {
+            lappend next [list $x $::below_segment_y [$inst findITerm A]]
+        } elseif {$zone ne "" && $zone ne "behind" && [dict get $zone_clusters $zone] == 1} {
             lappend next [list $x $::mouth_y [$inst findITerm A]]
         } else {
             lappend next [list $x $y [$inst findITerm A]]
