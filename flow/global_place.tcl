@@ -619,14 +619,46 @@ foreach channel $channel_cells {
         set channel_member($inst) 1
     }
 }
+# A gate at a channel's mouth, in the 60 um below the band that the
+# channel's box takes in and up to 30 um to either side of it, is lowered
+# too: in the full run of db4f87b, 88 of layer 3's extraction gates stood
+# in the 47 by 70 um at channel 3's mouth beside bank 7's corner, where
+# every wire out of the channel passes, and 631 of the router's 1,572
+# violations after eight rounds lay at that mouth (scripts/route_regions.py).
+set mouth_margin [expr {round(30.0 * $dbu)}]
+proc mouth_zone {inst} {
+    global channel_cells mouth_margin band_y0
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    if {$y >= $band_y0} {
+        return ""
+    }
+    foreach zone {0 1 2 3} {
+        lassign [lindex $channel_cells $zone] x0 y0 x1 y1
+        if {$y >= $y0 && $x >= $x0 - $mouth_margin && $x <= $x1 + $mouth_margin} {
+            return $zone
+        }
+    }
+    return ""
+}
 array unset lowering
+set at_mouths 0
 foreach inst [array names in_extraction] {
-    set zone [band_zone $inst]
-    if {$zone ni {0 1 2 3} || [info exists channel_member($inst)]} {
+    if {[info exists channel_member($inst)]} {
         continue
+    }
+    set zone [band_zone $inst]
+    if {$zone ni {0 1 2 3}} {
+        set zone [mouth_zone $inst]
+        if {$zone eq ""} {
+            continue
+        }
+        incr at_mouths
     }
     lappend lowering($zone) $inst
 }
+puts "place: $at_mouths extraction gates at the channels' mouths"
 set core_box [$block getCoreArea]
 set lowered 0
 foreach zone [lsort [array names lowering]] {
