@@ -277,8 +277,15 @@ the design was built, after both reviews.
        a4244c1's placement (fp27) the core synchronizer gets 20 delay
        cells, removal +0.15 ns, and its worst max slack is +1.50 ns, and
        the clock tree stage's hold repair no longer stops (RSZ-3009);
-       after the global route stage recovery there keeps +1.26 ns. Open
-       until a full run's sign-off carries it.
+       after the global route stage recovery there keeps +1.26 ns. The
+       sign-off of the full run of db4f87b, which carries that bound,
+       meets recovery and removal in every mode and corner (worst removal
+       +0.07 ns at the west link synchronizer at the fast corner, worst
+       recovery +1.00 ns at the TAP's synchronizer at the slow corner)
+       and every crossing's bound, so their pending rows are removed.
+       Closed. Its clk_core port skew at the core synchronizer (0.53 ns
+       at the slow corner, limit 0.5) comes from the clock tree stage's
+       lead of 0.35 ns, now 0.1 ns (0ef9af7, signoff/pending).
    * - D7
      - The channel of layers 2 and 3 is 147 um high and takes the pins of
        rows C and D on both its edges, with a diode beside each SRAM input.
@@ -308,7 +315,14 @@ the design was built, after both reviews.
        foot (4,108) and ended at 5,785; reverted. The release run of
        e4fa399 left 3,669 (2,985 in and below channel 3). With layer 3's
        extraction held on a grid below the foot (34aa093) fp25 had
-       2,339 after the same seven rounds and 678 after twelve. Open.
+       2,339 after the same seven rounds and 678 after twelve. The full
+       run of db4f87b left 688 after twelve rounds, 371 of them at
+       channel 3's mouth beside bank 7's corner, where 88 of layer 3's
+       extraction gates still stood below the foot, and 175 in channel 3
+       (run record "Where the route stalls: the channels' mouths"). With
+       the gates at the mouths spread too (59916c2) fp32 had 1,618 after
+       six rounds against 2,035, 80 of them at channel 3's mouth against
+       675. Open.
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 
@@ -362,7 +376,12 @@ this table, and the figures name their run.
        the route's 552 errors and LVS the same 70 shorts (run record
        "Decap in routed gaps"). Every channel row now starts with a decap
        cell at both macro edges (e2728d6), which left 0 tiles under 4% at
-       the global route stage of fp26 (13 in the release run); open.
+       the global route stage of fp26 (13 in the release run). The full
+       run of db4f87b builds all of it: the routed decap step adds
+       406,963 um2 (decap 17.6% to 65.2% of the logic), the decap check
+       passes (lowest tile 5.47%), and sign-off DRC finds no density or
+       fill error, only the unclean route's 85 spacing and width errors.
+       Closed for density and decap; the route stays open (D7).
      - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;
        scripts/check_utilization.py; run records "Decap by tile" and "Decap
        in routed gaps"
@@ -402,8 +421,10 @@ this table, and the figures name their run.
        by class. The release run of e4fa399 ends above the 52% (see the
        README's target table); the clock tree with buffers sized to their
        loads (625995f) took the clock tree cells from 92,052 to 34,354 um2
-       and fp26 reads 51.66% after the global route stage; open until a
-       full run confirms it.
+       and fp26 reads 51.66% after the global route stage. The full run
+       of db4f87b ends at 51.38% (855,589 um2 of cells, 841,711 um2 of
+       macros, scripts/check_utilization.py on its final database), inside
+       the 52%, and sign-off's goals pass. Closed.
      - scripts/check_utilization.py; sign-off's goal on die_area_um2; run
        record "Standard-cell area by stage"
    * - F5

@@ -249,8 +249,9 @@ foreach inst [concat [insts_of $hitmap_macro] [insts_of $segment_macro]] {
 
 # Signals keep 5 um from wide TopMetal2
 # The kit's TM2.bR asks 5 um between TopMetal2 lines that run side by side
-# for over 50 um where one of them is wider than 2.5 um, and the router's
-# rules know only TM2.b's 2 um. The full run of a4244c1 left a 57 um signal
+# for over 50 um where one of them is wide (its text says wider than 2.5 um,
+# its deck measures the parts wider than 5 um), and the router's rules know
+# only TM2.b's 2 um. The full run of a4244c1 left a 57 um signal
 # wire 3.2 um from the ring's stripe along the notch (sign-off DRC, TM2.bR).
 # Every supply shape on TopMetal2 wider than 2.5 um (ring, stripes, straps,
 # stubs) is blocked for routing 3 um beyond its edges, so that the router's

@@ -142,6 +142,23 @@ lines that matter.
        (1,400); SIGNOFF FAIL (hold at 1 to 5 scan inputs), 81 DRC, 33 LVS
        shorts, 159 antenna nets; the reset crossing's new bound (fp27)
        ends the clock tree stage's RSZ-3009 stop
+   * - `Full run of db4f87b: the reset bound through sign-off <full_run_db4f87b.rst>`_
+     - floorplan to sign-off, views and own checks
+     - 688 router violations after twelve rounds (1 h 42 min, 371 at
+       channel 3's mouth); routed repair dropped (1,678); SIGNOFF FAIL
+       (slack only for the stale recovery and removal rows, both met;
+       clock slew at two registers behind the two-port macro), 85 DRC
+       (no density), 28 LVS shorts, 188 antenna nets, setup -3.71 ns,
+       hold 0.004 ns at one scan input; utilization 51.38 % and decap pass
+       (runs/signoff_db4f87b.rst)
+   * - `Where the route stalls: the channels' mouths <channel_mouths.rst>`_
+     - router reports of db4f87b by round; trials fp28 to fp33
+     - channel 3's mouth keeps 371 of 688; lowering the extraction gates
+       there (fp32) gives 1,618 after six rounds against 2,035 (80 at that
+       mouth against 675); synchronizer lead 0.1 ns (fp28) and the zone
+       behind the two-port macro (fp33) kept; extraction under every
+       channel (fp29), packing gaps (fp30), narrow strap stacks (fp31),
+       hold-only routed repair and a 0.25 ns scan hold margin not kept
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at
@@ -572,4 +589,27 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 697 router violations after fifteen rounds (42,854 / 22,786 /
        21,093 / 6,879 / 3,593 / 2,500 / 2,255 / 1,886 / 1,782 / 1,531 /
        1,054 / 1,002 / 927 / 906 / 697); stopped in round sixteen
+     - not read
+   * - db4f87b (``make signoff`` in a clean clone, 8 threads)
+     - sign-off
+     - -1.94 clk_core after the third route; -3.71 at sign-off
+     - -157 after the global route stage (every group); -425 at
+       sign-off
+     - -3.69 (seg outputs, two corners loaded); at sign-off -0.004 at
+       one scan input, recovery and removal met
+     - 0 edges each route
+     - 688 router violations after twelve rounds (41,998 / 22,266 /
+       20,813 / 5,215 / 2,734 / 2,035 / 1,719 / 1,572 / 1,469 / 1,142 /
+       842 / 688), 188 antenna nets; sign-off DRC 85
+     - 855,589 (utilization 51.38 %)
+   * - fp32, db4f87b's floorplan with 59916c2 (extraction gates at the
+       mouths lowered), 4 threads to the global route, router at 6
+     - detailed route, six rounds
+     - -2.97 clk_core after the third route
+     - -115 after the global route stage (every group)
+     - -3.71 (seg outputs, two corners loaded)
+     - 0 edges each route
+     - 1,618 router violations after six rounds (report counts 15,829 /
+       15,453 / 4,960 / 2,208 / 1,618 after rounds 2 to 6, against
+       15,651 / 15,392 / 5,215 / 2,734 / 2,035 in db4f87b)
      - not read
