@@ -322,7 +322,7 @@ the design was built, after both reviews.
        (run record "Where the route stalls: the channels' mouths"). With
        the gates at the mouths spread too (59916c2) fp32 had 1,618 after
        six rounds against 2,035, 80 of them at channel 3's mouth against
-       675. Open.
+       675, and main's flow from the grid stage on (fp35) 1,326. Open.
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 

@@ -156,9 +156,11 @@ lines that matter.
      - channel 3's mouth keeps 371 of 688; lowering the extraction gates
        there (fp32) gives 1,618 after six rounds against 2,035 (80 at that
        mouth against 675); synchronizer lead 0.1 ns (fp28) and the zone
-       behind the two-port macro (fp33) kept; extraction under every
+       behind the two-port macro (fp33) kept; main's flow from the grid
+       stage (fp35) 1,326 after six rounds; extraction under every
        channel (fp29), packing gaps (fp30), narrow strap stacks (fp31),
-       hold-only routed repair and a 0.25 ns scan hold margin not kept
+       paired straps in the channels' middles (fp34), hold-only routed
+       repair and a 0.25 ns scan hold margin not kept
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at
@@ -612,4 +614,14 @@ corner loaded. WNS is that of ``clk_core`` unless the row says otherwise.
      - 1,618 router violations after six rounds (report counts 15,829 /
        15,453 / 4,960 / 2,208 / 1,618 after rounds 2 to 6, against
        15,651 / 15,392 / 5,215 / 2,734 / 2,035 in db4f87b)
+     - not read
+   * - fp35, db4f87b's floorplan with main's flow from the grid stage on
+       (59916c2 with 0c9fc04 and 1a46528), 8 threads
+     - detailed route, six rounds
+     - -1.55 clk_core after the third route
+     - -219 after the global route stage (every group)
+     - -3.71 (seg outputs, two corners loaded)
+     - 0 edges each route
+     - 1,326 router violations after six rounds (40,503 / 21,505 /
+       19,355 / 4,642 / 2,073 / 1,326), 65 at channel 3's mouth
      - not read

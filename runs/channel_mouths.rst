@@ -126,6 +126,21 @@ repeat across thread counts, README "What is open").
        macro (190 ps clock slew at sign-off) get leaf nets of 4 and 3
        loads within 10 um; 8 levels against 9, 576 hold buffers at the
        stage against 713, TNS -34 against -37 ns. Kept (0c9fc04).
+   * - fp34 (6 threads, floorplan of db4f87b, flow of 59916c2 with the
+       TopMetal1 straps in pairs)
+     - the core grid's TopMetal1 straps as VDD and VSS pairs 8 um apart
+       every 84.3 um (a quarter of the channel pitch), so that each
+       channel's two via stacks stand in its sparse middle column, 37.5
+       to 49.5 um from its west edge, not in the packed columns
+     - global route TNS -238 ns, clk_core -2.15 ns (fp35: -219, -1.55);
+       router after five rounds 3,560 against fp35's 2,073, channel 1
+       1,384 against 418; stopped there. Not kept.
+   * - fp35 (8 threads, floorplan of db4f87b, flow of 59916c2 with
+       0c9fc04 and 1a46528: main at this record)
+     - none: the flow of main from the grid stage on
+     - global route TNS -219 ns, clk_core -1.55 ns, wire length 5.635 m;
+       router after six rounds 1,326 against db4f87b's 2,035 and fp32's
+       1,618, 65 at channel 3's mouth, 524 in channel 3 (table below)
    * - eh (2 threads, a4244c1's routed database)
      - the routed repair mends only hold on a route that is not clean
      - 66 hold buffers, 179 decap removed, 341 nets to route again; the
@@ -166,4 +181,24 @@ fp31's three rounds (the narrow via stacks) for comparison::
     5_2_route_drc.rpt-1.rpt      15611      2031      2834      2618      2195       196       517       469      1122        61      3568
     5_2_route_drc.rpt-2.rpt      15352      2027      3489      2510      2477       109       478       368      1002        43      2849
     5_2_route_drc.rpt-3.rpt       6418       842      1199       873      1769         3       412       314       914        14        78
+
+fp35 (main's flow from the grid stage, six rounds at 8 threads; its
+router's own counts after each round 40,503 / 21,505 / 19,355 / 4,642 /
+2,073 / 1,326)::
+
+    report                       total      ch 0      ch 1      ch 2      ch 3       m 0       m 1       m 2       m 3 band, oth below, ot
+    5_2_route_drc.rpt-1.rpt      15578      2075      2817      2488      2520       141       477       333       379       138      4210
+    5_2_route_drc.rpt-2.rpt      14974      2155      2688      2215      3036        89       434       319       400        92      3546
+    5_2_route_drc.rpt-3.rpt       4642       643      1072       764      1440         0       329        95       138        51       110
+    5_2_route_drc.rpt-4.rpt       2073       102       418       253       838         0       259        95        65        36         7
+    5_2_route_drc.rpt-5.rpt       1326        22       199       157       524         0       259        53        65        42         5
+    final                         1326        22       199       157       524         0       259        53        65        42         5
+
+fp34 (the paired straps), stopped after five rounds::
+
+    report                       total      ch 0      ch 1      ch 2      ch 3       m 0       m 1       m 2       m 3 band, oth below, ot
+    5_2_route_drc.rpt-1.rpt      16144      2382      3972      2380      2033       128       629       402       335       153      3730
+    5_2_route_drc.rpt-2.rpt      16041      2143      3764      2856      2916        54       527       385       345        96      2955
+    5_2_route_drc.rpt-3.rpt       7522      1118      2104      1262      2114         0       319       165       121        87       232
+    5_2_route_drc.rpt-4.rpt       3560       348      1384       454       867         0       284        99        17        72        35
 
