@@ -14,7 +14,6 @@ set_dont_use $dont_use_cells
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
-set diode_master [$db findMaster sg13g2_antennanp]
 
 # Cells that a repair dropped where no row can take them nearby: outside
 # the core, in the notch or on a macro. They are named, so that a net that
@@ -78,44 +77,16 @@ proc legalize {} {
     }
 }
 
-# Diodes at the SRAM pins
-# The macros' abstracts carry no antenna figures, so the router cannot see
-# a long wire that ends on a macro input, nor a gate that a macro output
-# reaches over a long wire. Each such pin gets a diode beside it.
-proc add_diode {net x y name} {
-    global block diode_master
-    set diode [odb::dbInst_create $block $diode_master $name]
-    [$diode findITerm A] connect $net
-    $diode setLocation $x $y
-    $diode setPlacementStatus PLACED
-}
-
-set diode_count 0
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ni $sram_masters} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
-            continue
-        }
-        if {[$iterm isInputSignal]} {
-            set box [$iterm getBBox]
-            add_diode $net [$box xMin] [$box yMin] "macro_diode_$diode_count"
-            incr diode_count
-        } elseif {[$iterm isOutputSignal]} {
-            foreach load [$net getITerms] {
-                if {[$load isInputSignal] && [$load getInst] ne $inst} {
-                    set location [[$load getInst] getLocation]
-                    add_diode $net {*}$location "macro_diode_$diode_count"
-                    incr diode_count
-                }
-            }
-        }
-    }
-}
-puts "antenna: $diode_count diodes at SRAM pins and at the gates that SRAM outputs drive"
+# Antennas at the SRAM pins
+# The SRAM abstracts give every signal pin its antenna figures (gate area
+# on each input, diffusion area on each output), so the global router's
+# antenna repair below, the detailed router's check and sign-off see a
+# macro pin as they see any cell pin. No diode goes in ahead of the route:
+# the 4,173 that once stood beside every SRAM input and every gate that an
+# SRAM output drives took sites and pin access in the channels (up to 91
+# in one 8 um column of channel 3), while the antenna repair on the global
+# route found about as many violations with them as without (453 against
+# 467) and the repair's own diodes mend those (runs/macro_diodes.rst).
 detailed_placement
 global_connect
 

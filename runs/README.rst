@@ -161,6 +161,14 @@ lines that matter.
        channel (fp29), packing gaps (fp30), narrow strap stacks (fp31),
        paired straps in the channels' middles (fp34), hold-only routed
        repair and a 0.25 ns scan hold margin not kept
+   * - `Diodes at the SRAM pins <macro_diodes.rst>`_
+     - global route stage and twelve router rounds from fp35's scan hold
+       database (nd, 6 threads)
+     - the SRAM abstracts carry antenna figures on every signal pin, so
+       the 4,173 diodes placed ahead of the route are dropped: standard
+       cells 860,985 to 840,256 um2, global route TNS -218.7 to
+       -109.5 ns, router 1,326 to 1,234 after six rounds, 388 after
+       twelve (224 at channel 1's mouth)
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at

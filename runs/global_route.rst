@@ -1,8 +1,9 @@
 Global route
 ============
 
-The stage ``5_1_grt`` puts an antenna diode beside every SRAM input and
-beside every gate that an SRAM output drives, routes globally on Metal2 to
+The stage ``5_1_grt`` put an antenna diode beside every SRAM input and
+beside every gate that an SRAM output drives (no longer: record "Diodes at
+the SRAM pins"), routes globally on Metal2 to
 TopMetal2, repairs setup and hold on the routed wire estimates, repairs
 antennas and places the decap. Five runs, on two netlists, decided how it
 treats congestion.
