@@ -77,6 +77,49 @@ proc legalize {} {
     }
 }
 
+# Room between the channel cells
+# The channels' cells stood edge to edge in places: in fp35's channel 3 an
+# 8 um column held 158 cells with 439 signal pins over 207 um, and the
+# router's Metal2 shorts gathered there. For this stage's legalizations
+# every cell in a channel keeps one site free on each side, which moves
+# them into the channel's emptier columns (pd, from fp35's scan hold
+# database: 18,172 um of displacement, at most 33 um; router 1,900 after
+# five rounds against nd's 2,114, but 1,309 after six against 1,234; kept
+# as tested with the corridor stripes below, runs/route_corridor.rst).
+# The padding is lifted before the placement check and the decap.
+set channel_boxes {}
+set band_banks {}
+foreach inst [insts_of $hitmap_macro] {
+    set box [$inst getBBox]
+    lappend band_banks [list [$box xMin] [$box xMax] [$box yMin]]
+}
+foreach {bank_even bank_odd} [lsort -integer -index 0 $band_banks] {
+    lappend channel_boxes [list [lindex $bank_even 1] [lindex $bank_odd 0] [lindex $bank_even 2]]
+}
+set padded_cells {}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {![$master isCore] || [$master isFiller] || [string match "sg13g2_decap*" [$master getName]]} {
+        continue
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    foreach channel $channel_boxes {
+        lassign $channel x0 x1 y0
+        if {$x > $x0 && $x < $x1 && $y > $y0} {
+            set sta_inst [sta::find_instance [$inst getName]]
+            if {$sta_inst ne "NULL" && $sta_inst ne ""} {
+                lappend padded_cells $sta_inst
+            }
+            break
+        }
+    }
+}
+set_placement_padding -instances $padded_cells -left 1 -right 1
+detailed_placement
+puts "route: [llength $padded_cells] channel cells keep one site free on each side for this stage"
+
 # Antennas at the SRAM pins
 # The SRAM abstracts give every signal pin its antenna figures (gate area
 # on each input, diffusion area on each output), so the global router's
@@ -129,6 +172,33 @@ for {set x [expr {[$core xMin] + $stripe_step / 2}]} {$x + $stripe_width < [$cor
     lappend stripes [odb::dbObstruction_create $block $stripe_layer $x [$core yMin] [expr {$x + $stripe_width}] $stripe_y1]
 }
 puts "route: [llength $stripes] Metal2 stripes keep 6 of 10 tracks back below the band for the global routes"
+
+# The corridor below the band
+# Every wire from a channel to the search region turns east or west in the
+# 100 um below the band's foot, and the global route filled the horizontal
+# layers there: on nd's guides (runs/macro_diodes.rst) Metal5 carried 15
+# to 17 nets in each 7.2 um gcell of its 17 tracks from y 1,375 to 1,447
+# um along the whole band, and was almost empty below y 1,310 um. The
+# detailed router then left a cluster of 224 shorts on Metal2 to Metal5
+# below bank 3's corner that kept its count from round 4 to round 9.
+# Stripes that only this stage's global routes see keep 3 of every 10
+# Metal5 tracks and 2 of every 10 Metal3 tracks back in that corridor, so
+# that the turns spread further south. ms (pd with these stripes, 4
+# threads): 776 router violations after six rounds against nd's 1,234 and
+# pd's 1,309, 19 at the channels' mouths against 377 and 376
+# (runs/route_corridor.rst).
+set corridor_y0 [expr {round(($floorplan(band_y0) - 100.0) * $dbu)}]
+set corridor_y1 [expr {round($floorplan(band_y0) * $dbu)}]
+set corridor_pitch [expr {round(0.42 * $dbu)}]
+set corridor_stripes 0
+foreach {layer_name keep} {Metal5 3 Metal3 2} {
+    set corridor_layer [[ord::get_db_tech] findLayer $layer_name]
+    for {set y [expr {$corridor_y0 + 5 * $corridor_pitch}]} {$y + $keep * $corridor_pitch < $corridor_y1} {incr y [expr {10 * $corridor_pitch}]} {
+        lappend stripes [odb::dbObstruction_create $block $corridor_layer [$core xMin] $y [$core xMax] [expr {$y + $keep * $corridor_pitch}]]
+        incr corridor_stripes
+    }
+}
+puts "route: $corridor_stripes Metal5 and Metal3 stripes keep tracks back in the 100 um below the band"
 
 # A few edges stay one track over capacity after the router's 50 extra
 # rounds. They are left to the detailed router, and the stage stops if
@@ -236,6 +306,7 @@ for {set route_round 2} {1} {incr route_round} {
 
 # Antennas
 repair_antennas sg13g2_antennanp -iterations 5 -ratio_margin 10
+set_placement_padding -instances $padded_cells -left 0 -right 0
 check_placement -verbose
 check_antennas -report_file [file join $build_dir 5_1_grt_antennas.rpt]
 

@@ -1,0 +1,91 @@
+The corridor below the band
+===========================
+
+After the diodes at the SRAM pins went (run record "Diodes at the SRAM
+pins"), nd's route still left a cluster at channel 1's mouth and the
+middle columns of channel 3. Two causes were read on nd's databases and
+one change tried for each, each from fp35's scan hold database (the same
+netlist, placement and clock tree as nd), then both together.
+
+What the databases show
+-----------------------
+
+* Channel 1's mouth: 224 of nd's final 388 violations lie in about 25 by
+  40 um below bank 3's south-west corner (x 905 to 930 um, y 1,415 to
+  1,452 um), shorts on every layer from Metal2 to Metal5 (Metal5 88,
+  Metal3 68, Metal4 53, Metal2 43 after round 9), with 11 cells in that
+  box and no supply shape or blockage besides the Metal1 rails. The count
+  stayed at 277 from the fifth round to the tenth. A count of the global
+  route's guides per 7.2 um gcell on nd's global route database shows why: every wire from a channel to the search region
+  turns east or west just below the band's foot, and from y 1,375 to
+  1,447 um Metal5 carries 15 to 17 nets per gcell against its 17 tracks
+  (pitch 0.42 um) along the whole band from x 900 to 1,700 um, while
+  below y 1,310 um it carries 0 to 3. Metal3 carries 13 to 20 there. The
+  global route reports no edge over capacity because the layers above
+  Metal3 keep their full capacity, but the turns have no free track left.
+* Channel 3's middle columns: nd's channel 3 between the foot and 207 um
+  up had 145 cells with 439 signal pins in the 8 um column 56 to 64 um
+  from its west macro edge (86% of the column's area) and 3 cells in the
+  column 40 to 48 um; the gates are layer 3's clusterer window logic on
+  the banks' read data (``window``, ``bank_dout``, ``even_word``,
+  ``group_hits`` nets). The router's Metal2 shorts follow that column.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Trial
+     - Change (global route stage)
+     - Global route stage
+     - Router after rounds 4, 5 and 6
+   * - nd (6 threads)
+     - no diodes at the SRAM pins
+     - TNS -109.5 ns, clk_core -1.42 ns, 5.541 m
+     - 3,808 / 2,114 / 1,234
+   * - pd (2 threads to the route, then 4)
+     - nd, and every cell in a channel keeps one site free on each side
+       for the stage's legalizations (5,040 cells; 18,172 um of
+       displacement, at most 33 um), lifted before the placement check
+       and the decap
+     - TNS -59.0 ns, clk_core -1.73 ns, 5.569 m
+     - 3,865 / 1,900 / 1,309
+   * - ms (2 threads to the route, then 4)
+     - pd, and stripes that only the stage's global routes see keep 3 of
+       every 10 Metal5 tracks and 2 of every 10 Metal3 tracks back in the
+       100 um below the band (48 stripes)
+     - TNS -132.0 ns, clk_core -1.72 ns, 5.611 m, 0 edges over capacity
+     - 3,110 / 1,264 / 776
+
+pd alone is no better than nd after six rounds (1,309 against 1,234),
+though better after five; ms, with the corridor stripes as well, ends the
+six rounds at 776, with 19 at the channels' mouths against nd's 377 and
+pd's 376. Both changes are kept as tested together in ms (the stripes'
+share without the padding is not measured here). They cost setup on the
+global route's estimates: the worst clk_core path goes from -1.42 to
+-1.72 ns (ms: layer 3's clusterer window register to bank 7's
+write_data[28]), while TNS is -132 against -109.5 ns.
+
+``scripts/route_regions.py`` on pd's build folder::
+
+    report                       total      ch 0      ch 1      ch 2      ch 3       m 0       m 1       m 2       m 3 band, oth below, ot
+    5_2_route_drc.rpt-2.rpt      14537      2082      2607      1926      2599       128       593       382       389       103      3728
+    5_2_route_drc.rpt-3.rpt       3865       414       802       292      1445         0       379       138       102        81       212
+    5_2_route_drc.rpt-4.rpt       1900        87       380        95       819         0       243        97        36        56        87
+    5_2_route_drc.rpt-5.rpt       1309         5       308        27       459         0       240       113        23        48        86
+
+and on ms's::
+
+    report                       total      ch 0      ch 1      ch 2      ch 3       m 0       m 1       m 2       m 3 band, oth below, ot
+    5_2_route_drc.rpt-1.rpt      14769      1863      2660      2441      2134        86       279       251       281       137      4637
+    5_2_route_drc.rpt-2.rpt      14544      1910      2636      2762      2367        25       196       208       195       130      4115
+    5_2_route_drc.rpt-3.rpt       3110       655       677       431      1042         0        91        45         5        93        71
+    5_2_route_drc.rpt-4.rpt       1264        64       236       111       727         0        73         0         0        49         4
+    5_2_route_drc.rpt-5.rpt        776         0       184        79       441         0        19         0         0        49         4
+
+Channel 3 (441) and channel 1 (184) hold most of what ms leaves after six
+rounds. The global route stage of main, run again on fp35's scan hold
+database at 2 threads (mv), repeats ms's stripes (391 Metal2 and 48
+Metal5 and Metal3) and its first setup figure (TNS -540.835 ns before
+repair) exactly.
