@@ -284,8 +284,11 @@ the design was built, after both reviews.
        recovery +1.00 ns at the TAP's synchronizer at the slow corner)
        and every crossing's bound, so their pending rows are removed.
        Closed. Its clk_core port skew at the core synchronizer (0.53 ns
-       at the slow corner, limit 0.5) comes from the clock tree stage's
-       lead of 0.35 ns, now 0.1 ns (0ef9af7, signoff/pending).
+       at the slow corner, limit 0.5) came from the clock tree stage's
+       lead of 0.35 ns; with 0.1 ns (0ef9af7) the full run of 3ad5873
+       meets clk_core's port skew in every mode and corner, and recovery
+       and removal still hold (worst removal +0.018 ns at the west link
+       synchronizer at the fast corner).
    * - D7
      - The channel of layers 2 and 3 is 147 um high and takes the pins of
        rows C and D on both its edges, with a diode beside each SRAM input.
@@ -322,7 +325,16 @@ the design was built, after both reviews.
        (run record "Where the route stalls: the channels' mouths"). With
        the gates at the mouths spread too (59916c2) fp32 had 1,618 after
        six rounds against 2,035, 80 of them at channel 3's mouth against
-       675, and main's flow from the grid stage on (fp35) 1,326. Open.
+       675, and main's flow from the grid stage on (fp35) 1,326. The full
+       run of 3ad5873, which carries that change, left 194 after twelve
+       rounds, 164 of them in channel 3's middle columns and none at its
+       mouth. Since then the global route stage places no diodes ahead of
+       the route (the SRAM abstracts carry antenna figures; run record
+       "Diodes at the SRAM pins"), pads the channel cells and keeps
+       Metal5 and Metal3 tracks back in the 100 um below the band for its
+       global routes (run record "The corridor below the band"): from
+       fp35's scan hold database that flow (ms, 4 threads) had 776 after
+       six rounds against 1,234 without the last two. Open.
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 
@@ -407,9 +419,15 @@ this table, and the figures name their run.
        1.5 ns from the mean arrival of clk_link's registers, most of which
        sit on the west branch, so sign-off's port skew fails.
      - serious
-     - Open: seg_tx's output flops go under sign-off's [[timing.offset]]
-       cases, with the reason, once their own branch is built.
-     - sign-off clocks group on the final layout
+     - seg_tx's 17 output flops are listed in sign-off's
+       [[timing.offset]] cases with the reason (registers clocked apart
+       for pin timing), and sign-off notes them as not held to the mean.
+       In the full run of 3ad5873 clk_link's port skew fails only at the
+       overflow flag's registers (the pad flop, and its synchronizer's
+       second stage in the jtag mode; 0.84 ns at the slow corner), which
+       is design review D5's, not seg_tx's.
+       Closed for seg_tx.
+     - sign-off clocks group on the final layout (full run of 3ad5873)
    * - F4
      - 25% of growth behind the die left 9.4 points for the trees, repair
        and hold, where the first pass spent at least 28.

@@ -161,6 +161,14 @@ lines that matter.
        channel (fp29), packing gaps (fp30), narrow strap stacks (fp31),
        paired straps in the channels' middles (fp34), hold-only routed
        repair and a 0.25 ns scan hold margin not kept
+   * - `Full run of 3ad5873: the route at 194 <full_run_3ad5873.rst>`_
+     - floorplan to sign-off, views and own checks
+     - 194 router violations after twelve rounds (164 in channel 3's
+       middle columns, channel 3's mouth clean); routed repair dropped
+       (1,213); SIGNOFF FAIL (clocks only for the stale clock slew row;
+       clk_core port skew passes), 42 DRC, 20 LVS shorts, 165 antenna
+       nets, setup -2.18 ns, hold at scan inputs up to 0.43 ns; every own
+       check passes, utilization 51.46% (runs/signoff_3ad5873.rst)
    * - `Diodes at the SRAM pins <macro_diodes.rst>`_
      - global route stage and twelve router rounds from fp35's scan hold
        database (nd, 6 threads)
@@ -169,6 +177,13 @@ lines that matter.
        cells 860,985 to 840,256 um2, global route TNS -218.7 to
        -109.5 ns, router 1,326 to 1,234 after six rounds, 388 after
        twelve (224 at channel 1's mouth)
+   * - `The corridor below the band <route_corridor.rst>`_
+     - global route stage and six router rounds from fp35's scan hold
+       database (pd, ms; 4 threads)
+     - Metal5 full in the 100 um below the band's foot; padded channel
+       cells (pd) 1,309 after six rounds against nd's 1,234; with
+       stripes keeping Metal5 and Metal3 tracks back there for the
+       global routes (ms) 776, 19 at the mouths; both kept
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at
