@@ -333,8 +333,10 @@ the design was built, after both reviews.
        "Diodes at the SRAM pins"), pads the channel cells and keeps
        Metal5 and Metal3 tracks back in the 100 um below the band for its
        global routes (run record "The corridor below the band"): from
-       fp35's scan hold database that flow (ms, 4 threads) had 776 after
-       six rounds against 1,234 without the last two. Open.
+       fp35's scan hold database that flow had 776 after six rounds (ms, 4
+       threads) against 1,234 without the last two, and 82 after twelve
+       (ms12, 8 threads), 58 in channel 3's middle columns and 23 beside
+       the notch's south-west corner. Open.
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 

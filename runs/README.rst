@@ -183,7 +183,8 @@ lines that matter.
      - Metal5 full in the 100 um below the band's foot; padded channel
        cells (pd) 1,309 after six rounds against nd's 1,234; with
        stripes keeping Metal5 and Metal3 tracks back there for the
-       global routes (ms) 776, 19 at the mouths; both kept
+       global routes (ms) 776, 19 at the mouths, and 82 after twelve
+       rounds (ms12, 8 threads); both kept
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at

@@ -85,7 +85,34 @@ and on ms's::
     5_2_route_drc.rpt-5.rpt        776         0       184        79       441         0        19         0         0        49         4
 
 Channel 3 (441) and channel 1 (184) hold most of what ms leaves after six
-rounds. The global route stage of main, run again on fp35's scan hold
+rounds.
+
+Twelve rounds
+-------------
+
+ms12 routed ms's global route database again with the route stage's
+twelve rounds at 8 threads (51 min). Its first six rounds repeat ms's at 4
+threads exactly; then 418 / 301 / 265 / 189 / 106 / 82, with 148 nets over
+the antenna ratio (3ad5873's full run: 194 and 165; nd: 388 and 181)::
+
+    report                       total      ch 0      ch 1      ch 2      ch 3       m 0       m 1       m 2       m 3 band, oth below, ot
+    5_2_route_drc.rpt-5.rpt        776         0       184        79       441         0        19         0         0        49         4
+    5_2_route_drc.rpt-6.rpt        418         0        76         1       300         0         0         0         0        37         4
+    5_2_route_drc.rpt-7.rpt        301         0        55         0       206         0         0         0         0        37         3
+    5_2_route_drc.rpt-8.rpt        265         0        41         0       185         0         0         0         0        37         2
+    5_2_route_drc.rpt-9.rpt        189         0        18         0       132         0         0         0         0        37         2
+    5_2_route_drc.rpt-10.rpt       106         0        10         0        72         0         0         0         0        23         1
+    5_2_route_drc.rpt-11.rpt        82         0         0         0        58         0         0         0         0        23         1
+
+What is left: 58 in channel 3's middle columns (Metal2 shorts and
+spacing), where the pins stand densest (in ms's placement, 485 signal
+pins in the 24 um by 100 um at 40 to 64 um from the west macro edge and
+y 1,525 to 1,625 um, against 302, 240 and 147 in the same part of
+channels 0 to 2), and 23 in 25 by 12 um beside the notch's south-west
+corner (x 1,745 to 1,768 um, y 1,756 to 1,768 um), Metal2 to Metal4
+shorts of layer 3's window words with VDD and with each other (23 in
+the last two rounds, 37 in the five before). Neither has been traced
+further. The global route stage of main, run again on fp35's scan hold
 database at 2 threads (mv), repeats ms's stripes (391 Metal2 and 48
 Metal5 and Metal3) and its first setup figure (TNS -540.835 ns before
 repair) exactly.
