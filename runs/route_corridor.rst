@@ -114,5 +114,5 @@ shorts of layer 3's window words with VDD and with each other (23 in
 the last two rounds, 37 in the five before). Neither has been traced
 further. The global route stage of main, run again on fp35's scan hold
 database at 2 threads (mv), repeats ms's stripes (391 Metal2 and 48
-Metal5 and Metal3) and its first setup figure (TNS -540.835 ns before
-repair) exactly.
+Metal5 and Metal3), its setup figures (TNS -540.835 ns before repair,
+-60.512 ns after it) and its decap (12,824 cells, 160,173 um2) exactly.
