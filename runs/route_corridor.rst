@@ -104,6 +104,12 @@ the antenna ratio (3ad5873's full run: 194 and 165; nd: 388 and 181)::
     5_2_route_drc.rpt-10.rpt       106         0        10         0        72         0         0         0         0        23         1
     5_2_route_drc.rpt-11.rpt        82         0         0         0        58         0         0         0         0        23         1
 
+.. image:: routed_ms12.png
+   :width: 500
+
+ms12's routed database (the picture's own style: cells blue, spare cells
+red, straps orange and purple, the 82 router violations as red markers).
+
 What is left: 58 in channel 3's middle columns (Metal2 shorts and
 spacing), where the pins stand densest (in ms's placement, 485 signal
 pins in the 24 um by 100 um at 40 to 64 um from the west macro edge and
