@@ -118,7 +118,25 @@ channels 0 to 2), and 23 in 25 by 12 um beside the notch's south-west
 corner (x 1,745 to 1,768 um, y 1,756 to 1,768 um), Metal2 to Metal4
 shorts of layer 3's window words with VDD and with each other (23 in
 the last two rounds, 37 in the five before). Neither has been traced
-further. The global route stage of main, run again on fp35's scan hold
+further.
+
+The routed repair on ms12's route
+---------------------------------
+
+The ECO stage of main on ms12's routed database (me, 6 threads)::
+
+    eco: before repair, setup WNS -4.288 ns TNS -176.8 ns (slow), hold WNS -3.621 ns TNS -59.9 ns (fast), 164 slew, 86 load and 5 fanout misses
+    eco: after repair, changed nets estimated, setup WNS -4.288 ns TNS -47.6 ns (slow), hold WNS -3.621 ns TNS -59.6 ns (fast), 33 slew, 67 load and 0 fanout misses
+    eco: 289 cells added, 132 resized
+    eco: legalization moved 350 new or resized cells, at most 156.5 um, and 0 others
+    eco: 1055 cells changed in master, place or pins, 2469 nets to route again
+    eco: router violations 82 before, 686 after, 166 nets over the antenna ratio
+    eco: dropped, the ECO route left more violations than it found; the routed database is kept as it is
+
+Its route went 16,633 / 3,248 / 2,699 / 686 in its four rounds. Even on a
+route with 82 violations the repair's 2,469 nets to route again do not
+settle in four rounds, so a clean route alone will not let the routed
+repair stand: its own route needs more rounds or fewer touched nets. The global route stage of main, run again on fp35's scan hold
 database at 2 threads (mv), repeats ms's stripes (391 Metal2 and 48
 Metal5 and Metal3), its setup figures (TNS -540.835 ns before repair,
 -60.512 ns after it) and its decap (12,824 cells, 160,173 um2) exactly.
