@@ -9,13 +9,19 @@ export FLOW_BUILD := build/flow
 # Runs repeat exactly at a fixed thread count; the figures in runs/ name
 # theirs. The builds of the second floorplan ran at this one.
 export FLOW_THREADS ?= 8
-# Rounds of the detailed router: the first route, and each route after an
-# antenna repair or the routed repair (flow/route.tcl). Twelve rounds for
+# Rounds of the detailed router: the first route, and the route after its
+# antenna repair (flow/route.tcl). Twelve rounds for
 # the first route: after round 12 each round took 27 to 54 minutes on one
 # or two cores and removed under 20% (791 to 599 in three rounds, full run
 # of a4244c1), so sixteen rounds put the whole run past six hours.
 export ROUTE_ITERS ?= 11
 export ROUTE_REPAIR_ITERS ?= 3
+# Rounds of the routed repair's route (flow/eco.tcl). Its route goes on
+# over the whole design and so also mends what the first route left: on
+# ms12's route of 82 violations (fp35's database, main's flow), four
+# rounds ended at 686 and sixteen at 1, in 31 minutes at 4 threads
+# (runs/route_corridor.rst).
+export ECO_ROUTE_ITERS ?= 15
 export CLOCK_PERIOD_NS := 7.2727
 
 BUILD := $(FLOW_BUILD)
@@ -169,7 +175,7 @@ $(BUILD)/5_2_route.odb: $(BUILD)/route.stamp
 eco: $(BUILD)/5_3_eco.odb
 
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb FORCE
-	@$(STAMP) $(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FILES) $(LIBRARY) -- "$(KIT)" "rounds $(ROUTE_REPAIR_ITERS)"
+	@$(STAMP) $(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FILES) $(LIBRARY) -- "$(KIT)" "rounds $(ECO_ROUTE_ITERS)"
 
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	@echo "routed repair"

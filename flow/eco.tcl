@@ -320,7 +320,11 @@ if {[catch {
 }
 
 # Route of the touched nets
-set eco_iters [expr {[info exists ::env(ROUTE_REPAIR_ITERS)] ? $::env(ROUTE_REPAIR_ITERS) : 64}]
+# The router's rounds go over the whole design, so this route also mends
+# what the first route left. On ms12's route of 82 violations the repair
+# touched 2,469 nets; four rounds ended at 686 and sixteen at 1
+# (runs/route_corridor.rst).
+set eco_iters [expr {[info exists ::env(ECO_ROUTE_ITERS)] ? $::env(ECO_ROUTE_ITERS) : 15}]
 set drc_report [file join $build_dir 5_3_eco_drc.rpt]
 file delete -force $drc_report
 detailed_route \
