@@ -501,12 +501,52 @@ proc routed_blockages {origin_y row_height bin} {
     return $found
 }
 
+# Decap in one gap's free part, west to east between the keep-outs, up to
+# the given area (none: the whole part); returns the area added
+proc fill_routed_gap {gap blockages origin_y row_height bin budget} {
+    upvar added added added_area added_area
+    lassign $gap key y orient x0 x1 origin span_x0 span_x1 ends
+    lassign [decap_masters] large small
+    set site_width [[[lindex [[ord::get_db_block] getRows] 0] getSite] getWidth]
+    set band [expr {($y - $origin_y) / $row_height}]
+    set blocked {}
+    for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
+        if {![dict exists $blockages "$band,$column"]} {
+            continue
+        }
+        foreach shape [dict get $blockages "$band,$column"] {
+            lassign $shape left right bottom top
+            if {$right > $x0 && $left < $x1 && $top > $y && $bottom < $y + $row_height} {
+                lappend blocked [list $left $right]
+            }
+        }
+    }
+    lappend blocked [list $x1 $x1]
+    set cursor $x0
+    set area 0.0
+    foreach span [lsort -integer -index 0 $blocked] {
+        lassign $span left right
+        # Cells start on the row's sites.
+        set cursor [expr {$origin + (($cursor - $origin + $site_width - 1) / $site_width) * $site_width}]
+        while {$left - $cursor >= [$small getWidth] && ($budget eq "" || $area < $budget)} {
+            set master [expr {$left - $cursor >= [$large getWidth] ? $large : $small}]
+            add_decap $master $y $orient $cursor
+            incr added
+            set added_area [expr {$added_area + [cell_area $master]}]
+            set area [expr {$area + [cell_area $master]}]
+            incr cursor [$master getWidth]
+        }
+        set cursor [expr {max($cursor, $right)}]
+    }
+    return $area
+}
+
 # Decap after the routed repair. A gap takes decap only where it lies among
 # placed logic: a free span of at most decap_gap_limit beside a standard
 # cell, in a tile that holds logic. Longer spans, empty rows, tiles without
 # logic and the hard blockages are left to filler.
 proc add_routed_decap {} {
-    global decap_count decap_gap_limit
+    global decap_count decap_gap_limit decap_target
     set block [ord::get_db_block]
     set dbu [$block getDbUnitsPerMicron]
     set rows [$block getRows]
@@ -529,35 +569,34 @@ proc add_routed_decap {} {
             incr skipped
             continue
         }
-        set band [expr {($y - $origin_y) / $row_height}]
-        set blocked {}
-        for {set column [expr {$x0 / $bin}]} {$column <= $x1 / $bin} {incr column} {
-            if {![dict exists $blockages "$band,$column"]} {
-                continue
-            }
-            foreach shape [dict get $blockages "$band,$column"] {
-                lassign $shape left right bottom top
-                if {$right > $x0 && $left < $x1 && $top > $y && $bottom < $y + $row_height} {
-                    lappend blocked [list $left $right]
-                }
-            }
+        fill_routed_gap $gap $blockages $origin_y $row_height $bin ""
+    }
+
+    # Tiles of logic still under the target
+    # A cell that the routed repair puts alone in a tile that held no logic
+    # before has only long spans beside it, which the pass above leaves to
+    # filler: in the full run of 753f5e7 the repair's buffer wire8662 stood
+    # alone in the tile at (2,000, 1,600) um, which kept no decap at all.
+    # Such a tile takes decap in its spans that a cell ends, clear of the
+    # same keep-outs, until it holds the target share of its logic.
+    tile_areas logic_now decap_now
+    set topped {}
+    foreach gap [row_gaps] {
+        lassign $gap key y orient x0 x1 origin span_x0 span_x1 ends
+        if {![info exists logic_now($key)] || $ends == 0} {
+            continue
         }
-        lappend blocked [list $x1 $x1]
-        set cursor $x0
-        foreach span [lsort -integer -index 0 $blocked] {
-            lassign $span left right
-            # Cells start on the row's sites.
-            set cursor [expr {$origin + (($cursor - $origin + $site_width - 1) / $site_width) * $site_width}]
-            while {$left - $cursor >= [$small getWidth]} {
-                set master [expr {$left - $cursor >= [$large getWidth] ? $large : $small}]
-                add_decap $master $y $orient $cursor
-                incr added
-                set added_area [expr {$added_area + [cell_area $master]}]
-                incr cursor [$master getWidth]
-            }
-            set cursor [expr {max($cursor, $right)}]
+        set goal [expr {$decap_target * $logic_now($key)}]
+        set have [expr {[info exists decap_now($key)] ? $decap_now($key) : 0.0}]
+        if {$have >= $goal} {
+            continue
+        }
+        set decap_now($key) [expr {$have + [fill_routed_gap $gap $blockages $origin_y $row_height $bin [expr {$goal - $have}]]}]
+        if {$key ni $topped} {
+            lappend topped $key
         }
     }
+    puts "decap: [llength $topped] tiles of logic under [expr {100 * $decap_target}] % topped up in longer spans"
 
     tile_areas counted after
     set logic_total 0.0
