@@ -177,9 +177,13 @@ eco: $(BUILD)/5_3_eco.odb
 $(BUILD)/eco.stamp: $(BUILD)/5_2_route.odb FORCE
 	@$(STAMP) $(BUILD)/5_2_route.odb flow/eco.tcl $(SDC_FILES) $(LIBRARY) -- "$(KIT)" "rounds $(ECO_ROUTE_ITERS)"
 
+# Two passes: the second repairs on the first's routed wires
+# (flow/eco.tcl).
 $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	@echo "routed repair"
-	@$(call run,5_3_eco,$(OPENROAD) flow/eco.tcl)
+	@$(call run,5_3_eco1,ECO_FROM=5_2_route ECO_TO=5_3_eco1 $(OPENROAD) flow/eco.tcl)
+	@grep "^eco:\|^timing:" $(LOGS)/5_3_eco1.log
+	@$(call run,5_3_eco,ECO_FROM=5_3_eco1 ECO_TO=5_3_eco $(OPENROAD) flow/eco.tcl)
 	@grep "^eco:\|^timing:" $(LOGS)/5_3_eco.log
 
 # Filler cells, then the merged GDS with pads, seal ring and fill

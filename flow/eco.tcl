@@ -2,12 +2,22 @@
 # Only new and resized cells move, and only the nets whose pins changed or
 # moved lose their wires and are routed again, so the rest of the routing
 # stays as it is.
+#
+# The stage runs twice (Makefile): from the route's database to 5_3_eco1,
+# then from that to 5_3_eco. ECO_FROM and ECO_TO name the databases, and
+# each pass's own files carry its output's name. The first pass's buffers
+# are placed on wire estimates; where their nets then detour round a full
+# channel mouth, the second pass sees the routed wires and mends them
+# (ms12: runs/route_corridor.rst).
 
 source flow/setup.tcl
 source flow/lib.tcl
 
 read_kit_corners {slow fast}
-read_db [file join $build_dir 5_2_route.odb]
+set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
+set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
+puts "eco: from $eco_from to $eco_to"
+read_db [file join $build_dir $eco_from.odb]
 source $platform_dir/setRC.tcl
 set_thread_count $threads
 set ::clock_tree_built 1
@@ -26,6 +36,21 @@ proc router_violations {report} {
     set count [regexp -all -line {^\s*violation type} [read $file]]
     close $file
     return $count
+}
+
+# The input goes on as this pass's output: database, parasitics and router
+# report. The copies keep the input's date, which make then takes for an
+# output older than its inputs, so they are dated now.
+proc keep_input {} {
+    global build_dir eco_from eco_to
+    foreach suffix {.odb .spef _drc.rpt} {
+        set from [file join $build_dir $eco_from$suffix]
+        set to [file join $build_dir $eco_to$suffix]
+        if {[file exists $from]} {
+            file copy -force $from $to
+            file mtime $to [clock seconds]
+        }
+    }
 }
 
 proc repair_figures {label} {
@@ -54,11 +79,11 @@ proc cell_state {inst} {
 # tree that drove 0.6 to 0.8 pF once routed.
 estimate_parasitics -placement
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build_dir 5_2_route.spef]
+    read_spef -corner $corner [file join $build_dir $eco_from.spef]
 }
-report_timing_summary [file join $build_dir 5_3_before_eco_timing.rpt]
+report_timing_summary [file join $build_dir ${eco_to}_before_timing.rpt]
 repair_figures "before repair"
-set violations_before [router_violations [file join $build_dir 5_2_route_drc.rpt]]
+set violations_before [router_violations [file join $build_dir ${eco_from}_drc.rpt]]
 
 # Cells as routed
 foreach inst [$block getInsts] {
@@ -213,7 +238,7 @@ if {[catch {
     set decaps [decap_rows]
     set decap_removed 0
     set decap_removed_area 0
-    set placer_report [file join $build_dir 5_3_eco_placement.json]
+    set placer_report [file join $build_dir ${eco_to}_placement.json]
     set unplaced $placed_cells
     set placed 0
     foreach {margin rows reach} {0 0 {20 8} 5 1 {40 16} 20 3 {100 40} 20 3 {240 378} 20 3 {1000 1000}} {
@@ -315,7 +340,7 @@ if {[catch {
     puts "eco: $changed cells changed in master, place or pins, [dict size $touched] nets to route again"
 } message]} {
     puts "eco: repair stopped ($message), the routed database is kept as it is"
-    file copy -force [file join $build_dir 5_2_route.odb] [file join $build_dir 5_3_eco.odb]
+    keep_input
     exit 0
 }
 
@@ -325,7 +350,7 @@ if {[catch {
 # touched 2,469 nets; four rounds ended at 686 and sixteen at 1
 # (runs/route_corridor.rst).
 set eco_iters [expr {[info exists ::env(ECO_ROUTE_ITERS)] ? $::env(ECO_ROUTE_ITERS) : 15}]
-set drc_report [file join $build_dir 5_3_eco_drc.rpt]
+set drc_report [file join $build_dir ${eco_to}_drc.rpt]
 file delete -force $drc_report
 detailed_route \
     -droute_end_iter $eco_iters -verbose 1 \
@@ -341,7 +366,7 @@ if {[router_violations $drc_report] == 0 && [check_antennas] > 0} {
         -droute_end_iter $eco_iters -verbose 1 \
         -output_drc $drc_report
 }
-set antenna_nets [check_antennas -report_file [file join $build_dir 5_3_eco_antennas.rpt]]
+set antenna_nets [check_antennas -report_file [file join $build_dir ${eco_to}_antennas.rpt]]
 set violations_after [router_violations $drc_report]
 puts "eco: router violations $violations_before before, $violations_after after,\
     $antenna_nets nets over the antenna ratio"
@@ -352,31 +377,26 @@ puts "eco: router violations $violations_before before, $violations_after after,
 # dropped and the routed database goes on as it is.
 if {$violations_before > 0 && $violations_after > $violations_before} {
     puts "eco: dropped, the ECO route left more violations than it found; the routed database is kept as it is"
-    # The copies keep the routed database's date, which make then takes
-    # for an ECO older than its inputs, so they are dated now.
-    foreach {from to} [list 5_2_route.odb 5_3_eco.odb 5_2_route_drc.rpt [file tail $drc_report]] {
-        file copy -force [file join $build_dir $from] [file join $build_dir $to]
-        file mtime [file join $build_dir $to] [clock seconds]
-    }
+    keep_input
     exit 0
 }
 
 global_connect
 check_supplies
-write_db [file join $build_dir 5_3_eco.odb]
+write_db [file join $build_dir $eco_to.odb]
 
 # Timing on the extracted ECO route
 # Extraction drops the router's patches from the database in memory, so it
 # comes after the database is written.
 define_process_corner -ext_model_index 0 nominal
 extract_parasitics -ext_model_file $platform_dir/IHP_rcx_patterns.rules
-write_spef [file join $build_dir 5_3_eco.spef]
+write_spef [file join $build_dir $eco_to.spef]
 foreach corner {slow fast} {
-    read_spef -corner $corner [file join $build_dir 5_3_eco.spef]
+    read_spef -corner $corner [file join $build_dir $eco_to.spef]
 }
 repair_figures "after the ECO route, extracted"
-check_constrained [file join $build_dir 5_3_eco_check_setup.rpt]
-report_timing_summary [file join $build_dir 5_3_eco_timing.rpt]
+check_constrained [file join $build_dir ${eco_to}_check_setup.rpt]
+report_timing_summary [file join $build_dir ${eco_to}_timing.rpt]
 foreach corner {slow fast} {
     puts [format "timing: %s corner, worst setup slack %.3f ns, worst hold slack %.3f ns" $corner \
         [worst_slack -corner $corner -max] [worst_slack -corner $corner -min]]

@@ -140,3 +140,68 @@ repair stand: its own route needs more rounds or fewer touched nets. The global 
 database at 2 threads (mv), repeats ms's stripes (391 Metal2 and 48
 Metal5 and Metal3), its setup figures (TNS -540.835 ns before repair,
 -60.512 ns after it) and its decap (12,824 cells, 160,173 um2) exactly.
+
+Sixteen rounds for the routed repair's route
+--------------------------------------------
+
+The same ECO stage on ms12's routed database with its route bounded at
+sixteen rounds instead of four (me12, 4 threads, 39 min in all, the
+route 31 min). The repair and its legalization repeat me's exactly
+(289 cells added, 132 resized, 2,469 nets to route again); the route went
+16,633 / 3,248 / 2,699 / 686 (as in me) / 340 / 176 / 79 / 45 / 41 / 41 /
+15 / 15 / 2 / 2 / 1 / 1::
+
+    eco: router violations 82 before, 1 after, 169 nets over the antenna ratio
+    eco: after the ECO route, extracted, setup WNS -4.288 ns TNS -359.6 ns (slow), hold WNS -3.624 ns TNS -59.7 ns (fast), 100 slew, 86 load and 0 fanout misses
+
+The router's rounds go over the whole design, so the repair's route also
+mended 81 of the first route's 82 violations; the one left is a Metal3
+short of a signal with VDD at (1,755.3, 1,220.8) um. The antenna repair
+did not run, since it runs only on a clean route. The route stage's bound
+is now sixteen rounds for the routed repair (``ECO_ROUTE_ITERS`` 15,
+753f5e7).
+
+Setup got worse on the extracted route (TNS -176.8 ns before the repair,
+-47.6 ns on the repair's own estimates, -359.6 ns after its route; the
+WNS of -4.288 ns is tdo, which the repair leaves out). The worst new path
+(-3.99 ns) runs from layer 2's clusterer window register through two of
+the repair's buffers into channel 2, where rebuffer9450 (buf_1) drives
+0.727 pF with a 4.6 ns slew: the repair placed it on estimates at
+(1,406.9, 1,334.3) um, 470 um (Manhattan) from its loads in channel 2,
+and its net was routed over 3,635 um, from the buffer west to channel 0,
+up channel 0 to the core's top edge, east above the banks and down
+channel 2. The net before it (rebuffer9451, buf_16) took 3,252 um the
+same way. Both nets of the split pass channel 2's mouth, where the one
+net they replaced had passed, and the incremental global route
+(``-allow_congestion``) found room for only one of them there.
+
+A second pass of the routed repair
+----------------------------------
+
+The ECO stage run again on me12's output (me12b, 4 threads, 45 min, its
+route 38 min), so that the repair sees the routed wires of the first
+pass's buffers::
+
+    eco: before repair, setup WNS -4.288 ns TNS -359.6 ns (slow), hold WNS -3.624 ns TNS -59.7 ns (fast), 100 slew, 86 load and 0 fanout misses
+    eco: after repair, changed nets estimated, setup WNS -4.288 ns TNS -48.0 ns (slow), hold WNS -3.624 ns TNS -59.7 ns (fast), 22 slew, 64 load and 0 fanout misses
+    eco: 77 cells added, 69 resized
+    eco: legalization moved 103 new or resized cells, at most 96.8 um, and 0 others
+    eco: 319 cells changed in master, place or pins, 730 nets to route again
+    eco: router violations 1 before, 1 after, 171 nets over the antenna ratio
+    eco: after the ECO route, extracted, setup WNS -4.288 ns TNS -150.0 ns (slow), hold WNS -3.624 ns TNS -59.7 ns (fast), 44 slew, 73 load and 0 fanout misses
+
+Its route went 6,777 / 1,015 / 913 / 274 / 169 / 90 / 55 / 42 / 42 / 1 /
+1 / 1 / 1. Setup TNS came back from -359.6 to -150.0 ns, below the first
+route's -176.8 ns, and the slew misses from 164 (first route) to 44. The
+stage now runs twice (the Makefile's routed repair: ``5_2_route`` to
+``5_3_eco1``, then ``5_3_eco1`` to ``5_3_eco``); me2p ran those two
+passes with main's files on ms12's route at 4 threads and repeated me12
+and me12b.
+
+The one violation that both passes leave is a Metal3 short of net
+_10248_ with VDD at (1,752.0, 1,220.8) um. The net joins a nor2_1 in the
+row below a VDD rail and a nor3_1 in the row above it, both wholly under
+the 10 um TopMetal1 VDD strap at x 1,749.76 to 1,759.76 um, whose via
+stack to the rail fills Metal2 to Metal5 from x 1,749.9 to 1,759.62 um;
+the net cannot cross the rail inside that width. No cell placement rule
+keeps such pairs apart yet.
