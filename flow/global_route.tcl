@@ -120,6 +120,66 @@ set_placement_padding -instances $padded_cells -left 1 -right 1
 detailed_placement
 puts "route: [llength $padded_cells] channel cells keep one site free on each side for this stage"
 
+# More room in the channels' densest bins
+# With one site each side, channel 3 still held its middle columns densest:
+# in the full run of 753f5e7, 11 of its 8 by 24 um bins had over 0.20
+# signal pins per um2, 3 over 0.25, and 42 of the route's 61 violations
+# lay in the 16 um of channel 3 that hold its densest bins. Every channel
+# cell in a bin over 0.20 (a limit set once, from ms12's bins, and not
+# varied) keeps two sites free on each side. On that run's scan hold database (trial t2, the
+# only change) channel 3's densest bin fell from 0.26 to 0.22 and the
+# router's six rounds ended at 376 violations against the run's 986 at the
+# same round, 265 of them in channel 3 against 730 (runs/route_corridor.rst).
+set bin_x [expr {round(8.0 * $dbu)}]
+set bin_y [expr {round(24.0 * $dbu)}]
+set dense_limit 0.20
+array unset bin_pins
+array unset bin_cells
+foreach sta_inst $padded_cells {
+    set inst [sta::sta_to_db_inst $sta_inst]
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2}]
+    set key ""
+    set index 0
+    foreach channel $channel_boxes {
+        lassign $channel x0 x1 y0
+        if {$x > $x0 && $x < $x1 && $y > $y0} {
+            set key "$index,[expr {($x - $x0) / $bin_x}],[expr {($y - $y0) / $bin_y}]"
+            break
+        }
+        incr index
+    }
+    if {$key eq ""} {
+        continue
+    }
+    set pins 0
+    foreach iterm [$inst getITerms] {
+        if {[$iterm getSigType] eq "SIGNAL" && [$iterm getNet] ne "NULL"} {
+            incr pins
+        }
+    }
+    if {![info exists bin_pins($key)]} {
+        set bin_pins($key) 0
+    }
+    incr bin_pins($key) $pins
+    lappend bin_cells($key) $sta_inst
+}
+set dense_cells {}
+set dense_bins 0
+set bin_area [expr {8.0 * 24.0}]
+foreach key [array names bin_pins] {
+    if {$bin_pins($key) / $bin_area > $dense_limit} {
+        incr dense_bins
+        lappend dense_cells {*}$bin_cells($key)
+    }
+}
+if {[llength $dense_cells] > 0} {
+    set_placement_padding -instances $dense_cells -left 2 -right 2
+    detailed_placement
+}
+puts "route: $dense_bins bins of 8 by 24 um over $dense_limit signal pins per um2, [llength $dense_cells] cells keep two sites free on each side"
+
 # Antennas at the SRAM pins
 # The SRAM abstracts give every signal pin its antenna figures (gate area
 # on each input, diffusion area on each output), so the global router's

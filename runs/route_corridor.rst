@@ -205,3 +205,46 @@ the 10 um TopMetal1 VDD strap at x 1,749.76 to 1,759.76 um, whose via
 stack to the rail fills Metal2 to Metal5 from x 1,749.9 to 1,759.62 um;
 the net cannot cross the rail inside that width. No cell placement rule
 keeps such pairs apart yet.
+
+Two sites in the densest bins (t2)
+----------------------------------
+
+In the full run of 753f5e7 channel 3 again kept most of what the route
+left (56 of 61 after twelve rounds), 42 of them in the 16 um that hold
+its densest bins of 8 by 24 um (0.22 to 0.26 signal pins per um2 after
+the global route stage's one-site padding; channels 0 to 2 peaked at
+0.24 to 0.25 with fewer such bins). t2 ran main's global route stage on
+that run's scan hold database with one change: channel cells in bins
+over 0.20 pins per um2 keep two sites free on each side (27 bins, 373
+cells), then routed six rounds at 3 threads. Its densest channel 3 bin
+fell to 0.22 (4 bins over 0.20 against 11). Global route: 0 edges over
+capacity, setup TNS -204.5 ns after repair against the run's -196.9 ns;
+its worst slow-corner hold at the stage's end was -0.061 ns against the
+run's +0.114 ns (not traced; the routed repair repairs hold). Router
+violations per round, with the run's at the same rounds::
+
+    round              1        2        3        4        5        6
+    753f5e7 run   37,342   17,232   16,657    3,189    1,531      986
+    t2            35,850   16,982   16,053    2,558      861      376
+
+Output of ``scripts/route_regions.py`` on t2::
+
+    report                       total      ch 0      ch 1      ch 2      ch 3       m 0       m 1       m 2       m 3 band, oth below, ot
+    5_2_route_drc.rpt-1.rpt      14756      1934      2284      2480      2037       157       294       271       225        90      4984
+    5_2_route_drc.rpt-2.rpt      14518      1960      2374      2590      2301        78       193       272       227        43      4480
+    5_2_route_drc.rpt-3.rpt       2558       288       391       484      1161        10        11         0         7        20       186
+    5_2_route_drc.rpt-4.rpt        861        13       160       199       469         0         6         0         0         5         9
+    5_2_route_drc.rpt-5.rpt        376         3        64        28       265         0         6         0         0         2         8
+
+(report N is written after round N + 1) and on the run (rounds 4 to 6)::
+
+    5_2_route_drc.rpt-3.rpt       3189       466       567       382      1436         0        79         6        12       121       120
+    5_2_route_drc.rpt-4.rpt       1531       117       195       194       856         0        78         0         0        69        22
+    5_2_route_drc.rpt-5.rpt        986         4        96        83       730         0         1         1         0        64         7
+
+After six rounds t2 has 376 against the run's 986, 265 of them in
+channel 3 against 730.
+
+The global route stage now pads such cells by two sites (this commit's
+flow/global_route.tcl). It is one trial on one database, to six rounds;
+no full run carries it yet.
