@@ -109,6 +109,48 @@ foreach net_name [list $power_net $ground_net] {
     }
 }
 
+set stub_clearance [expr {round(5.0 * $dbu)}]
+set trimmed_straps 0
+set stub_vias_removed 0
+proc trim_straps_at_stub {net x0 y0 x1 y1 side} {
+    global top_metal1 stub_clearance trimmed_straps stub_vias_removed
+    set gx0 [expr {$x0 - $stub_clearance}]
+    set gx1 [expr {$x1 + $stub_clearance}]
+    set gy0 [expr {$y0 - $stub_clearance}]
+    set gy1 [expr {$y1 + $stub_clearance}]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox xMax] <= $gx0 || [$sbox xMin] >= $gx1 || [$sbox yMax] <= $gy0 || [$sbox yMin] >= $gy1} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[$via getBottomLayer] eq $top_metal1 || [$via getTopLayer] eq $top_metal1} {
+                    odb::dbSBox_destroy $sbox
+                    incr stub_vias_removed
+                }
+                continue
+            }
+            if {[$sbox getTechLayer] ne $top_metal1} {
+                continue
+            }
+            lassign [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]] sx0 sy0 sx1 sy1
+            if {$side eq "south"} {
+                set sy0 $gy1
+            } else {
+                set sy1 $gy0
+            }
+            if {$sy1 - $sy0 < 10 * $stub_clearance} {
+                error "a [$net getName] strap at x [expr {$sx0 / 1000.0}] um would end within the stub"
+            }
+            set type [$sbox getWireShapeType]
+            odb::dbSBox_destroy $sbox
+            odb::dbSBox_create $swire $top_metal1 $sx0 $sy0 $sx1 $sy1 $type
+            incr trimmed_straps
+        }
+    }
+}
+
 set stub_count 0
 set merged_vias 0
 foreach inst [$block getInsts] {
@@ -156,6 +198,18 @@ foreach inst [$block getInsts] {
             [expr {$center_x + $half}] $y1 STRIPE
         set stub_via [odb::dbSBox_create $swire $ring_via $center_x [expr {($ring_y0 + $ring_y1) / 2}] STRIPE]
 
+        # A VDD strap that runs on TopMetal1 through the ring to the outer
+        # ring under the stub would short it: in the full runs of db4f87b,
+        # 3ad5873 and 753f5e7 the south-west VSS stub (x 1,687 to 1,697 um)
+        # lay over the VDD strap at x 1,694.6 to 1,698.6 um from y 332.88 to
+        # 357.88 um (sign-off routing check: VDD to VSS on TopMetal1 at
+        # 1,695.8 345.38 um; LVS: VDD with VSS). Such a strap now ends
+        # stub_clearance inside the core side of the stub, and its vias to
+        # the outer ring under the stub go; it keeps its vias to every
+        # TopMetal2 strap it crosses.
+        trim_straps_at_stub [$block findNet $power_net] [expr {$center_x - $half}] $y0 \
+            [expr {$center_x + $half}] $y1 $side
+
         # A core strap that meets the ring under the stub brought its own
         # via array there, whose cuts would merge with the stub's. The stub's
         # array serves both.
@@ -177,6 +231,53 @@ foreach inst [$block getInsts] {
     incr stub_count
 }
 puts "pdn: $stub_count supply pad stubs on the south and north edges, $merged_vias strap vias under them removed"
+puts "pdn: $trimmed_straps VDD straps end short of a VSS stub, $stub_vias_removed of their vias there removed"
+
+# No supply shape of one net on another's, outside the core
+# Rings, stubs and the straps' ends there are drawn here and by pdngen
+# apart; every TopMetal1 and TopMetal2 shape of VDD (wires, and the vias
+# that land on those layers) is checked against those of VSS.
+proc supply_boxes {net layer} {
+    set core [[ord::get_db_block] getCoreArea]
+    set boxes {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {[$sbox yMin] >= [$core yMin] && [$sbox yMax] <= [$core yMax]
+                && [$sbox xMin] >= [$core xMin] && [$sbox xMax] <= [$core xMax]} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[$via getBottomLayer] ne $layer && [$via getTopLayer] ne $layer} {
+                    continue
+                }
+            } elseif {[$sbox getTechLayer] ne $layer} {
+                continue
+            }
+            lappend boxes [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+        }
+    }
+    return $boxes
+}
+set supply_overlaps 0
+foreach layer [list $top_metal1 $top_metal2] {
+    set power_boxes [supply_boxes [$block findNet $power_net] $layer]
+    set ground_boxes [supply_boxes [$block findNet $ground_net] $layer]
+    foreach a $power_boxes {
+        lassign $a ax0 ay0 ax1 ay1
+        foreach b $ground_boxes {
+            lassign $b bx0 by0 bx1 by1
+            if {$ax1 > $bx0 && $ax0 < $bx1 && $ay1 > $by0 && $ay0 < $by1} {
+                puts [format "pdn: %s and %s overlap on %s at %.2f %.2f um" $power_net $ground_net \
+                    [$layer getName] [expr {max($ax0, $bx0) / double($dbu)}] [expr {max($ay0, $by0) / double($dbu)}]]
+                incr supply_overlaps
+            }
+        }
+    }
+}
+if {$supply_overlaps > 0} {
+    error "$supply_overlaps overlaps of VDD and VSS supply shapes outside the core"
+}
 
 # Analog block supply
 # Its VDD and VSS pins sit on TopMetal2 at the block's west edge. A stub
