@@ -337,6 +337,68 @@ foreach kind {POWER GROUND} {
     }
 }
 
+# No via stacks from the notch stripes down to the rails
+# The two 10 um TopMetal1 stripes along the notch's west edge run over the
+# rows from the south ring to the north ring, and pdngen joined them to
+# every rail beneath with a via stack as wide as the stripe, which fills
+# Metal2 to Metal5 over 9.7 um at each rail (185 stacks a net). A net
+# between the rows on either side of such a rail cannot cross it there:
+# the full run of 753f5e7 had 63 to 68 router violations on these stacks
+# through its ninth round and 4 of its final 61, ms12 23, and the routed
+# repair's route left its last violation on them in both runs. The rails
+# beneath take their supply from the 4 um straps, as everywhere else, so
+# the stacks under these two stripes go (the vias from Metal1 up to
+# TopMetal1 and the Metal2 to Metal5 shapes between them); the stripes
+# stay joined to the ring, the TopMetal2 straps and the analog block.
+# With them gone from that run's scan hold database (trial ns) the
+# router had none there from its fifth round on (runs/route_corridor.rst).
+set top_level [$top_metal1 getRoutingLevel]
+set core_box [$block getCoreArea]
+set notch_stripes 0
+set stack_vias 0
+set stack_shapes 0
+foreach net [list [$block findNet $power_net] [$block findNet $ground_net]] {
+    set stripes {}
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            if {![$sbox isVia] && [$sbox getTechLayer] eq $top_metal1 && [$sbox getDX] == $ring_dbu
+                && [$sbox xMin] > [$core_box xMin] && [$sbox xMax] < [$core_box xMax]
+                && [$sbox getDY] > ([$core_box yMax] - [$core_box yMin]) / 2} {
+                lappend stripes [list [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
+            }
+        }
+    }
+    incr notch_stripes [llength $stripes]
+    foreach swire [$net getSWires] {
+        foreach sbox [$swire getWires] {
+            set under 0
+            foreach stripe $stripes {
+                lassign $stripe x0 x1 y0 y1
+                if {[$sbox xMin] >= $x0 && [$sbox xMax] <= $x1 && [$sbox yMin] >= $y0 && [$sbox yMax] <= $y1} {
+                    set under 1
+                }
+            }
+            if {!$under} {
+                continue
+            }
+            if {[$sbox isVia]} {
+                set via [expr {[$sbox getTechVia] ne "NULL" ? [$sbox getTechVia] : [$sbox getBlockVia]}]
+                if {[[$via getTopLayer] getRoutingLevel] <= $top_level} {
+                    odb::dbSBox_destroy $sbox
+                    incr stack_vias
+                }
+            } elseif {[[$sbox getTechLayer] getRoutingLevel] > 1 && [[$sbox getTechLayer] getRoutingLevel] < $top_level} {
+                odb::dbSBox_destroy $sbox
+                incr stack_shapes
+            }
+        }
+    }
+}
+puts "pdn: $stack_vias vias and $stack_shapes shapes of the rail stacks under $notch_stripes notch stripes removed"
+if {$notch_stripes != 2 || $stack_vias == 0} {
+    error "expected the two notch stripes with rail stacks under them, found $notch_stripes stripes and $stack_vias vias"
+}
+
 # Signals stay off the macros
 # Nothing but the grid runs over a macro, so the layers above the macros'
 # own obstructions are blocked for routing once the grid is drawn.

@@ -248,3 +248,98 @@ channel 3 against 730.
 The global route stage now pads such cells by two sites (this commit's
 flow/global_route.tcl). It is one trial on one database, to six rounds;
 no full run carries it yet.
+
+The second pass on the full run's routed repair (fe2)
+-----------------------------------------------------
+
+The routed repair of main (b3e7340) run as its second pass on the
+routed repair database of the full run of 753f5e7 (fe2, 4 threads,
+11:36 to 12:41 beside the run's sign-off)::
+
+    eco: before repair, setup WNS -4.659 ns TNS -326.0 ns (slow), hold WNS -3.655 ns TNS -60.0 ns (fast), 120 slew, 79 load and 0 fanout misses
+    eco: after repair, changed nets estimated, setup WNS -4.288 ns TNS -63.0 ns (slow), hold WNS -3.655 ns TNS -60.0 ns (fast), 27 slew, 63 load and 0 fanout misses
+    eco: 116 cells added, 75 resized
+    eco: legalization moved 151 new or resized cells, at most 92.6 um, and 0 others
+    eco: 460 cells changed in master, place or pins, 1565 nets to route again
+    eco: router violations 1 before, 1 after, 174 nets over the antenna ratio
+    eco: after the ECO route, extracted, setup WNS -4.288 ns TNS -165.0 ns (slow), hold WNS -3.656 ns TNS -60.1 ns (fast), 34 slew, 68 load and 0 fanout misses
+
+Its route went 9,631 / 2,114 / 1,739 / 425 / 161 / 87 / 40 / 35 / 35 /
+1 / 1 / 1 / 1. On the flow's own extracted timing the second pass takes
+setup TNS from -326.0 to -165.0 ns (the run's route before any repair:
+-263.5 ns), the worst setup slack back to tdo's -4.288 ns, and the slew
+misses from 120 to 34. The one violation left is again net7838's, now a
+Metal3 short with VDD at (1,754.3, 1,757.6) um on the VDD stripe's rail
+via stack beside the notch. Sign-off has not been run on it.
+
+No via stacks under the notch's stripes (ns)
+--------------------------------------------
+
+The two 10 um TopMetal1 stripes along the notch's west edge (VSS at x
+1,734.76 to 1,744.76 um, VDD at 1,749.76 to 1,759.76 um) run over the
+rows from the south ring to the north ring, and the grid joins them to
+every rail beneath with a via stack as wide as the stripe, Metal2 to
+Metal5 over 9.7 um (185 stacks a net). A net between the rows on either
+side of such a rail cannot cross it within that width. ns removed those
+stacks (1,850 vias, 370 Metal5 shapes; both nets stay whole) from the
+scan hold database of the full run of 753f5e7 with the code that is now
+in flow/pdn.tcl, then ran main's global route stage and the route at 4
+threads. Violations under the stripes (x 1,725 to 1,775 um) per report,
+against the run's:
+
+.. list-table::
+   :header-rows: 1
+
+   * - report
+     - 1
+     - 2
+     - 3
+     - 4
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+     - 10
+     - 11
+   * - 753f5e7 run
+     - 293
+     - 183
+     - 108
+     - 65
+     - 63
+     - 68
+     - 66
+     - 65
+     - 38
+     - 18
+     - 4
+   * - ns
+     - 172
+     - 153
+     - 30
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+
+In all, ns had 100 after twelve rounds against the run's 61, every one of
+them in channel 3 (98) or channel 1 (2)::
+
+    report                       total      ch 0      ch 1      ch 2      ch 3       m 0       m 1       m 2       m 3 band, oth below, ot
+    5_2_route_drc.rpt-9.rpt        219         0         9         0       210         0         0         0         0         0         0
+    5_2_route_drc.rpt-10.rpt       119         0         3         0       116         0         0         0         0         0         0
+    5_2_route_drc.rpt-11.rpt       100         0         2         0        98         0         0         0         0         0         0
+
+Channel 3's count moves between routes of nearly the same design (56 in
+the run, 98 here) and is the subject of t2 above; the stacks' region is
+clear in ns from the fifth round on. The grid stage now leaves those
+stacks out (before placement, where ns took them from the placed
+database; the grid stage of main on that run's floorplan database, trial
+pd2, removes the same 1,850 vias and 370 shapes and both nets stay
+whole). ns itself carries on past twelve rounds (the trial set no bound);
+after thirteen it had 53, all in channel 3.
