@@ -256,6 +256,38 @@ foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
     create_obstruction $layer [expr {$notch_x0 - $notch_wire_margin}] [expr {$notch_y0 - $notch_wire_margin}] \
         $core_x1 [expr {$core_y1 - 5.0}]
 }
+# That 5 um strip is open only where the block's north pins are reached:
+# 10 um either side of each pin. Elsewhere it is blocked to the core edge,
+# since in the full run of 753f5e7 the routed repair's route of net8641
+# ran round the core's north-east corner outside the core and through the
+# strip east of the block (own notch check: 10 wire shapes in the notch).
+set pin_windows {}
+foreach iterm [$analog getITerms] {
+    if {[$iterm getSigType] in {POWER GROUND}} {
+        continue
+    }
+    set box [$iterm getBBox]
+    if {[$box yMax] / double($dbu) < $core_y1 - 5.0} {
+        continue
+    }
+    lappend pin_windows [list [expr {[$box xMin] / double($dbu) - 10.0}] [expr {[$box xMax] / double($dbu) + 10.0}]]
+}
+if {[llength $pin_windows] == 0} {
+    error "no pin of the analog block on its north edge"
+}
+set strip_x [expr {$notch_x0 - $notch_wire_margin}]
+set strip_pieces 0
+foreach window [concat [lsort -real -index 0 $pin_windows] [list [list $core_x1 $core_x1]]] {
+    lassign $window x0 x1
+    if {$x0 > $strip_x} {
+        foreach layer {Metal1 Metal2 Metal3 Metal4 Metal5} {
+            create_obstruction $layer $strip_x [expr {$core_y1 - 5.0}] $x0 $core_y1
+        }
+        incr strip_pieces
+    }
+    set strip_x [expr {max($strip_x, $x1)}]
+}
+puts "floorplan: the notch's top strip open at [llength $pin_windows] pins of the block, blocked in $strip_pieces pieces"
 
 write_floorplan_settings [file join $build_dir floorplan.settings] {
     die_side core_x0 core_y0 core_x1 core_y1 notch_x0 notch_y0 halo
