@@ -336,7 +336,15 @@ the design was built, after both reviews.
        fp35's scan hold database that flow had 776 after six rounds (ms, 4
        threads) against 1,234 without the last two, and 82 after twelve
        (ms12, 8 threads), 58 in channel 3's middle columns and 23 beside
-       the notch's south-west corner. Open.
+       the notch's south-west corner. The full run of 753f5e7, which
+       carries those changes and a routed repair whose route takes
+       sixteen rounds, left 61 after the route's twelve rounds (56 in
+       channel 3, 42 of them in the 16 um that hold its densest pin
+       bins; 4 on the rail via stacks under the notch's west stripes) and
+       1 after the routed repair's route (a Metal3 short with VSS on such
+       a stack); sign-off DRC found no error. Since then the channel cells
+       in the densest bins keep two sites each side (t2 on that run's
+       database: 376 after six rounds against 986; f6862e4). Open.
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 
@@ -395,7 +403,13 @@ this table, and the figures name their run.
        406,963 um2 (decap 17.6% to 65.2% of the logic), the decap check
        passes (lowest tile 5.47%), and sign-off DRC finds no density or
        fill error, only the unclean route's 85 spacing and width errors.
-       Closed for density and decap; the route stays open (D7).
+       Closed for density and decap; the route stays open (D7). In the
+       full run of 753f5e7, whose routed repair was kept, the repair put a
+       buffer alone in a tile that had held no logic (2,000, 1,600 um),
+       where the routed decap step found only long spans and added none,
+       so the decap check failed there (lowest tile 0%); the step now tops
+       such tiles up to 5% in their longer spans (123214b; on that run's
+       repair database the check passes, lowest tile 5.83%, trial fd).
      - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;
        scripts/check_utilization.py; run records "Decap by tile" and "Decap
        in routed gaps"

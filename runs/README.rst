@@ -169,6 +169,16 @@ lines that matter.
        clk_core port skew passes), 42 DRC, 20 LVS shorts, 165 antenna
        nets, setup -2.18 ns, hold at scan inputs up to 0.43 ns; every own
        check passes, utilization 51.46% (runs/signoff_3ad5873.rst)
+   * - `Full run of 753f5e7: the routed repair kept <full_run_753f5e7.rst>`_
+     - synthesis to sign-off, views and own checks (clone of 2a7bb0f
+       moved to 753f5e7 before the routed repair)
+     - 61 router violations after twelve rounds, 1 after the routed
+       repair's sixteen (kept for the first time); SIGNOFF FAIL (drc and
+       slack only for stale rows: no DRC error, hold met everywhere), 1
+       LVS short, the grid's VDD to VSS short under a pad stub (in every
+       run so far), 173 antenna nets, setup -5.78 ns (the repair's
+       detoured nets); own decap and notch checks fail
+       (runs/signoff_753f5e7.rst)
    * - `Diodes at the SRAM pins <macro_diodes.rst>`_
      - global route stage and twelve router rounds from fp35's scan hold
        database (nd, 6 threads)
@@ -184,7 +194,13 @@ lines that matter.
        cells (pd) 1,309 after six rounds against nd's 1,234; with
        stripes keeping Metal5 and Metal3 tracks back there for the
        global routes (ms) 776, 19 at the mouths, and 82 after twelve
-       rounds (ms12, 8 threads); both kept
+       rounds (ms12, 8 threads); both kept. Routed repair on ms12's route
+       with sixteen rounds (me12: 82 to 1) and a second pass on its
+       routed wires (me12b: TNS -359.6 to -150.0 ns); on 753f5e7's run the
+       second pass (fe2) -326.0 to -165.0 ns; two sites in the densest
+       channel bins (t2: 376 after six rounds against 986); no rail via
+       stacks under the notch's stripes (ns: none there from round 5);
+       all kept
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at

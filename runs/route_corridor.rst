@@ -245,9 +245,10 @@ Output of ``scripts/route_regions.py`` on t2::
 After six rounds t2 has 376 against the run's 986, 265 of them in
 channel 3 against 730.
 
-The global route stage now pads such cells by two sites (this commit's
-flow/global_route.tcl). It is one trial on one database, to six rounds;
-no full run carries it yet.
+The global route stage now pads such cells by two sites (f6862e4). It is
+one trial on one database, to six rounds; t2b, the same route to twelve
+rounds at 3 threads, was stopped after two rounds for time, and no full
+run carries the change yet.
 
 The second pass on the full run's routed repair (fe2)
 -----------------------------------------------------
