@@ -342,5 +342,6 @@ clear in ns from the fifth round on. The grid stage now leaves those
 stacks out (before placement, where ns took them from the placed
 database; the grid stage of main on that run's floorplan database, trial
 pd2, removes the same 1,850 vias and 370 shapes and both nets stay
-whole). ns itself carries on past twelve rounds (the trial set no bound);
-after thirteen it had 53, all in channel 3.
+whole). ns itself went on past twelve rounds (the trial set no bound):
+53 after thirteen, all in channel 3, and 9 after each of its seventeenth
+to nineteenth rounds, when it was stopped to free its cores.
