@@ -345,3 +345,22 @@ pd2, removes the same 1,850 vias and 370 shapes and both nets stay
 whole). ns itself went on past twelve rounds (the trial set no bound):
 53 after thirteen, all in channel 3, and 9 after each of its seventeenth
 to nineteenth rounds, when it was stopped to free its cores.
+
+All of it together on the run's database (cb, partial)
+-------------------------------------------------------
+
+cb ran main's global route stage (with f6862e4's two-site padding) on
+ns's scan hold database (the full run of 753f5e7's, without the rail
+stacks under the notch's stripes) at 8 threads from 13:10, then the
+route. Global route stage: 0 edges over capacity, setup TNS -116.0 ns at
+its end against the run's -196.9 ns, worst slow-corner hold +0.078 ns.
+Router violations per round, stopped by the session's end after eleven
+rounds::
+
+    round              1        2        3        4        5        6        7        8        9       10       11
+    753f5e7 run   37,342   17,232   16,657    3,189    1,531      986      770      517      386      280      123
+    cb            35,945   17,529   15,865    2,898    1,187      598      457      318      223      184      115
+
+Every one of cb's 115 after eleven rounds is in channel 3 (none under the
+notch's stripes from the fourth report on, none at the mouths). Its
+twelfth round and the routed repair's two passes were not run.
