@@ -5,10 +5,25 @@
 #
 # The stage runs twice (Makefile): from the route's database to 5_3_eco1,
 # then from that to 5_3_eco. ECO_FROM and ECO_TO name the databases, and
-# each pass's own files carry its output's name. The first pass's buffers
-# are placed on wire estimates; where their nets then detour round a full
-# channel mouth, the second pass sees the routed wires and mends them
-# (ms12: runs/route_corridor.rst).
+# each pass's own files carry its output's name.
+#
+# The repair resizes. It adds no buffer on a net's way, only one beside a
+# driver that has no larger size (its net keeps all its loads) and the hold
+# repair's delay cells. The channels' mouths are nearly full on the global
+# router's map, so a net that a repair buffer creates across a mouth is
+# routed round the band: on the routed database of the
+# full run of 753f5e7 the repair with buffering took 256 buffers, whose
+# incremental global routes left 84 of the 2,252 nets routed again more
+# than 500 um beyond their pins' box (up to 1,780 um), and the flow's
+# extracted setup TNS went from -263.5 ns before the repair to -326.0 ns
+# after its route; a second pass with buffering on the routed wires took
+# that to -165.0 ns (fe2), and on a sizing pass's route it took -86.2 to
+# -242.0 ns (es). Resizing only, with every net keeping its loads, left 9
+# nets over 500 um (eg2) and ended at -86.2 ns (es), with the drivers of slew
+# and load misses made larger first at -85.9 ns but 125 slew misses (eu),
+# and with a buffer beside each driver that has no larger size at
+# -119.8 ns, 42 slew and 41 load misses against -326.0, 120 and 79
+# (eb, runs/detours.rst). ECO_BUFFERS 1 brings the buffering repair back.
 
 source flow/setup.tcl
 source flow/lib.tcl
@@ -16,7 +31,11 @@ source flow/lib.tcl
 read_kit_corners {slow fast}
 set eco_from [expr {[info exists ::env(ECO_FROM)] ? $::env(ECO_FROM) : "5_2_route"}]
 set eco_to [expr {[info exists ::env(ECO_TO)] ? $::env(ECO_TO) : "5_3_eco"}]
-puts "eco: from $eco_from to $eco_to"
+# Without buffering, setup repair resizes and swaps pins only: no buffer
+# and no clone, so no net is split (the hold repair's delay cells still go
+# in).
+set eco_buffers [expr {[info exists ::env(ECO_BUFFERS)] ? $::env(ECO_BUFFERS) : 0}]
+puts "eco: from $eco_from to $eco_to, [expr {$eco_buffers ? {with} : {without}}] buffering in the setup and design repair"
 read_db [file join $build_dir $eco_from.odb]
 source $platform_dir/setRC.tcl
 set_thread_count $threads
@@ -91,8 +110,11 @@ foreach inst [$block getInsts] {
 }
 
 # Repair
-# tdo is left out of setup repair as in the earlier stages. The router
-# takes the layers and adjustments of the global route stage again.
+# tdo is left out of setup repair as in the earlier stages. The
+# incremental router keeps 0.55 and 0.45 of Metal2 and Metal3 back, where
+# the global route stage keeps 0.05 and its stripes below the band; with
+# 0 on both the buffering repair's nets detoured as far (trial eg1: 86 nets
+# more than 500 um beyond their pins' box, against 84), so these stay.
 set_routing_layers -signal Metal2-TopMetal2 -clock Metal2-TopMetal2
 set_global_routing_layer_adjustment Metal2 0.55
 set_global_routing_layer_adjustment Metal3 0.45
@@ -115,6 +137,147 @@ foreach net [$block getNets] {
     }
 }
 puts "eco: [llength $sealed] nets with a dont_touch load kept out of the repair"
+
+# Placement estimates, then the input's extracted parasitics over them
+# (below, "Extracted parasitics"). A cell replaced under read parasitics
+# leaves the estimator in a state that the resizer's next command refuses
+# (EST-0104), so they are set up again after each change.
+proc reload_parasitics {} {
+    global build_dir eco_from
+    estimate_parasitics -placement
+    foreach corner {slow fast} {
+        read_spef -corner $corner [file join $build_dir $eco_from.spef]
+    }
+}
+
+# Drivers of slew and load misses, made larger
+# Without buffering, a driver whose routed net is over its load or slew
+# limit takes the next larger cell of its footprint, up to three times,
+# and one that is already the largest gets a buffer beside it. Pads,
+# macros, clock nets and dont_touch cells are left as they are.
+proc upsize_drivers {rounds} {
+    global dont_use_cells
+    set db [ord::get_db]
+    set resized [dict create]
+    # Sizes of each cell family, smallest first
+    set sizes [dict create]
+    foreach lib [$db getLibs] {
+        foreach m [$lib getMasters] {
+            set n [$m getName]
+            if {![regexp {^(sg13g2_.*)_([0-9]+)$} $n -> family s]} {
+                continue
+            }
+            set blocked 0
+            foreach pattern $dont_use_cells {
+                if {[string match $pattern $n]} {
+                    set blocked 1
+                }
+            }
+            if {!$blocked} {
+                dict lappend sizes $family [list $n $s]
+            }
+        }
+    }
+    dict for {family list} $sizes {
+        dict set sizes $family [lsort -integer -index 1 $list]
+    }
+    set stuck [dict create]
+    for {set round 0} {$round < $rounds} {incr round} {
+        sta::redirect_string_begin
+        report_check_types -max_slew -max_capacitance -violators
+        set text [sta::redirect_string_end]
+        set drivers [dict create]
+        foreach line [split $text "\n"] {
+            if {![regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> pin_name]} {
+                continue
+            }
+            set pin [get_pins -quiet $pin_name]
+            if {$pin eq ""} {
+                continue
+            }
+            set iterm [sta::sta_to_db_pin $pin]
+            if {$iterm eq "NULL"} {
+                continue
+            }
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+                continue
+            }
+            set driver [expr {[$iterm isOutputSignal] ? $iterm : [$net getFirstOutput]}]
+            if {$driver eq "NULL" || $driver eq ""} {
+                continue
+            }
+            set inst [$driver getInst]
+            set master [$inst getMaster]
+            if {[$master isBlock] || [$master isPad] || [$inst isDoNotTouch]} {
+                continue
+            }
+            dict set drivers [$inst getName] $inst
+        }
+        set changed 0
+        dict for {name inst} $drivers {
+            set master_name [[$inst getMaster] getName]
+            if {![regexp {^(.*)_([0-9]+)$} $master_name -> base size]} {
+                continue
+            }
+            set larger ""
+            if {[dict exists $sizes $base]} {
+                foreach entry [dict get $sizes $base] {
+                    if {[lindex $entry 1] > $size} {
+                        set larger $entry
+                        break
+                    }
+                }
+            }
+            if {$larger eq ""} {
+                dict set stuck $name $inst
+                continue
+            }
+            dict unset stuck $name
+            replace_cell [get_cells $name] [lindex $larger 0]
+            dict set resized $name [lindex $larger 0]
+            incr changed
+        }
+        puts "eco: round [expr {$round + 1}] of driver sizing, [dict size $drivers] drivers of slew or load misses, $changed made larger"
+        if {$changed == 0} {
+            break
+        }
+    }
+    # A driver of the largest size of its family that still misses gets a
+    # buffer beside it that takes all its loads, so that the routed net
+    # keeps its loads and only its driver changes.
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    set buffered 0
+    if {[dict size $stuck] > 0} {
+        reload_parasitics
+    }
+    dict for {name inst} $stuck {
+        set output ""
+        foreach iterm [$inst getITerms] {
+            if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+                set output $iterm
+            }
+        }
+        if {$output eq ""} {
+            continue
+        }
+        set loads {}
+        foreach iterm [[$output getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend loads [get_pins "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+            }
+        }
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+        insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $loads -location $location \
+            -buffer_name eco_driver_$buffered -net_name eco_driver_${buffered}_net
+        incr buffered
+    }
+    puts "eco: [dict size $resized] drivers made larger, $buffered of the largest size buffered beside them"
+    return [dict size $resized]
+}
 
 # Decap cells in each row, for the legalization below
 proc decap_rows {} {
@@ -185,11 +348,22 @@ proc unplaced_cells {report cells} {
 # log says so.
 if {[catch {
     global_route -start_incremental
-    repair_design -match_cell_footprint
+    if {$eco_buffers} {
+        repair_design -match_cell_footprint
+    } else {
+        upsize_drivers 3
+        reload_parasitics
+        repair_figures "after driver sizing"
+    }
     set_false_path -setup -to [get_ports tdo]
     # No buffer is removed, because the incremental router cannot merge the
     # routes of the two nets (GRT-0703) when they are detailed wires.
-    repair_timing -setup -skip_buffer_removal -match_cell_footprint -repair_tns 100 -max_utilization 70
+    if {$eco_buffers} {
+        repair_timing -setup -skip_buffer_removal -match_cell_footprint -repair_tns 100 -max_utilization 70
+    } else {
+        repair_timing -setup -skip_buffer_removal -skip_buffering -skip_gate_cloning \
+            -match_cell_footprint -repair_tns 100 -max_utilization 70
+    }
     unset_path_exceptions -setup -to [get_ports tdo]
     # Removal at the reset pins is left to the clock tree stage's delay
     # cells. Hold buffers on the reset tree cost its recovery up to 11.5 ns.

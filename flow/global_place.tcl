@@ -116,6 +116,63 @@ foreach inst [$block getInsts] {
 }
 puts "place: $named_registers registers of a bank or layer join its channel by name"
 
+# Gates between a channel's pin cells and its registers
+# Some of a word register's input gates also take signals from the search
+# region, and the placer left such gates there: the bank's read data went
+# down the channel to the gate and came back up to the register, two
+# crossings of the channel's mouth on the path from the SRAM (trial eu on
+# the routed database of the full run of 753f5e7: the o21ai_1 between bank
+# 4's output pin 56 and its word register stood 870 um below the channel,
+# -1.72 ns). A gate that one of a layer's channel cells drives and that
+# drives a register of that layer alone joins the channel, so only its
+# other inputs cross the mouth. On the full run of 35100e7's database
+# (trial sw: 268 gates; 1 thread to the scan hold stage and 2 at the global
+# route stage, against the run's 8) the global route stage ended at TNS
+# -46.0 ns against the run's -177.5 ns, and its worst clk_core slack at
+# -0.45 ns against -1.80 ns (runs/detours.rst).
+set between_gates 0
+array set single_layer {}
+foreach inst [array names layers_of] {
+    if {[llength $layers_of($inst)] == 1} {
+        set single_layer($inst) $layers_of($inst)
+    }
+}
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[info exists layers_of($inst)] || ![$master isCore] || [$master isSequential]} {
+        continue
+    }
+    set from_layers {}
+    set to_layers {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"} {
+            continue
+        }
+        if {[$iterm isInputSignal]} {
+            set driver [$net getFirstOutput]
+            if {$driver ne "NULL" && $driver ne "" && [info exists single_layer([$driver getInst])]} {
+                lappend from_layers $single_layer([$driver getInst])
+            }
+        } elseif {[$iterm isOutputSignal] && [llength [$net getITerms]] <= 4} {
+            foreach other [$net getITerms] {
+                set load [$other getInst]
+                if {[$other isInputSignal] && [[$load getMaster] isSequential]
+                    && [[$other getMTerm] getName] ni {SCD SCE CLK} && [info exists single_layer($load)]} {
+                    lappend to_layers $single_layer($load)
+                }
+            }
+        }
+    }
+    set from_layers [lsort -unique $from_layers]
+    set to_layers [lsort -unique $to_layers]
+    if {[llength $from_layers] == 1 && $from_layers eq $to_layers} {
+        lappend layers_of($inst) $from_layers
+        incr between_gates
+    }
+}
+puts "place: $between_gates gates between a layer's channel cells and its registers join its channel"
+
 # A cell at the pins of several layers' banks, or one that drives or reads
 # the channel cells of several layers, such as a shared write address
 # register, goes below the band, since a net between two channels runs down

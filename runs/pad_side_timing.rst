@@ -180,10 +180,10 @@ What failed or went unchecked
   ``*flag_out.u_pad_flop``), and the scan shift simulation passes on all
   16 chains.
 
-Three attempts at the overflow budget
--------------------------------------
+Four attempts at the overflow budget
+------------------------------------
 
-The flag's budget has had three different fixes, each built and timed:
+The flag's budget has had four different fixes, each built and timed:
 
 .. list-table::
    :header-rows: 1
@@ -205,6 +205,16 @@ The flag's budget has had three different fixes, each built and timed:
        flop out of scan, branch straight from the hit_clk pad
      - not built (timed on the database)
      - -0.008 with all of them together
+   * - one ``sg13g2_buf_16`` on the flag's clock branch in place of the
+       ``buf_8`` and ``buf_16`` (trial fl1), and with it the select
+       driving the pad without its ``buf_8`` (fl2); clock tree stage of
+       35100e7 from that commit's full run's spares database, one thread
+     - clock tree
+     - -0.153 (fl1) and -0.171 (fl2), against -0.194 for the same stage of
+       the full run; fl1's clock reaches the flop 0.078 ns sooner but at
+       0.124 ns of slew against 0.053, which costs the flop 0.037 ns;
+       without the pad driver the select's slower edge costs the pad
+       0.079 ns. Neither kept.
 
 The routed design of release 1.0 misses by 0.13 ns at the slow corner.
 The cause is the pad itself: the 16 mA pad takes 3.40 to 3.57 ns of the
