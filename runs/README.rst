@@ -201,6 +201,17 @@ lines that matter.
        channel bins (t2: 376 after six rounds against 986); no rail via
        stacks under the notch's stripes (ns: none there from round 5);
        all kept
+   * - `Detours round the channel mouths <detours.rst>`_
+     - routed repair on 753f5e7's route database (eg0 to eg3, es, eu,
+       eb; 3 to 6 threads); placement to global route from 35100e7's
+       power grid database (sw, 1 and 2 threads)
+     - 286 routed nets more than 500 um beyond their pins' box, 337 to
+       354 nets across each mouth; routed repair by resizing with a
+       buffer only beside a driver at its largest size (eb): TNS -119.8
+       ns, 42 slew and 41 load misses against -326.0, 120 and 79, kept;
+       gates between a layer's channel cells and its registers in the
+       channel (sw): global route stage TNS -46.0 ns against -177.5,
+       worst clk_core -0.45 ns against -1.80, kept
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at
