@@ -243,6 +243,13 @@ the design was built, after both reviews.
        taken straight from the hit_clk pad, which leaves the flag flops
        unclocked in scan, 0.23 ns more. Together they still leave
        -0.01 ns.
+
+       Routed, the flag misses by 0.11 ns at the slow corner in the full
+       run of 35100e7, and its flop stands 0.84 ns ahead of clk_link's
+       mean arrival, over sign-off's port skew limit of 0.5 ns. A fourth
+       attempt, one ``sg13g2_buf_16`` on the flag's clock branch and the
+       select driving the pad without its buffer, gained 0.04 ns at the
+       clock tree stage and was not kept. Both figures stay listed.
      - sign-off timing, func mode; signoff/pending; run record "Overflow
        and TDO beside their pads"
    * - D6
@@ -344,7 +351,14 @@ the design was built, after both reviews.
        1 after the routed repair's route (a Metal3 short with VSS on such
        a stack); sign-off DRC found no error. Since then the channel cells
        in the densest bins keep two sites each side (t2 on that run's
-       database: 376 after six rounds against 986; f6862e4). Open.
+       database: 376 after six rounds against 986; f6862e4). The full
+       run of 35100e7, which carries that change and leaves out the rail
+       via stacks under the notch's stripes, left 60 after twelve rounds
+       (55 in channel 3, none beside the notch), and the routed repair's
+       route reached 0 at its fifteenth round, the first clean route of
+       this floorplan; the route after the antenna repair then left 2
+       shorts with VDD (channels 0 and 3), and sign-off DRC again found no
+       error. Open.
      - sign-off routing, drc and lvs; run records "Detailed routing over
        the macro rows" and "Second floorplan: the macro band"
 
@@ -410,6 +424,8 @@ this table, and the figures name their run.
        so the decap check failed there (lowest tile 0%); the step now tops
        such tiles up to 5% in their longer spans (123214b; on that run's
        repair database the check passes, lowest tile 5.83%, trial fd).
+       The full run of 35100e7 topped one tile up and passes the decap
+       check (lowest tile 5.83%) and utilization (51.09%).
      - sign-off DRC density rules on the merged GDS; scripts/check_decap.py;
        scripts/check_utilization.py; run records "Decap by tile" and "Decap
        in routed gaps"

@@ -179,6 +179,15 @@ lines that matter.
        run so far), 173 antenna nets, setup -5.78 ns (the repair's
        detoured nets); own decap and notch checks fail
        (runs/signoff_753f5e7.rst)
+   * - `Full run of 35100e7: a clean route before the antenna repair <full_run_35100e7.rst>`_
+     - synthesis to sign-off, views and own checks (clean clone, 8
+       threads)
+     - 60 router violations after twelve rounds, 0 after the routed
+       repair's fifteenth, 2 shorts with VDD after the antenna repair's
+       route (29 antenna nets); SIGNOFF OPEN, 23 groups passing, DRC 0,
+       hold met everywhere, the grid short gone; setup -4.90 ns, 275 slew
+       and 108 load pins (the buffering repair's detoured nets); every own
+       check passes (runs/signoff_35100e7.rst)
    * - `Diodes at the SRAM pins <macro_diodes.rst>`_
      - global route stage and twelve router rounds from fp35's scan hold
        database (nd, 6 threads)
