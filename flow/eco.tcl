@@ -548,8 +548,10 @@ puts "eco: router violations $violations_before before, $violations_after after,
 # On a route that was not clean, the ECO's route of the touched nets tore
 # up more than it mended: in the full run of f05a4a9 it took 4,173
 # violations to 7,797 and setup TNS from -448 to -893 ns. Such an ECO is
-# dropped and the routed database goes on as it is.
-if {$violations_before > 0 && $violations_after > $violations_before} {
+# dropped and the routed database goes on as it is. A pass that leaves
+# violations on a clean route is dropped too, since the route's cleanness
+# is worth more than the pass's timing (trial sw's first pass ended at 0).
+if {$violations_after > $violations_before} {
     puts "eco: dropped, the ECO route left more violations than it found; the routed database is kept as it is"
     keep_input
     exit 0
