@@ -220,7 +220,10 @@ lines that matter.
        ns, 42 slew and 41 load misses against -326.0, 120 and 79, kept;
        gates between a layer's channel cells and its registers in the
        channel (sw): global route stage TNS -46.0 ns against -177.5,
-       worst clk_core -0.45 ns against -1.80, kept
+       worst clk_core -0.45 ns against -1.80, kept; sw's route (68 after
+       twelve rounds) and resizing routed repair: 0 router violations
+       after the antenna repair's route, flow TNS -64.0 ns against the
+       full run's -372.0 ns
    * - `Clock tree area <clock_tree_area.rst>`_
      - clock tree stage on f05a4a9's spares database, 2 threads
      - clock tree cells 92,052 to 34,354 um2, spread 1.02 to 0.88 ns at

@@ -154,4 +154,41 @@ stage (the run: 8 threads):
 
 The worst slack in both is tdo's (-4.36 ns, a listed miss). The clock
 tree stage's TNS was -33.5 ns against the run's -34.8 ns. sw is kept
-(e1ded8d); its detailed route had not ended when this record was written.
+(e1ded8d).
+
+sw then went on with main's route stage (twelve rounds) and main's
+resizing routed repair of e1ded8d, both at 6 threads:
+
+.. list-table::
+   :header-rows: 1
+
+   * - sw
+     - Figures
+     - Full run of 35100e7 (8 threads)
+   * - route stage
+     - 34,730 / 16,705 / 15,360 / 2,987 / 1,120 / 391 / 279 / 219 / 135 /
+       132 / 73 / 68; 147 antenna nets
+     - 60 after twelve rounds; 145 antenna nets
+   * - extracted, before the routed repair
+     - TNS -131.9 ns, 82 slew, 80 load misses
+     - -237.8 ns, 191, 99
+   * - routed repair, first pass
+     - 40 drivers made larger, 22 buffered beside them, 114 cells
+       resized and 53 added in all, 1,058 nets routed again; route 0 at
+       its twelfth round; antenna repair 148 nets, 282 diodes; its route
+       0 at the thirteenth round
+     - buffering: 2,443 nets routed again, route 0 at its fifteenth
+       round, 2 after the antenna repair's route
+   * - extracted, after the first pass
+     - TNS -64.0 ns, 28 slew, 43 load misses (20 of them output pads),
+       0 router violations, 26 antenna nets
+     - -372.0 ns, 131, 97, 2 violations, 29 antenna nets
+
+The worst clk_core paths after sw's first pass run inside the layers'
+clusterers (-0.84 ns, ``window[21]`` to ``carry_phase[0]`` of layer 2);
+the seg_tx outputs (-3.62 ns in the flow) are timed by sign-off against
+seg_clk. The flow's 28 fanout misses after the pass are the antenna
+diodes on their nets, which sign-off's electrical check leaves aside. Its
+routed repair's second pass was still running when this record was
+written; the rule that drops a pass which leaves violations on a clean
+route (55f4649) came after sw's first pass. sw has had no sign-off run.

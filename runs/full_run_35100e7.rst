@@ -92,7 +92,7 @@ The first pass (with buffering)::
     eco: legalization moved 356 new or resized cells, at most 160.1 um, and 0 others
     eco: 943 cells changed in master, place or pins, 2443 nets to route again
     eco: router violations 60 before, 2 after, 29 nets over the antenna ratio
-    eco: after the ECO route, extracted, setup WNS -4.363 ns TNS -372.0 ns (slow), hold WNS -3.625 ns TNS -59.6 ns (fast), 120 slew, 97 load and 9 fanout misses
+    eco: after the ECO route, extracted, setup WNS -4.363 ns TNS -372.0 ns (slow), hold WNS -3.625 ns TNS -59.6 ns (fast), 131 slew, 97 load and 9 fanout misses
 
 Its route went 18,935 / 4,015 / 3,314 / 872 / 311 / 125 / 51 / 26 / 19 /
 18 / 17 / 17 / 6 / 2 / 0: the first route of this floorplan with no
