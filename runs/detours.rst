@@ -188,7 +188,16 @@ The worst clk_core paths after sw's first pass run inside the layers'
 clusterers (-0.84 ns, ``window[21]`` to ``carry_phase[0]`` of layer 2);
 the seg_tx outputs (-3.62 ns in the flow) are timed by sign-off against
 seg_clk. The flow's 28 fanout misses after the pass are the antenna
-diodes on their nets, which sign-off's electrical check leaves aside. Its
-routed repair's second pass was still running when this record was
-written; the rule that drops a pass which leaves violations on a clean
-route (55f4649) came after sw's first pass. sw has had no sign-off run.
+diodes on their nets, which sign-off's electrical check leaves aside.
+
+sw's second pass (the same repair on the first pass's routed wires, with
+e1ded8d's rule) made 7 drivers larger, buffered 2, resized 32 cells in
+all and routed 260 nets again (estimated TNS -30.1 ns). Its route went
+3,798 / 896 / 755 / 209 / 115 / 76 / 58 / 6 / 6 / 0; the antenna repair
+then found 30 nets and put in 54 diodes, and the route after it went
+3,199 / 874 / 769 / 175 / 125 / 105 / 105 / 105 / 105 / 100, where it
+stood when the trial was stopped for the session's end. Under 55f4649
+such a pass is dropped and the first pass's clean database goes on; the
+old rule would have kept it. The antenna repair's route, not the
+repair's own, leaves the violations in both this pass and the full run
+of 35100e7. sw has had no sign-off run.
