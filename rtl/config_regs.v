@@ -24,7 +24,7 @@ module config_regs (
     input  wire        late_hit,
     input  wire        sparse_slice,
     input  wire        slice_searched,
-    input  wire [7:0]  slice_cycles,
+    input  wire [23:0] slice_cycles,
     input  wire        backlog_valid,
     input  wire [7:0]  backlog_interval,
     input  wire        latency_valid,
@@ -121,40 +121,55 @@ module config_regs (
         end
     end
 
+    // Views of the two resets in clk_core. Each reset clears its own domain
+    // at once, so a flop that the other reset leaves running must never
+    // sample, in the cycle of an assertion, a value that the assertion
+    // changes. The core side of the handshakes therefore has no reset of its
+    // own: its synchronizers follow the TAP-side toggles, which trst_n clears,
+    // and every request is gated by these two synchronized views, which
+    // change only at clk_core edges.
+    wire tap_up;
+    wire core_up;
+
+    sync_2ff #(
+        .WIDTH (2)
+    ) u_reset_view_sync (
+        .clk   (clk_core),
+        .rst_n (1'b1),
+        .d     ({core_trst_n, core_rst_n}),
+        .q     ({tap_up, core_up})
+    );
+
     // requests into clk_core
-    wire config_toggle_core;
-    wire status_toggle_core;
-    wire mbist_toggle_core;
+    wire [2:0] toggles_core;
 
-    sync_2ff u_config_sync (
+    sync_2ff #(
+        .WIDTH (3)
+    ) u_request_sync (
         .clk   (clk_core),
-        .rst_n (core_trst_n),
-        .d     (config_toggle),
-        .q     (config_toggle_core)
+        .rst_n (1'b1),
+        .d     ({config_toggle, status_toggle, mbist_toggle}),
+        .q     (toggles_core)
     );
 
-    sync_2ff u_status_sync (
-        .clk   (clk_core),
-        .rst_n (core_trst_n),
-        .d     (status_toggle),
-        .q     (status_toggle_core)
-    );
+    // A request is a change between the last two of three samples of its
+    // toggle. The extra sample makes a toggle that trst_n clears reach the
+    // compare no sooner than the synchronized trst_n blocks it.
+    reg [2:0] toggles_seen;
+    reg [2:0] toggles_last;
 
-    sync_2ff u_mbist_sync (
-        .clk   (clk_core),
-        .rst_n (core_trst_n),
-        .d     (mbist_toggle),
-        .q     (mbist_toggle_core)
-    );
+    always @(posedge clk_core) begin
+        toggles_seen <= toggles_core;
+        toggles_last <= toggles_seen;
+    end
+
+    wire [2:0] request = toggles_seen ^ toggles_last;
 
     // The handshakes belong to trst_n, not to rst_n. While rst_n holds the
-    // core, and in the cycle after it, core_running is low and every request
-    // that arrives is marked as seen without being served, so no old request
-    // is acted on after the core comes back.
+    // core, and in the cycles after it, core_running (and core_up) is low and
+    // every request that arrives is passed over without being served, so no
+    // old request is acted on after the core comes back.
     reg core_running;
-    reg config_seen;
-    reg status_seen;
-    reg mbist_seen;
 
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
@@ -164,27 +179,17 @@ module config_regs (
         end
     end
 
-    always @(posedge clk_core or negedge core_trst_n) begin
-        if (!core_trst_n) begin
-            config_seen <= 1'b0;
-            status_seen <= 1'b0;
-            mbist_seen <= 1'b0;
-        end else begin
-            config_seen <= config_toggle_core;
-            status_seen <= status_toggle_core;
-            mbist_seen <= mbist_toggle_core;
-        end
-    end
-
-    wire config_load = (config_toggle_core != config_seen) || !core_running;
-    wire status_take = (status_toggle_core != status_seen) && core_running;
-    wire mbist_request = (mbist_toggle_core != mbist_seen) && core_running;
+    wire config_load = request[2] || !core_running;
+    wire status_take = request[1] && core_up && tap_up;
+    wire mbist_request = request[0] && core_running && tap_up;
 
     // The core copy of CONFIG reloads while the core is held and at its
     // release, so that it equals the tck side even after an update that
-    // arrived during rst_n. trst_n holds both copies at the default.
-    always @(posedge clk_core or negedge core_trst_n) begin
-        if (!core_trst_n) begin
+    // arrived during rst_n, and loads the default while trst_n is seen.
+    always @(posedge clk_core or negedge core_rst_n) begin
+        if (!core_rst_n) begin
+            idle_timeout <= IDLE_TIMEOUT_DEFAULT;
+        end else if (!tap_up) begin
             idle_timeout <= IDLE_TIMEOUT_DEFAULT;
         end else if (config_load) begin
             idle_timeout <= config_tap;
@@ -203,7 +208,7 @@ module config_regs (
     // search channel and would otherwise reach the counters' carry chains
     // over the whole distance to the south band.
     reg       searched_event;
-    reg [7:0] searched_cycles;
+    reg [23:0] searched_cycles;
     reg       latency_event;
     reg [3:0] latency_value;
     reg       backlog_event;
@@ -212,7 +217,7 @@ module config_regs (
     always @(posedge clk_core or negedge core_rst_n) begin
         if (!core_rst_n) begin
             searched_event <= 1'b0;
-            searched_cycles <= 8'd0;
+            searched_cycles <= 24'd0;
             latency_event <= 1'b0;
             latency_value <= 4'd0;
             backlog_event <= 1'b0;
@@ -266,7 +271,7 @@ module config_regs (
             search_cycles <= 24'd0;
         end else if (searched_event) begin
             slices_searched <= slices_searched + 16'd1;
-            search_cycles <= search_cycles + {16'd0, searched_cycles};
+            search_cycles <= search_cycles + searched_cycles;
         end
     end
 
@@ -294,15 +299,35 @@ module config_regs (
     end
 
     // Snapshot. It and its done toggle are reset by trst_n only, so a
-    // snapshot taken before an rst_n stays readable.
+    // snapshot taken before an rst_n stays readable. rst_n clears the
+    // counters at once, so a snapshot taken as it asserts may hold a mix of
+    // old and cleared bits: the done toggle moves three cycles after the
+    // take, and only if core_up has stayed high, which it does not when
+    // rst_n asserted before the take's edge. A take passed over so leaves
+    // the request unanswered.
+    reg [2:0] take_pending;
+    reg       take_toggle;
+
     always @(posedge clk_core or negedge core_trst_n) begin
         if (!core_trst_n) begin
             snapshot <= 90'd0;
-            status_done_toggle <= 1'b0;
+            take_toggle <= 1'b0;
         end else if (status_take) begin
             snapshot <= {ring_occupancy, max_backlog_interval, max_latency, search_cycles, slices_searched,
                          sparse_slices, late_hits, fifo_drops, ring_full_drops, overflow_core};
-            status_done_toggle <= status_toggle_core;
+            take_toggle <= toggles_seen[1];
+        end
+    end
+
+    always @(posedge clk_core or negedge core_trst_n) begin
+        if (!core_trst_n) begin
+            take_pending <= 3'd0;
+            status_done_toggle <= 1'b0;
+        end else begin
+            take_pending <= {take_pending[1:0], status_take} & {3{core_up}};
+            if (take_pending[2] && core_up) begin
+                status_done_toggle <= take_toggle;
+            end
         end
     end
 

@@ -32,7 +32,6 @@ module hit_accum (
 
     reg        open_valid;
     reg [6:0]  open_tag;
-    reg        tag_known;
     reg [3:0]  layer_seen;
     reg [11:0] idle_cycles;
     reg        fill_select;
@@ -51,15 +50,14 @@ module hit_accum (
     reg        head_same;
     wire       behind = head_behind;
     wire       same_tag = head_same;
-    wire       closed_tag = tag_known && same_tag;
     wire [6:0] from_head = next_tag - hit_tag;
     wire [6:0] from_open = next_tag - open_tag;
 
     // hit classes
-    wire late = hit_avail && (open_valid ? behind : closed_tag);
+    wire late = hit_avail && open_valid && behind;
     wire add = hit_avail && open_valid && same_tag;
     wire forward = hit_avail && open_valid && !behind && !same_tag;
-    wire fresh = hit_avail && !open_valid && !closed_tag;
+    wire fresh = hit_avail && !open_valid;
     wire timeout = open_valid && !hit_avail && (idle_timeout != 12'd0) && (idle_cycles >= idle_timeout);
 
     // chunk loads
@@ -91,7 +89,7 @@ module hit_accum (
     wire open_room = !keep || other_free;
     wire head_free = !hit_avail || pop;
 
-    assign pop = hit_avail && (open_valid ? (behind || same_tag || open_room) : (closed_tag || fill_free));
+    assign pop = hit_avail && (open_valid ? (behind || same_tag || open_room) : fill_free);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -128,12 +126,10 @@ module hit_accum (
         if (!rst_n) begin
             open_valid <= 1'b0;
             open_tag <= 7'd0;
-            tag_known <= 1'b0;
             layer_seen <= 4'd0;
         end else if (opening) begin
             open_valid <= 1'b1;
             open_tag <= hit_tag;
-            tag_known <= 1'b1;
             layer_seen <= 4'b0001 << hit_layer;
         end else if (add) begin
             layer_seen <= layer_seen | (4'b0001 << hit_layer);

@@ -268,7 +268,7 @@ module lichen_core #(
     wire [15*SEED_LANES-1:0] seed_reach;
     wire [SEED_LANES-1:0]   seed_layer;
     wire                    slice_searched;
-    wire [7:0]              slice_cycles;
+    wire [23:0]             slice_cycles;
     wire                    backlog_valid;
     wire [7:0]              backlog_interval;
 

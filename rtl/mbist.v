@@ -61,7 +61,6 @@ module mbist (
         if (!rst_n) begin
             busy <= 1'b0;
             done <= 1'b0;
-            fail <= 9'd0;
             bist_en <= 1'b0;
             sequencing <= 1'b0;
             element <= 3'd0;
@@ -93,8 +92,16 @@ module mbist (
         end else if (pipeline_empty) begin
             busy <= 1'b0;
             done <= 1'b1;
-            fail <= fail_seen;
             bist_en <= 1'b0;
+        end
+    end
+
+    // The result has no reset: tck captures it only while the synchronized
+    // done flag is high, and rst_n, which clears done, must not change it
+    // under a capture that still sees the old done.
+    always @(posedge clk) begin
+        if (busy && !sequencing && pipeline_empty) begin
+            fail <= fail_seen;
         end
     end
 

@@ -36,7 +36,7 @@ module window_read #(
     output wire [15*SEED_LANES-1:0] seed_reach,
     output wire [SEED_LANES-1:0]    seed_layer,
     output reg                      slice_searched,
-    output reg  [7:0]               slice_cycles,
+    output reg  [23:0]              slice_cycles,
     output reg                      backlog_valid,
     output reg  [7:0]               backlog_interval
 );
@@ -660,17 +660,19 @@ module window_read #(
     end
 
     // Monitors. The timer counts cycles since the first pass of the current
-    // slice entered the lanes, and stops at 255.
-    reg  [7:0] slice_timer;
-    reg        backlog_armed;
-    wire [7:0] slice_timer_next = slice_timer + {7'd0, ~&slice_timer};
+    // slice entered the lanes, to the width of the search_cycles counter, and
+    // stops at its largest value.
+    reg  [23:0] slice_timer;
+    reg         backlog_armed;
+    wire [23:0] slice_timer_next = slice_timer + {23'd0, ~&slice_timer};
+    wire [7:0]  timer_limited = (slice_timer[23:8] != 16'd0) ? 8'hFF : slice_timer[7:0];
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
-            slice_timer <= 8'd0;
+            slice_timer <= 24'd0;
             backlog_armed <= 1'b0;
             slice_searched <= 1'b0;
-            slice_cycles <= 8'd0;
+            slice_cycles <= 24'd0;
             backlog_valid <= 1'b0;
             backlog_interval <= 8'd0;
         end else begin
@@ -680,9 +682,9 @@ module window_read #(
                 slice_cycles <= slice_timer_next;
             end
             if (slice_begin) begin
-                backlog_interval <= slice_timer;
+                backlog_interval <= timer_limited;
                 backlog_armed <= next_stored;
-                slice_timer <= 8'd1;
+                slice_timer <= 24'd1;
             end else begin
                 slice_timer <= slice_timer_next;
             end
