@@ -123,7 +123,7 @@ Second review
        64 or more tags "behind" the closed slice and was dropped whole.
      - serious
      - The timeout closes the slice and forgets its tag. The next hit opens a
-       slice whatever its tag, except a hit with the tag just closed.
+       slice whatever its tag, the tag just closed included.
      - ``tags``
    * - S2
      - Reserving eight places a block lost segments of two-pass blocks and
@@ -150,8 +150,8 @@ Second review
      - trst_n alone left the core copy of CONFIG at its old value after an
        even number of writes.
      - moderate
-     - trst_n reaches clk_core through its own synchronizer and reloads the
-       core copy while asserted.
+     - trst_n reaches clk_core through its own synchronizer, and the core
+       copy loads the default at each clock edge while it is seen.
      - ``resets_tap``
    * - S6
      - slice_cycles could not see cycles lost between slices.

@@ -44,7 +44,8 @@ Reset and start-up
    after rst_n rises.
 3. Write CONFIG if the default idle timeout (64 core cycles) does not suit the
    module's hit timing. The timeout must be longer than the longest gap between
-   two hits of one slice.
+   two hits of one slice, and shorter than 63 slice periods, so that a slice 64
+   or more tags later never finds the previous one still open.
 
 rst_n alone clears the data path and the counters and keeps the CONFIG
 setting. trst_n alone, or five TCK cycles with TMS high, resets the TAP;

@@ -107,8 +107,9 @@ A hit is sampled at the rising edge of hit_clk when hit_valid is high. The
 sender launches on the rising edge before, within 1.0 ns to 4.5 ns of it at
 the pins. Up to one hit a link cycle can be sent. hit_clk must keep running
 for at least two rising edges after the last hit, because the chip registers
-the pins first and writes its input FIFO at the next edge. There is no back-pressure: a
-hit that finds the 16-entry input FIFO full is lost, counted in STATUS
+the pins first and writes its input FIFO at the next edge. Segments still
+queued then wait for hit_clk to run again. There is no back-pressure, so a hit
+that finds the 16-entry input FIFO full is lost, counted in STATUS
 ``fifo_drops`` and sets the overflow flag.
 
 .. list-table:: Hit word
@@ -268,7 +269,7 @@ the overflow flag (an event in the same cycle keeps it set).
      - hits lost at a full input FIFO (saturates)
    * - 25:18
      - late_hits
-     - hits dropped as late or for a closed slice (saturates)
+     - hits dropped as late (saturates)
    * - 33:26
      - sparse_slices
      - closed slices discarded because a layer had no hit (saturates)
@@ -289,13 +290,15 @@ the overflow flag (an event in the same cycle keeps it set).
      - ring_occupancy
      - slots in use (0 to 128)
 
-All counters are cleared by rst_n.
+All counters are cleared by rst_n. The last snapshot stays readable through
+rst_n until a new one is taken or trst_n clears it.
 
 MBIST
 ~~~~~
 
 Update-DR with bit 0 set starts a run of March C- on all nine macros, unless
-one is running. A run takes about 2,600 core cycles. It overwrites the hit
+one is running. A run takes about 2,600 core cycles. rst_n ends a run and
+clears the register, while trst_n leaves a run going. A run overwrites the hit
 maps and the output FIFO, so it is started only with no traffic, and rst_n
 must be pulsed after it before traffic resumes.
 
@@ -334,3 +337,8 @@ Requests that meet
 * A STATUS snapshot and a counter event in one cycle: the snapshot holds the
   value before the event.
 * An MBIST start during traffic: the hit maps and queued segments are lost.
+* A STATUS request that meets the fall of rst_n: it may go unanswered, as
+  one that arrives while rst_n is low does. STATUS then reads as not valid
+  until the next request.
+* A STATUS request or MBIST start within four core cycles of the rise of
+  rst_n: it may or may not be served.

@@ -116,13 +116,14 @@ input FIFO, with ``d`` the hit's tag minus the open tag modulo 128:
 * ``d`` from 1 to 63: the open slice closes, and the hit opens the next one;
 * ``d`` from 64 to 127: the hit is late and is dropped and counted.
 
-When no hit has arrived for CONFIG ``idle_timeout`` core cycles, the open slice
-closes and no slice is open. The next hit then opens a new slice whatever its
-tag, except that a hit with the tag of the slice just closed is dropped and
-counted as late. This rule means that a new spill can begin at any tag. The
-timeout must be set longer than the longest gap between two hits of one slice
-on the link. The default of 64 core cycles (465 ns) suits a link that sends
-the hits of one slice back to back.
+When the input FIFO has been empty for CONFIG ``idle_timeout`` core cycles,
+the open slice closes. No slice is open after a timeout or after rst_n, and
+the next hit then opens one whatever its tag, so a new spill can begin at any
+tag. The timeout must be set longer than the longest gap between two hits of
+one slice on the link, and shorter than 63 slice periods, so that a slice 64
+or more tags later never finds the previous one still open. The default of 64
+core cycles (465 ns) suits a link that sends the hits of one slice back to
+back.
 
 A closed slice is stored only if each of the four layers has at least one hit,
 since a segment needs a cluster in every layer. Other closed slices are
@@ -253,8 +254,8 @@ Latency
 The latency of a pass is the number of cycles from the read of the oldest word
 that its block uses to the first cycle in which its segments are in the write
 stage. A block that uses its own read has a latency of 6, and the blocks that
-use words read two blocks earlier have 8. Each extra pass of an earlier block
-adds one cycle to the blocks still using held words.
+use words read two blocks earlier have 8. After a block that takes a second
+pass, the later blocks of the slice have a latency from 6 to 10.
 
 A first pass that holds the read stage for a second pass of its block would
 age the words held for the blocks behind it. In that cycle both banks of
@@ -275,13 +276,16 @@ Duplicate arbitration
 ~~~~~~~~~~~~~~~~~~~~~
 
 Each segment has a key: the absolute positions of its layer-2 and layer-3
-clusters. Two segments of one slice with the same key describe the same track,
-as happens when a track crosses both doublet layers and gives two seeds. A
-segment is dropped when an earlier segment of the same pass, or a segment kept
-in the previous pass, has the same key. The register of the previous pass is held
-across stalls. It is not cleared at a new slice, because it cannot match
-there: the last block of a slice has layer-2 positions from 224 up, and the
-first block of the next one positions up to 31.
+clusters. A track that crosses both doublet layers gives two seeds, at most
+three positions apart, whose segments have the same key. Seeds further apart
+can share a key too (for example 14 positions apart, in neighbouring blocks,
+with different slope bins), and their segments are dropped only by the rule
+that follows. A segment is dropped when an earlier segment of the same pass,
+or a segment kept in the previous pass, has the same key. The register of the
+previous pass is held across stalls. It is not cleared at a new slice,
+because it cannot match there: the last block of a slice has layer-2
+positions from 224 up, and the first block of the next one positions up to
+31.
 
 The keys are compared in the build stage, and the arbitration stage receives
 only a kept flag for each slot, so the loop through the previous pass closes
@@ -437,14 +441,16 @@ Crossings
      - the TAP-side register is held while a toggle crosses; the core copy
        loads when it sees the toggle change
    * - trst_n into clk_core
-     - reset synchronizer; the core copy of CONFIG reloads while it is
-       asserted
+     - reset synchronizer, then a two-flop synchronizer whose view gates the
+       CONFIG, STATUS and MBIST handshakes
    * - STATUS snapshot, clk_core to tck
      - request toggle into clk_core, snapshot into a held register, done
-       toggle back into tck, which qualifies the captured value
+       toggle back into tck, which qualifies the captured value; the done
+       toggle moves three core cycles after the snapshot is taken, and only
+       if rst_n was not seen asserted in those cycles
    * - MBIST start and result
-     - start toggle into clk_core; result held and qualified by a done flag
-       synchronized into tck
+     - start toggle into clk_core; result held through rst_n and qualified by
+       a done flag synchronized into tck
    * - rst_n
      - asserted asynchronously, released through a two-flop reset
        synchronizer in each of clk_core and clk_link
@@ -456,22 +462,30 @@ Resets
 
 ``rst_n`` resets the clk_core and clk_link domains. It is asserted
 asynchronously and released through each domain's synchronizer, two rising
-edges after the pin rises. Everything in those domains returns to its reset
-state: the input FIFO, the slice buffers, the ring (empty), the search
-pipeline, the write stage and the output FIFO (empty), seg_tx (both outputs
-low) and all STATUS counters. Hits and segments in flight are lost. It leaves
-the TAP and the TAP-side CONFIG register alone. When the core leaves reset, its
-copy of CONFIG is loaded from the TAP side.
+edges after the pin rises. Everything in those domains except the STATUS
+snapshot returns to its reset state: the input FIFO, the slice buffers, the
+ring (empty), the search pipeline, the write stage and the output FIFO
+(empty), seg_tx (both outputs low), all STATUS counters, and the MBIST
+sequencer with its done and busy flags. The MBIST result is kept, but with
+done low the register reads as cleared. Hits and segments in flight are lost.
+It leaves the TAP and the TAP-side CONFIG register alone. When the core leaves
+reset, its copy of CONFIG is loaded from the TAP side.
 
 ``trst_n`` resets the TAP to Test-Logic-Reset, the instruction register to
 IDCODE, and the TAP-side CONFIG register to its defaults. Five TCK cycles with
 TMS high do the same to the TAP, but leave CONFIG unchanged. trst_n also
-reaches clk_core through its own reset synchronizer: while it is seen
-asserted, the core copy of CONFIG reloads from the TAP side (then holding its
-defaults), and the core side of the CONFIG, STATUS and MBIST handshakes is
-returned to its idle state. A core-side handshake that leaves reset through
-rst_n first takes the TAP side's current toggles as its idle state, so that no
-old request is acted on.
+reaches clk_core through its own reset synchronizer, which clears the STATUS
+snapshot.
+
+The core side of the CONFIG, STATUS and MBIST handshakes has no reset. Its
+synchronizers follow the TAP-side toggles, which trst_n clears, and a request
+is served only while both resets are seen released in clk_core, through
+two-flop synchronizers behind their reset synchronizers. While trst_n is
+seen, the core copy of CONFIG loads the default at each clock edge, and the
+handshakes are idle once it is released. A request that arrives during
+either reset is passed over, and the assertion of trst_n never starts MBIST,
+clears the overflow flag or changes the core copy of CONFIG between clock
+edges.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -486,7 +500,8 @@ old request is acted on.
        synchronizer see it
    * - trst_n
      - 50 ns (one TCK period)
-     - at least three clk_core cycles, so that the core side sees it
+     - more than three clk_core cycles, so that the synchronized view of
+       trst_n in clk_core shows it
 
 A domain accepts no transfer while it is in reset. The first hit that is
 accepted after rst_n rises is the one sampled at the third rising edge of

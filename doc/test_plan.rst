@@ -144,14 +144,14 @@ Design review document.
    * - ``tags``
      - Twenty hits of tag 5, three of 6, a late 5 and ten more of 6; skipped
        tags; the wrap from 125 to 1; a hit 78 tags behind; a slice without
-       layer 3 (sparse); the tag just closed by the timeout repeated (late);
-       a new spill at tag 7 after a quiet gap. Then the core clock runs at
-       12 ns while the link sends 304 hits of one slice, so the input FIFO
-       fills. The lost hits repeat hits already taken, so the segment is
-       still exact, and ``fifo_drops``, the STATUS overflow bit and the
-       overflow pin must all show the loss. Last, 180 single-hit noise
-       slices at the full link rate must be discarded as sparse, with any
-       hit lost at the input FIFO counted. With the timeout set to 0 a
+       layer 3 (sparse); the tag just closed by the timeout repeated, which
+       opens a new slice; a new spill at tag 7 after a quiet gap. Then the
+       core clock runs at 12 ns while the link sends 304 hits of one slice,
+       so the input FIFO fills. The lost hits repeat hits already taken, so
+       the segment is still exact, and ``fifo_drops``, the STATUS overflow
+       bit and the overflow pin must all show the loss. Last, 180 single-hit
+       noise slices at the full link rate must be discarded as sparse, with
+       any hit lost at the input FIFO counted. With the timeout set to 0 a
        slice stays open through two gaps of 4,500 core cycles and closes
        only on the next tag.
      - R7, S1, S4
@@ -193,8 +193,9 @@ Design review document.
 
 The timeout probe sends layers 0 and 1 of a track, waits 150 core cycles and
 sends layers 2 and 3 with the same tag. With the default timeout of 64 the
-first half closes as a sparse slice and the second half is late. With the
-probe's setting of 300 the four hits form one slice and give one segment.
+first half closes as a sparse slice, and the second half opens a slice of its
+own, which is sparse too. With the probe's setting of 300 the four hits form
+one slice and give one segment.
 
 TAP vectors
 -----------
