@@ -20,13 +20,13 @@
   "bench": {
     "top": "lichen_tb",
     "files": ["model/ref_model.sv", "tb/lichen_tb.sv"],
-    "inc": [],
+    "inc": ["tb"],
     "data": ["tests/cases/tap_vectors.txt"],
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload", "+test=dense", "+test=burst", "+test=seeds", "+test=two_pass_runs", "+test=duplicates",
-      "+test=tags", "+test=resets", "+test=resets_tap", "+test=mbist", "+test=tap_vectors"
+      "+test=tags", "+test=resets", "+test=resets_tap", "+test=mbist", "+test=tap_vectors", "+test=peak"
     ]
   },
   "spec": "doc/specification.rst",

@@ -721,4 +721,6 @@ core supply pads on all four edges.
 Peak power is estimated at 60 to 100 mW: the eight macros read four times and
 write twice a slice, about 20 mW, and the logic takes the rest. The
 requirement of 2% static drop at 1.25 times peak power is held as 1.6% at the
-power of the full-occupancy workload, fed only at the pads.
+power of the peak load, fed only at the pads. The peak load is the testbench's
+``peak`` run over its saturated part: the input link sends a hit in every
+cycle, and every block of every slice holds a seed with candidates.

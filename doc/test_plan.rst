@@ -14,7 +14,10 @@ How a run works
 ---------------
 
 Every run starts with rst_n and trst_n asserted together at their minimum
-lengths (30 ns and 50 ns) from whatever state the flops power up in. Nothing
+lengths (30 ns and 50 ns) from whatever state the flops power up in, after
+two rising edges of every clock. In RTL simulation a flop sees its
+asynchronous reset only on an edge of the reset net, and a reset
+synchronizer's output can start at 0. Nothing
 at the outputs is judged before that reset. clk_core takes its period from
 ``+period_ns``, hit_clk runs at 10 ns and TCK at 50 ns, with fixed phase
 offsets between them.
@@ -76,11 +79,26 @@ Design review document.
        (three on average) crossing all four layers, at least 20 fibers apart,
        so every seed's window holds its candidate and no block holds more
        than four seeds. About three segments a slice, within the link's 5.8.
-       Exact segment stream, 16 cycles a slice, latency 8. This is also the
-       power workload.
+       Exact segment stream, 16 cycles a slice, latency 8.
+     - R3
+   * - ``peak``
+     - The peak load, and the power workload: 64 slices sent back to back
+       with the input link saturated, 48 hits a slice, one seed pair across
+       every even block boundary, so every block's window holds candidates
+       and keeps one segment (16 a slice, two thirds of the output link's
+       rate). A copy of the model searches each slice alone and the run
+       fails if any block keeps no segment. The run also fails if hit_valid
+       is low in any link cycle between ``peak_start_ns`` (the first hit of
+       the fifth slice) and ``peak_end_ns`` (the last hit), the window over
+       which power is taken. Exact segment stream, no drop.
      - R3
    * - ``dense``
-     - Slices with five blocks of eight segments each, slices whose blocks 5
+     - First, 320 slices of four segments each at the full link rate, and
+       the link clock stopped for 3,000 core cycles two edges after the last
+       hit, so a pass waits inside its slice for room. ``search_cycles``
+       must reach at least 6,936: the stop spans at most 74 slices (288
+       places in the output path, four segments a slice), and every other
+       slice takes at least 16 cycles. Then slices with five blocks of eight segments each, slices whose blocks 5
        and 6 give 7 and 8 segments in consecutive passes, and a block of
        eight seeds. Then 360 short slices arrive faster than they are
        searched, which leaves about 110 waiting in the ring, and the link
@@ -142,7 +160,9 @@ Design review document.
        blocks.
      - R4
    * - ``tags``
-     - Twenty hits of tag 5, three of 6, a late 5 and ten more of 6; skipped
+     - A new spill at tag 37 right after the timeout has closed slice 37,
+       which must give its three segments with no late hit. Twenty hits of
+       tag 5, three of 6, a late 5 and ten more of 6; skipped
        tags; the wrap from 125 to 1; a hit 78 tags behind; a slice without
        layer 3 (sparse); the tag just closed by the timeout repeated, which
        opens a new slice; a new spill at tag 7 after a quiet gap. Then the

@@ -19,8 +19,6 @@ package lichen_ref_pkg;
         // slice being filled
         bit open;
         bit [6:0] open_tag;
-        bit closed_known;
-        bit [6:0] closed_tag;
         bit [127:0] fibers [4];
 
         // STATUS counters as the chip should hold them
@@ -49,8 +47,6 @@ package lichen_ref_pkg;
         function void reset_core();
             open = 0;
             open_tag = 0;
-            closed_known = 0;
-            closed_tag = 0;
             for (int layer = 0; layer < 4; layer++)
                 fibers[layer] = '0;
             late_hits = 0;
@@ -89,10 +85,6 @@ package lichen_ref_pkg;
             fiber = word[13:7];
             tag = word[6:0];
             if (!open) begin
-                if (closed_known && tag == closed_tag) begin
-                    late_hits++;
-                    return;
-                end
                 open = 1;
                 open_tag = tag;
             end else begin
@@ -127,8 +119,6 @@ package lichen_ref_pkg;
             else
                 sparse_slices++;
             open = 0;
-            closed_known = 1;
-            closed_tag = open_tag;
             for (int layer = 0; layer < 4; layer++)
                 fibers[layer] = '0;
         endfunction

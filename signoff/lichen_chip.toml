@@ -199,3 +199,9 @@ reason = "lockup latches between scan chain sections on different clock branches
 hold = { test_mode = 0 }
 stage = "layout"
 reason = "scan flops and their chains are added in placement, and test_mode 0 holds every scan enable and test mux in its functional state"
+
+# power from the saturated part of the peak-load run
+[power]
+workload = "test=peak"
+from_ns = "peak_start_ns"
+to_ns = "peak_end_ns"

@@ -144,6 +144,7 @@ module lichen_tb;
     bit have_high;
     bit [15:0] high_half;
     int segments_received;
+    bit [31:0] received_segments [$];
     int cuts_seen;
     int slices_missing;
     int first_missing_slice;
@@ -157,6 +158,7 @@ module lichen_tb;
 
     task automatic take_segment(bit [31:0] segment);
         segments_received++;
+        received_segments.push_back(segment);
         last_segment_time = $realtime;
         if (allow_ring_drops) begin
             while (model.expected.size() > 0 && model.expected[0] != segment) begin
@@ -381,7 +383,10 @@ module lichen_tb;
         clk_core_level = 1'b0;
         link_running = 1;
         core_running = 1;
-        #(10.0 + $urandom_range(200) / 10.0);
+        // The first reset waits for two rising edges of every clock. Until then a reset
+        // synchronizer's output can hold a random 0, and an RTL flop on a gated clock then
+        // never sees its reset fall.
+        #(20.0 + $urandom_range(200) / 10.0);
         fork
             assert_rst_n_for(RST_MIN_NS);
             pulse_trst(TRST_MIN_NS);
@@ -722,6 +727,13 @@ module lichen_tb;
                                               32, 34, 36, 42, 43, 45, 47, 52, 55, 57, 59, 60, 62, 63, 64,
                                               32, 34, 35, 37, 41, 43, 45, 46, 50, 52, 53, 55, 56, 58, 59, 61, 62, 64, 65};
 
+    // Seed pairs at 222 and 223 (block 13) and at 240 and 241 (block 15). The second seed of each
+    // pair finds its partner's two tracks again, so a slice gives four segments.
+    localparam int HELD_SLICES = 320;
+    localparam int HELD_STOP_CYCLES = 3_000;
+    localparam int HELD_LAYER [8] = '{0, 0, 1, 1, 2, 2, 3, 3};
+    localparam int HELD_FIBER [8] = '{111, 120, 111, 120, 112, 116, 112, 116};
+
     task automatic add_dense_block(ref bit [15:0] words [$], input int tag, input int block);
         for (int i = 0; i < DENSE_HITS; i++)
             words.push_back(hit_word(DENSE_LAYER[i], DENSE_FIBER[i] + 8 * block, tag));
@@ -982,6 +994,8 @@ module lichen_tb;
 
     // Runs
 
+    `include "peak_workload.svh"
+
     task automatic run_workload();
         bit [15:0] words [$];
         int slices;
@@ -1009,7 +1023,39 @@ module lichen_tb;
     task automatic run_dense();
         bit [15:0] words [$];
         int tag;
+        longint least_cycles;
         tag = 3;
+
+        // Slices back to back at the full link rate, then the link clock stops long enough that a
+        // pass waits for room far beyond 255 cycles
+        phase = "output stopped inside a slice";
+        for (int slice = 0; slice < HELD_SLICES; slice++) begin
+            for (int i = 0; i < 8; i++)
+                words.push_back(hit_word(HELD_LAYER[i], HELD_FIBER[i], slice % 128));
+        end
+        send_words(words);
+        link_quiet(2);
+        link_running = 0;
+        repeat (HELD_STOP_CYCLES)
+            @(posedge clk_core_free);
+        if (model.expected.size() <= 256 + 8 * SEED_LANES)
+            fail($sformatf("only %0d segments left at the end of the stop, so the search may have caught up",
+                           model.expected.size()));
+        link_running = 1;
+        close_open_slice();
+        wait_drained(100_000.0);
+        read_status();
+        check_status(0, 0, 0);
+        expect_equal("slices_searched", status.slices_searched, HELD_SLICES);
+
+        // No segment leaves in the stop, so it spans at most 74 slices (288 places in the FIFO and the
+        // write stage, 4 segments a slice, one more at each end), and every other slice takes 16 or more.
+        least_cycles = model.search_cycles - 74 * 16 + HELD_STOP_CYCLES;
+        if (status.search_cycles < least_cycles)
+            fail($sformatf("search_cycles %0d after a stop of %0d cycles, at least %0d expected",
+                           status.search_cycles, HELD_STOP_CYCLES, least_cycles));
+        words.delete();
+        tag = HELD_SLICES % 128;
 
         // eight segments in every third block, and fifteen from blocks 5 and 6
         phase = "dense blocks";
@@ -1492,6 +1538,9 @@ module lichen_tb;
         print_latency();
     endtask
 
+    // Slice 37 of the first spill, then slices 37 and 38 of the next
+    localparam bit [31:0] SPILL_SEGMENTS [3] = '{32'h25285281, 32'ha58baf81, 32'ha6c84a81};
+
     task automatic run_tags();
         bit [15:0] words [$];
         bit [15:0] rest [$];
@@ -1500,8 +1549,33 @@ module lichen_tb;
         int noise;
         int segments_before_quiet;
 
+        // After the timeout has closed slice 37, a new spill with tag 37 opens a slice of its own
+        phase = "new spill with the tag of the slice just closed";
+        words = '{hit_word(0, 20, 37), hit_word(1, 20, 37), hit_word(2, 22, 37), hit_word(3, 22, 37)};
+        received_segments.delete();
+        send_words(words);
+        link_quiet(199);
+        words = '{hit_word(0, 70, 37), hit_word(1, 69, 37), hit_word(2, 67, 37), hit_word(3, 67, 37),
+                  hit_word(0, 100, 38), hit_word(1, 100, 38), hit_word(2, 101, 38), hit_word(3, 101, 38)};
+        send_words(words);
+        close_open_slice();
+        wait_drained(20_000.0);
+        read_status();
+        check_status(1, 0, 0);
+        expect_equal("late_hits", status.late_hits, 0);
+        expect_equal("sparse_slices", status.sparse_slices, 0);
+        expect_equal("slices_searched", status.slices_searched, 3);
+        if (status.overflow)
+            fail("STATUS overflow bit set with no loss");
+        if (received_segments.size() != 3)
+            fail($sformatf("%0d segments received, 3 expected", received_segments.size()));
+        foreach (SPILL_SEGMENTS[i])
+            if (received_segments[i] != SPILL_SEGMENTS[i])
+                fail($sformatf("segment %0d is %08h, %08h expected", i, received_segments[i], SPILL_SEGMENTS[i]));
+
         // 20 hits of 5, 3 of 6, a late 5 and 10 more of 6
         phase = "late hit between two slices";
+        words.delete();
         for (int track = 0; track < 5; track++)
             add_track(words, 5, 8 + 24 * track, 0, track - 2, 0);
         add_track(rest, 6, 12, -1, 2, -1);
@@ -1535,7 +1609,7 @@ module lichen_tb;
         send_words(words);
         close_open_slice();
 
-        // the tag of the slice just closed by the timeout is late, the next opens
+        // the tag of the slice just closed by the timeout opens a new slice
         phase = "repeated tag after a timeout";
         words.delete();
         add_track(words, 63, 70, 0, 1, 0);
@@ -2124,6 +2198,7 @@ module lichen_tb;
 
         case (test_name)
             "workload": run_workload();
+            "peak": run_peak();
             "dense": run_dense();
             "burst": run_burst();
             "seeds": run_seeds();
