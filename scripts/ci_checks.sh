@@ -37,6 +37,7 @@ run_step early signoff run -j 4 "$config" --early "$placed"
 run_step floorplan make --no-print-directory check-floorplan
 run_step xprop bash scripts/xprop_check.sh
 run_step mbist-faults bash scripts/mbist_faults.sh
+run_step reset-skew bash scripts/reset_skew.sh
 
 if [ "$failed" -gt 0 ]; then
     echo "failed: ${failures[*]}"
