@@ -325,28 +325,11 @@ Limits
 Surviving mutants
 -----------------
 
-Sign-off's mutant check leaves three mutants that no sequence at the pins
+Sign-off's mutant check leaves two mutants that no sequence at the pins
 can tell apart from the design. We keep them as survivors rather than bend a
 test around them. The numbers are those of the mutant run on the commit that
 added this section. They move when the RTL changes, so each mutant is also
 named by its change.
-
-**Survivor 8, the CONFIG load in the core.** The mutant holds the
-synchronized toggle at 1 in ``config_toggle_core != config_seen``, so the
-core copy of CONFIG loads in every cycle while ``config_seen`` is 0 and
-never while it is 1, apart from resets. After an odd number of updates the
-core copy then takes the new value at the first clk_core edge after
-Update-DR instead of the third, and after an even number it takes it at the
-fourth edge instead of the third. Between updates the TAP-side register does
-not change, so loading it again gives the same value, and every reset loads
-the copy as the design does. The interface document lets the core copy
-follow within six core cycles of Update-DR, so a test that holds the chip to
-that bound must accept both the first and the fourth edge. What the compare
-protects is the crossing. It makes the core load the 12 bits only after the
-toggle has passed the synchronizer, when they have settled. A zero-delay RTL
-simulation cannot show a bus sampled while it changes, so no bench run can
-see the difference, and the crossing is judged by its structure instead
-(specification, "Crossings").
 
 **Survivor 28, the partner range of lane 3.** The mutant inverts
 ``reach[1]`` (offset at least 1) of lane 3 in one term, the lower bound of

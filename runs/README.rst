@@ -275,6 +275,20 @@ lines that matter.
        MBIST compare gates into their channel and SRAM offsets at the
        gated pin registers (fp22, fp24); layer extraction below every
        channel ended worse (fp23, 5,785) and was reverted
+   * - `RTL repairs after the layout <rtl_repairs.rst>`_
+     - bench and reset skew simulation on the RTL of 3d62078 and 347c395
+     - the closed-tag drop, the resets splitting each other's domains and
+       the per-slice cap of search_cycles: each test fails on 3d62078 and
+       passes on 347c395
+   * - `Full run of 347c395: the RTL repairs laid out again <full_run_347c395.rst>`_
+     - synthesis to sign-off, views and own checks (clean clone, 8
+       threads)
+     - 0 router violations, 0 LVS shorts, DRC 0, 2 antenna nets; both
+       routed repair passes and three antenna rounds kept; setup -1.11 ns
+       (256 endpoints), hold met, removal -0.007 ns at the fast corner
+       (new miss); 122 slew and 44 load pins; 86.8 mW and 0.28% IR drop
+       on the peak load; SIGNOFF FAIL with 22 groups passing
+       (runs/signoff_347c395.rst)
 
 Run table
 ---------
