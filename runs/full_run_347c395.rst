@@ -63,8 +63,11 @@ Times are the ends of the stages' logs in the run's clone.
      - 21:05
      - below
    * - views, own checks
-     - after 21:05
-     - own checks: see the README's figures, taken from this run's own-check logs
+     - 21:09
+     - every own check passed: utilization 50.91%, spares 4.00%, decap
+       lowest tile 6.48%, notch, TopMetal2 spacing (169 wide parts),
+       BSDL 39 of 39, scan shift 16 of 16 chains (14 lockup latches),
+       four-state on the final netlist, clock slew
 
 Sign-off
 --------
