@@ -179,9 +179,32 @@ module config_regs (
         end
     end
 
-    wire config_load = request[2] || !core_running;
     wire status_take = request[1] && core_up && tap_up;
     wire mbist_request = request[0] && core_running && tap_up;
+
+    // The core copy of CONFIG takes only a value on which two successive
+    // clk_core samples of config_tap agree. config_tap is held for several
+    // cycles before its toggle arrives, so an update gives two equal samples.
+    // trst_n clears its bits at their own instants, within much less than a
+    // period, so a sample taken among them differs from the sample before or
+    // after it and is never loaded. The samples are taken in the cycle in
+    // which the toggle's change leaves the synchronizer and in the next, and
+    // at every edge while the core is held.
+    wire config_arriving = toggles_core[2] ^ toggles_seen[2];
+    wire config_request = request[2] || !core_running;
+    reg  [11:0] config_sample;
+    reg  [11:0] config_sample_last;
+    reg         config_check;
+
+    always @(posedge clk_core) begin
+        if (config_arriving || config_request) begin
+            config_sample <= config_tap;
+            config_sample_last <= config_sample;
+        end
+        config_check <= config_request;
+    end
+
+    wire config_load = config_check && (config_sample == config_sample_last);
 
     // The core copy of CONFIG reloads while the core is held and at its
     // release, so that it equals the tck side even after an update that
@@ -192,7 +215,7 @@ module config_regs (
         end else if (!tap_up) begin
             idle_timeout <= IDLE_TIMEOUT_DEFAULT;
         end else if (config_load) begin
-            idle_timeout <= config_tap;
+            idle_timeout <= config_sample_last;
         end
     end
 

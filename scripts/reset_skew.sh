@@ -65,7 +65,7 @@ fi
 draws="0 1 2 3"
 processes=()
 for draw in $draws; do
-    timeout 100 vvp -n "$build_dir/reset_skew.vvp" +draw=$draw > "$build_dir/draw_$draw.log" 2>&1 &
+    timeout 600 vvp -n "$build_dir/reset_skew.vvp" +draw=$draw > "$build_dir/draw_$draw.log" 2>&1 &
     processes+=($!)
 done
 failed=0

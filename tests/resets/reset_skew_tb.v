@@ -110,14 +110,15 @@ module reset_skew_tb;
 
     // results, counted by kind
     localparam BAD_START = 0, MBIST_STARTED = 1, OVERFLOW_CLEARED = 2, TIMEOUT_OFF_EDGE = 3,
-               TIMEOUT_VALUE = 4, PARTIAL_SNAPSHOT = 5, WRONG_RESULT = 6, RESULT_NOT_DONE = 7;
+               TIMEOUT_VALUE = 4, PARTIAL_SNAPSHOT = 5, WRONG_RESULT = 6, RESULT_NOT_DONE = 7,
+               CONFIG_MIXED = 8, CONFIG_LATE = 9;
     integer draw;
     integer errors = 0;
-    integer found [0:7];
+    integer found [0:9];
     integer kind;
 
     task clear_found;
-        for (kind = 0; kind < 8; kind = kind + 1) begin
+        for (kind = 0; kind < 10; kind = kind + 1) begin
             found[kind] = 0;
         end
     endtask
@@ -296,6 +297,7 @@ module reset_skew_tb;
     real phase_step;
     real sweep_step;
     real mbist_step;
+    real config_step;
     real phase;
     real offset;
     real assert_time;
@@ -423,12 +425,113 @@ module reset_skew_tb;
         end
     endtask
 
+    // A CONFIG update from 1000 to 150, with trst_n asserted delay ns after
+    // the second clk_core edge that follows the falling edge of TCK in
+    // Update-DR. The sweep covers the edges at which the core copy samples
+    // and loads the TAP-side register. The core copy is checked at every
+    // falling edge of clk_core, so every value that the rising edges give it
+    // is seen, and must be the old value, the new one or the default.
+    localparam [11:0] CONFIG_OLD = 12'd1000, CONFIG_NEW = 12'd150;
+    reg config_watching = 1'b0;
+    reg config_mixed;
+    reg [11:0] config_mixed_value;
+    realtime config_mixed_time;
+    realtime update_time;
+    realtime config_assert_time;
+
+    always @(negedge clk_core) begin
+        if (config_watching && !config_mixed && idle_timeout !== CONFIG_OLD
+                && idle_timeout !== CONFIG_NEW && idle_timeout !== 12'd64) begin
+            config_mixed = 1'b1;
+            config_mixed_value = idle_timeout;
+            config_mixed_time = $realtime;
+        end
+    end
+
+    task wait_config_update;
+        begin
+            @(negedge tck);
+            while (!(update_dr && select_config)) begin
+                @(negedge tck);
+            end
+            update_time = $realtime;
+        end
+    endtask
+
+    task config_case(input real delay);
+        begin
+            instruction(CONFIG);
+            dr_scan(12, CONFIG_OLD, captured);
+            repeat (10) @(posedge clk_core);
+            if (idle_timeout !== CONFIG_OLD) begin
+                $sformat(message, "draw %0d, trst_n %.2f ns after the second edge: bad start state (idle_timeout %0d)",
+                         draw, delay, idle_timeout);
+                report(BAD_START, message);
+            end
+            config_mixed = 1'b0;
+            config_watching = 1'b1;
+            fork
+                dr_scan(12, CONFIG_NEW, captured);
+                begin
+                    wait_config_update;
+                    repeat (2) @(posedge clk_core);
+                    #(delay);
+                    config_assert_time = $realtime;
+                    trst_n = 1'b0;
+                    #(TRST_LENGTH) trst_n = 1'b1;
+                end
+            join
+            repeat (12) @(posedge clk_core);
+            config_watching = 1'b0;
+            if (config_mixed) begin
+                $sformat(message, "draw %0d, trst_n %.2f ns after Update-DR: idle_timeout %0d at %.3f ns after trst_n",
+                         draw, config_assert_time - update_time, config_mixed_value, config_mixed_time - config_assert_time);
+                report(CONFIG_MIXED, message);
+            end
+            if (idle_timeout !== 12'd64) begin
+                $sformat(message, "draw %0d, trst_n %.2f ns after Update-DR: idle_timeout %0d after trst_n",
+                         draw, config_assert_time - update_time, idle_timeout);
+                report(TIMEOUT_VALUE, message);
+            end
+        end
+    endtask
+
+    // Without a reset, the core copy follows within six core cycles of the
+    // falling edge of TCK in Update-DR.
+    integer config_cycles;
+
+    task config_latency;
+        begin
+            instruction(CONFIG);
+            dr_scan(12, CONFIG_OLD, captured);
+            repeat (10) @(posedge clk_core);
+            fork
+                dr_scan(12, CONFIG_NEW, captured);
+                begin
+                    wait_config_update;
+                    config_cycles = 0;
+                    while (idle_timeout !== CONFIG_NEW && config_cycles < 20) begin
+                        @(posedge clk_core);
+                        #0.01;
+                        config_cycles = config_cycles + 1;
+                    end
+                    if (idle_timeout !== CONFIG_NEW || $realtime - update_time > 6.0 * CORE_PERIOD) begin
+                        $sformat(message, "draw %0d: the core copy was %0d, %.3f ns after Update-DR", draw,
+                                 idle_timeout, $realtime - update_time);
+                        report(CONFIG_LATE, message);
+                    end
+                end
+            join
+        end
+    endtask
+
     initial begin
         if (!$value$plusargs("draw=%d", draw)) draw = 0;
         if (!$value$plusargs("max_skew=%f", max_skew)) max_skew = 1.0;
         if (!$value$plusargs("phase_step=%f", phase_step)) phase_step = 0.1;
         if (!$value$plusargs("sweep_step=%f", sweep_step)) sweep_step = 0.25;
         if (!$value$plusargs("mbist_step=%f", mbist_step)) mbist_step = 10.0;
+        if (!$value$plusargs("config_step=%f", config_step)) config_step = 0.05;
         draw_skews(draw);
         if (draw == 0) begin
             $display("draw 0: %0d reset loads, no skew", dut.SKEWED_LOADS);
@@ -455,6 +558,17 @@ module reset_skew_tb;
         $display("draw %0d: trst_n alone: %0d phases, MBIST started at %0d, overflow flag cleared at %0d, idle_timeout moved off an edge at %0d, other errors %0d",
                  draw, runs, found[MBIST_STARTED], found[OVERFLOW_CLEARED], found[TIMEOUT_OFF_EDGE],
                  found[BAD_START] + found[TIMEOUT_VALUE]);
+
+        // trst_n alone, across the load of a CONFIG update
+        clear_found;
+        runs = 0;
+        config_latency;
+        for (offset = 0.0; offset < 3.0 * CORE_PERIOD; offset = offset + config_step) begin
+            config_case(offset);
+            runs = runs + 1;
+        end
+        $display("draw %0d: trst_n at a CONFIG update: %0d offsets, idle_timeout neither old, new nor default at %0d, late update %0d, other errors %0d",
+                 draw, runs, found[CONFIG_MIXED], found[CONFIG_LATE], found[BAD_START] + found[TIMEOUT_VALUE]);
 
         // rst_n alone, around a STATUS snapshot
         clear_found;
