@@ -151,8 +151,11 @@ Second review
        even number of writes.
      - moderate
      - trst_n reaches clk_core through its own synchronizer, and the core
-       copy loads the default at each clock edge while it is seen.
-     - ``resets_tap``
+       copy loads the default at each clock edge while it is seen. It loads
+       an update only from two successive samples of the TAP-side register
+       that agree, so an assertion of trst_n at the load gives it no value
+       mixing the update and the default.
+     - ``resets_tap``; scripts/reset_skew.sh
    * - S6
      - slice_cycles could not see cycles lost between slices.
      - moderate

@@ -439,7 +439,8 @@ Crossings
      - two-flop synchronizer, then the output flop beside the pad
    * - CONFIG, tck to clk_core
      - the TAP-side register is held while a toggle crosses; the core copy
-       loads when it sees the toggle change
+       loads when it sees the toggle change, and only a value on which two
+       successive samples of the TAP-side register agree
    * - trst_n into clk_core
      - reset synchronizer, then a two-flop synchronizer whose view gates the
        CONFIG, STATUS and MBIST handshakes
@@ -482,7 +483,11 @@ synchronizers follow the TAP-side toggles, which trst_n clears, and a request
 is served only while both resets are seen released in clk_core, through
 two-flop synchronizers behind their reset synchronizers. While trst_n is
 seen, the core copy of CONFIG loads the default at each clock edge, and the
-handshakes are idle once it is released. A request that arrives during
+handshakes are idle once it is released. The core copy samples the TAP-side
+register at two successive clock edges, and loads the sampled value one
+edge later only if the two samples agree, so a sample taken while trst_n clears that register bit
+by bit is never loaded: in every cycle the core copy holds the value before
+an update, the updated value or the default. A request that arrives during
 either reset is passed over, and the assertion of trst_n never starts MBIST,
 clears the overflow flag or changes the core copy of CONFIG between clock
 edges.

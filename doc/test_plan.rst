@@ -292,6 +292,39 @@ simulation), and ``make signoff`` runs it on the final layout's netlist
 it passed in 9 seconds; a copy of that netlist with the reset pin of
 seg_tx's seg_valid flop left open failed with 1,384 unknown values.
 
+Reset skew check
+----------------
+
+RTL simulation clears every flop of a reset net at once, while in silicon
+each flop's reset arrives at its own time. scripts/reset_skew.sh flattens
+config_regs and mbist with Yosys, gives each flop bit its own copy of
+trst_n, core_trst_n and core_rst_n with a drawn delay (draw 0 without skew,
+draws 1 to 3 uniform from 0 to 1 ns), and runs tests/resets/reset_skew_tb.v
+in Icarus, each draw in its own process with a time-out of 600 s. ``make
+ci`` runs it; ``-r DIR`` checks a copy of the RTL in another folder. The
+bench drives the TAP registers at their ports and has four sweeps:
+
+* trst_n alone at 73 phases of a clk_core period: MBIST must not start,
+  the overflow flag must stay set, idle_timeout must change only at clock
+  edges and end at the default.
+* trst_n alone across the load of a CONFIG update from 1000 to 150, at 437
+  offsets of 0.05 ns over three core periods from the second clk_core edge
+  after the falling edge of TCK in Update-DR: at every falling clk_core
+  edge idle_timeout must be 1000, 150 or 64, and 64 at the end. A separate
+  update without a reset must reach the core copy within six core cycles.
+* rst_n alone at 117 offsets around a STATUS snapshot: a snapshot read as
+  valid must be the full or the cleared counters, never a mix.
+* rst_n alone at 16 offsets around the TCK capture of an MBIST result: a
+  result read as done must carry the planted fail bits, and one read as
+  not done must read as zeros.
+
+On the RTL before the CONFIG load took two agreeing samples (bd45662) the
+CONFIG sweep failed in draws 1 to 3 (6, 15 and 13 of 437 offsets, with
+values such as 4, 20, 86, 134 and 192) and passed in draw 0; on the earlier RTL of
+3d62078 the other sweeps failed (runs/rtl_repairs.rst). The model skews
+flop reset pins only: clock skew is not modelled, and hit_accum is judged
+through idle_timeout alone.
+
 Limits
 ------
 

@@ -125,11 +125,54 @@ other slice takes 16 cycles or more, so search_cycles must reach 6,936.
      - 6,999
      - ``BENCH PASS``
 
-Not checked
------------
+The core copy of CONFIG at trst_n's assertion
+---------------------------------------------
 
-A CONFIG update that meets the assertion of trst_n within about three core
-cycles can still load a value that mixes the new setting and the default
-for the cycles until the default loads. The value changes only at a clock
-edge, so hit_accum's flops all see the same one, and no check covers the
-case.
+347c395 still loaded idle_timeout straight from the TAP-side register in
+the cycle in which the CONFIG toggle arrived. trst_n clears that register
+bit by bit, so a load edge inside the assertion could take a value that
+mixes the update and the default, held for two or three cycles until the
+synchronized view of trst_n loads the default, long enough for hit_accum's
+timeout to close an open slice after a few idle cycles and split it. In
+9f74709 the core copy samples the TAP-side register at two successive
+edges (the cycle in which the toggle's change leaves its synchronizer and
+the next, and every edge while the core is held) and loads the sample one
+edge later only if the two agree. An update now reaches the core copy at
+the fifth clk_core edge after the falling TCK edge of Update-DR, the
+fourth before.
+
+The reset skew check gained a sweep of trst_n across that load: an update
+from 1000 to 150, trst_n asserted at 437 offsets of 0.05 ns over three
+core periods from the second clk_core edge after Update-DR, and
+idle_timeout checked at every falling clk_core edge to be 1000, 150 or 64.
+Counts are offsets that failed; the values are those the core copy held.
+
+.. list-table::
+   :header-rows: 1
+
+   * - RTL
+     - Draw 0
+     - Draw 1
+     - Draw 2
+     - Draw 3
+   * - bd45662 (as 347c395)
+     - 0
+     - 6 (4, 20, 148)
+     - 15 (80, 84, 86)
+     - 13 (132, 134, 192)
+   * - 9f74709
+     - 0
+     - 0
+     - 0
+     - 0
+
+Draws 4 to 7, run on the same two netlists by hand (``vvp +draw=N``; the
+check in ``make ci`` runs draws 0 to 3), gave 13, 15, 12 and 18 failing
+offsets on bd45662 (values 0, 2, 4, 66, 68, 84, 130 to 148, 212 and 214)
+and 0 on 9f74709.
+
+With 9f74709 every other sweep also passes (``RESET SKEW PASS: draws 0 1
+2 3``), and the update without a reset reaches the core copy within six
+core cycles in every draw. The commit message of 9f74709 quotes the values
+of the filed report (2, 18 and 214 among them); the values above are the
+ones this check measured.
