@@ -289,6 +289,14 @@ lines that matter.
        (new miss); 122 slew and 44 load pins; 86.8 mW and 0.28% IR drop
        on the peak load; SIGNOFF FAIL with 22 groups passing
        (runs/signoff_347c395.rst)
+   * - `Full run of 9f74709: the CONFIG load mend laid out <full_run_9f74709.rst>`_
+     - synthesis to sign-off, views and own checks (clean clone, 12
+       threads)
+     - route 0 after eleven rounds, 1,245 after the route's antenna
+       reroute, 0 after the first routed repair pass (second dropped);
+       three antenna rounds to 0 nets; setup -1.50 ns (231 endpoints),
+       new removal misses at the boundary register (trst_n) and clk_core
+       port skew in the scan modes; LVS and routing pass, antenna (row covered nothing), slack and clocks fail; DRC not finished when this was written
 
 Run table
 ---------
