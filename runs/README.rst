@@ -295,8 +295,14 @@ lines that matter.
      - route 0 after eleven rounds, 1,245 after the route's antenna
        reroute, 0 after the first routed repair pass (second dropped);
        three antenna rounds to 0 nets; setup -1.50 ns (231 endpoints),
-       new removal misses at the boundary register (trst_n) and clk_core
-       port skew in the scan modes; LVS and routing pass, antenna (row covered nothing), slack and clocks fail; DRC not finished when this was written
+       new removal misses (trst_n to the boundary register, rst_n to
+       clk_link's east reset synchronizer) and clk_core port skew in the
+       scan modes; DRC 0, LVS and routing pass; SIGNOFF FAIL with 25
+       groups passing (antenna's row covered nothing; slack and clocks
+       had no rows for the new misses; runs/signoff_9f74709.rst), then
+       SIGNOFF OPEN with 27 passing with the rows of 5003d2f on the same
+       build
+       (runs/signoff_9f74709_rerun.rst)
 
 Run table
 ---------
