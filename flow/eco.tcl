@@ -438,6 +438,14 @@ proc unplaced_cells {report cells} {
 # log says so.
 if {[catch {
     global_route -start_incremental
+    # A closure pass (flow/closure.tcl, ECO_CLOSURE) makes its changes here,
+    # so that the repair below times them and places and routes their cells
+    # and nets with its own.
+    if {[info exists ::env(ECO_CLOSURE)]} {
+        source $::env(ECO_CLOSURE)
+        reload_parasitics
+        repair_figures "after the closure changes, changed nets estimated"
+    }
     if {$eco_buffers} {
         repair_design -match_cell_footprint
     } else {
