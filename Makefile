@@ -47,7 +47,7 @@ STAMP = flow/stamp.sh $@
 run = mkdir -p $(LOGS) && set -o pipefail && $(2) 2>&1 | tee $(LOGS)/$(1).log > /dev/null \
 	|| { tail -n 30 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 
-.PHONY: all synth floorplan pdn global-place place repair spares cts scan-hold global-route route eco antenna final \
+.PHONY: all synth floorplan pdn global-place place repair spares cts scan-hold global-route route eco antenna closure final \
 	signoff signoff-summary ci-flow ci check-floorplan \
 	check-floorplan-faults mbist-faults pictures clean-flow FORCE
 
@@ -201,11 +201,30 @@ $(BUILD)/5_4_antenna.odb: $(BUILD)/antenna.stamp
 	@$(call run,5_4_antenna,$(OPENROAD) flow/antenna.tcl)
 	@grep "^antenna:" $(LOGS)/5_4_antenna.log
 
+# Closure pass on the antenna stage's route: delay cells ahead of reset pins
+# short of removal and the east link mux's scan-mode clock input
+# (flow/closure.tcl), put through the routed repair from the route's
+# extracted parasitics, then the antenna repair again on its route
+closure: $(BUILD)/5_6_closure.odb
+
+$(BUILD)/closure.stamp: $(BUILD)/5_4_antenna.odb FORCE
+	@$(STAMP) $(BUILD)/5_4_antenna.odb flow/extract.tcl flow/closure.tcl flow/eco.tcl flow/antenna.tcl \
+		$(SDC_FILES) $(LIBRARY) -- "$(KIT)" "rounds $(ANTENNA_ROUNDS) $(ECO_ROUTE_ITERS)"
+
+$(BUILD)/5_6_closure.odb: $(BUILD)/closure.stamp
+	@echo "closure pass"
+	@$(call run,5_5_extract,EXTRACT_DB=5_4_antenna $(OPENROAD) flow/extract.tcl)
+	@$(call run,5_5_closure,ECO_CLOSURE=flow/closure.tcl ECO_FROM=5_4_antenna ECO_TO=5_5_closure \
+		$(OPENROAD) flow/eco.tcl)
+	@grep "^closure:\|^eco:\|^timing:" $(LOGS)/5_5_closure.log
+	@$(call run,5_6_closure,ANTENNA_FROM=5_5_closure ANTENNA_TO=5_6_closure $(OPENROAD) flow/antenna.tcl)
+	@grep "^antenna:" $(LOGS)/5_6_closure.log
+
 # Filler cells, then the merged GDS with pads, seal ring and fill
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/final.stamp: $(BUILD)/5_4_antenna.odb FORCE
-	@$(STAMP) $(BUILD)/5_4_antenna.odb flow/final.tcl flow/decap.tcl $(LIBRARY) -- "$(KIT)"
+$(BUILD)/final.stamp: $(BUILD)/5_6_closure.odb FORCE
+	@$(STAMP) $(BUILD)/5_6_closure.odb flow/final.tcl flow/decap.tcl $(LIBRARY) -- "$(KIT)"
 
 $(BUILD)/6_final.odb: $(BUILD)/final.stamp
 	@echo "routed decap and filler cells"

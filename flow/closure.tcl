@@ -1,0 +1,232 @@
+# Closure pass on the antenna stage's routed design
+# The routed repair (flow/eco.tcl) sources this file with ECO_CLOSURE set,
+# from 5_4_antenna to 5_5_closure, after reading the routed database and its
+# extracted parasitics at the slow and fast corners in the func mode. What
+# it changes here goes through that pass's own repair (driver sizing, setup
+# and hold), legalization, route and extraction; the antenna stage then
+# runs again on its route (Makefile).
+#
+# Variables of flow/eco.tcl used here: block, dbu and sealed (nets kept out
+# of its repair while it runs, released after it).
+
+# Cells that the closure adds keep their place in the repair: they are
+# dont_touch, and so is every net that they load while the repair runs,
+# since buffering in front of a dont_touch load stops it (RSZ-3006).
+proc closure_keep {inst} {
+    global sealed
+    $inst setDoNotTouch 1
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm isInputSignal] && $net ne "NULL" && ![$net isDoNotTouch]} {
+            $net setDoNotTouch 1
+            lappend sealed $net
+        }
+    }
+}
+
+# The cell that drives a pin, which insert_buffer has just put in (it may
+# add a number to the name given)
+proc closure_driver {pin} {
+    return [[[[sta::sta_to_db_pin $pin] getNet] getFirstOutput] getInst]
+}
+
+# Removal at the reset pins
+# No other stage times removal on routed wires: the clock tree stage puts
+# delay cells ahead of the reset synchronizers and its hold repair covers the
+# other reset pins on placement estimates, with 0.1 ns of margin, and the
+# later hold repairs leave reset pins out, since their buffers on the reset
+# tree cost its recovery up to 11.5 ns. The routed clock leaves come later
+# than the estimates: in the full run of 9f74709, trst_n missed removal at
+# twelve of the boundary register's shift flops by up to 0.123 ns and rst_n
+# at the east link reset synchronizer's first stage by 0.025 ns at the fast
+# corner. Here every reset pin whose removal slack at either corner is under
+# the margin gets a delay cell ahead of it, one for the pins of a net that
+# miss together, while recovery to those pins keeps 1 ns, until removal
+# has the margin. One delay cell gains about 0.25 ns at the fast corner.
+set closure_removal_margin 0.15
+# A delay cell costs recovery up to 0.8 ns at the slow corner, so a pin
+# takes one only while recovery there has 1.8 ns.
+set closure_recovery_floor 1.8
+
+proc closure_reset_slacks {min_max margin} {
+    set slacks [dict create]
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay $min_max -corner $corner -group_path_count 100000 \
+                -endpoint_path_count 1 -slack_max $margin] {
+            set pin [get_property $path endpoint]
+            if {[get_property $pin lib_pin_name] ni {RESET_B SET_B}} {
+                continue
+            }
+            set name [get_full_name $pin]
+            set slack [get_property $path slack]
+            if {![dict exists $slacks $name] || $slack < [dict get $slacks $name]} {
+                dict set slacks $name $slack
+            }
+        }
+    }
+    return $slacks
+}
+
+proc closure_pin_slack {min_max pin} {
+    set worst 1e30
+    foreach corner {slow fast} {
+        foreach path [find_timing_paths -path_delay $min_max -corner $corner -to $pin -group_path_count 1] {
+            set worst [expr {min($worst, [get_property $path slack])}]
+        }
+    }
+    return $worst
+}
+
+set removal_cells 0
+set removal_insts {}
+set removal_left {}
+for {set round 1} {$round <= 6} {incr round} {
+    set misses [closure_reset_slacks min $closure_removal_margin]
+    if {[dict size $misses] == 0} {
+        break
+    }
+    # Pins that miss, by the net that feeds them
+    set groups [dict create]
+    dict for {name slack} $misses {
+        set pin [get_pins $name]
+        set recovery [closure_pin_slack max $pin]
+        if {$recovery < $closure_recovery_floor} {
+            lappend removal_left [format "%s removal %.3f ns, recovery %.3f ns" $name $slack $recovery]
+            continue
+        }
+        dict lappend groups [[[sta::sta_to_db_pin $pin] getNet] getName] $pin
+        puts [format "closure: round %d, %s removal %.3f ns, recovery %.3f ns" $round $name $slack $recovery]
+    }
+    if {[dict size $groups] == 0} {
+        break
+    }
+    dict for {net_name pins} $groups {
+        set name "closure_removal_$removal_cells"
+        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
+            -buffer_name $name -net_name "${name}_net"
+        lappend removal_insts [closure_driver [lindex $pins 0]]
+        incr removal_cells
+        reload_parasitics
+    }
+}
+# Kept only now, so that a later round can put a cell ahead of the pins
+# that an earlier one feeds
+foreach inst $removal_insts {
+    closure_keep $inst
+}
+puts "closure: $removal_cells delay cells ahead of reset pins"
+foreach line $removal_left {
+    puts "closure: left, recovery too short for a delay cell: $line"
+}
+set misses [closure_reset_slacks min $closure_removal_margin]
+dict for {name slack} $misses {
+    puts [format "closure: removal under the margin after the repair: %s %.3f ns" $name $slack]
+}
+
+# Scan-mode clock of the east link branch
+# In the scan modes the link registers take clk_core through the test input
+# of their clock mux, which the clock tree stage hangs where a leaf buffer
+# of the core tree would stand, so the east branch's own insertion (about
+# 1.5 ns at the slow corner) comes on top of the core leaves': in the full
+# run of 9f74709 the output FIFO's read-side registers stood 1.62 ns after
+# the mean arrival of clk_core's port registers, against sign-off's 1.5 ns
+# (3% of the 50 ns scan period). The east mux's test input moves up the
+# core tree to the earliest net on its path to the pad whose driver stands
+# within 200 um of the mux and drives fewer than the kit's fanout limit of
+# 8, so that the new connection is a short stub. The functional modes time
+# the mux from hit_clk only (constraints/test.sdc), so they see no change.
+set mux [get_cells *.u_link_east_clock_mux.u_cell]
+set mux_inst [sta::sta_to_db_inst $mux]
+set test_input [sta::sta_to_db_pin [get_pins "[get_full_name $mux]/A1"]]
+lassign [$mux_inst getLocation] mux_x mux_y
+set net [$test_input getNet]
+set best ""
+set best_arrival 0
+for {set depth 0} {$depth < 16} {incr depth} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
+        break
+    }
+    set buffer [$driver getInst]
+    set input_net [[$buffer findITerm A] getNet]
+    set up [$input_net getFirstOutput]
+    if {$up eq "NULL" || ![string match "sg13g2_buf_*" [[[$up getInst] getMaster] getName]]} {
+        break
+    }
+    set loads 0
+    foreach iterm [$input_net getITerms] {
+        if {[$iterm isInputSignal]} {
+            incr loads
+        }
+    }
+    lassign [[$up getInst] getLocation] x y
+    set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / double($dbu)}]
+    set arrival [get_property [get_pins "[[$up getInst] getName]/X"] arrival_max_rise]
+    puts [format "closure: east test clock, %s %.3f ns at the slow corner, %d loads, driver %.0f um from the mux" \
+        [$input_net getName] $arrival $loads $distance]
+    if {$loads < 8 && $distance <= 200} {
+        set best $input_net
+        set best_arrival $arrival
+    }
+    set net $input_net
+}
+set old_net [$test_input getNet]
+set old_arrival [get_property [get_pins "[[[$old_net getFirstOutput] getInst] getName]/X"] arrival_max_rise]
+if {$best ne ""} {
+    $test_input disconnect
+    $test_input connect $best
+    puts [format "closure: east link mux's test input moved from %s (%.3f ns) to %s (%.3f ns)" \
+        [$old_net getName] $old_arrival [$best getName] $best_arrival]
+} else {
+    puts "closure: east link mux's test input left on [$old_net getName], no earlier net qualifies"
+}
+
+# Macro outputs over their load limit
+# Driver sizing leaves macros as they are, and at the fast corner the output
+# FIFO macro's B_DOUT pins drove up to 72.8 fF against their 64 fF in the
+# full run of 9f74709. Such a pin gets a buffer at the pin that takes all
+# its loads, so that the macro drives a stub.
+proc closure_load_violators {} {
+    set pins {}
+    foreach corner {slow fast} {
+        sta::redirect_string_begin
+        report_check_types -max_capacitance -violators -corner $corner
+        set text [sta::redirect_string_end]
+        foreach line [split $text "\n"] {
+            if {[regexp {^(\S+)\s+[-0-9.]+\s+[-0-9.]+\s+[-0-9.]+\s+\(VIOLATED\)} $line -> name]} {
+                lappend pins $name
+            }
+        }
+    }
+    return [lsort -unique $pins]
+}
+
+set macro_buffers 0
+foreach name [closure_load_violators] {
+    set pin [get_pins -quiet $name]
+    if {$pin eq ""} {
+        continue
+    }
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || ![$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isBlock]} {
+        continue
+    }
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    lassign [$iterm getAvgXY] found x y
+    set name "closure_macro_drive_$macro_buffers"
+    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $name -net_name "${name}_net" \
+        -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
+    closure_keep [closure_driver [lindex $loads 0]]
+    incr macro_buffers
+    reload_parasitics
+}
+puts "closure: $macro_buffers macro outputs over their load limit buffered at the pin"
