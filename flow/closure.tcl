@@ -177,6 +177,7 @@ if {$best ne ""} {
     $test_input connect $best
     puts [format "closure: east link mux's test input moved from %s (%.3f ns) to %s (%.3f ns)" \
         [$old_net getName] $old_arrival [$best getName] $best_arrival]
+    reload_parasitics
 } else {
     puts "closure: east link mux's test input left on [$old_net getName], no earlier net qualifies"
 }
@@ -227,6 +228,10 @@ foreach name [closure_load_violators] {
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     closure_keep [closure_driver [lindex $loads 0]]
     incr macro_buffers
-    reload_parasitics
+    puts "closure: $name at [get_full_name $pin], [llength $loads] loads"
+    # The list was read from the extracted parasitics before the first
+    # buffer; placement estimates keep the estimator whole in between.
+    estimate_parasitics -placement
 }
+reload_parasitics
 puts "closure: $macro_buffers macro outputs over their load limit buffered at the pin"
