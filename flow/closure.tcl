@@ -127,21 +127,43 @@ dict for {name slack} $misses {
 # In the scan modes the link registers take clk_core through the test input
 # of their clock mux, which the clock tree stage hangs where a leaf buffer
 # of the core tree would stand, so the east branch's own insertion (about
-# 1.5 ns at the slow corner) comes on top of the core leaves': in the full
+# 1.6 ns at the slow corner) comes on top of the core leaves': in the full
 # run of 9f74709 the output FIFO's read-side registers stood 1.62 ns after
 # the mean arrival of clk_core's port registers, against sign-off's 1.5 ns
-# (3% of the 50 ns scan period). The east mux's test input moves up the
-# core tree to the earliest net on its path to the pad whose driver stands
-# within 200 um of the mux and drives fewer than the kit's fanout limit of
-# 8, so that the new connection is a short stub. The functional modes time
-# the mux from hit_clk only (constraints/test.sdc), so they see no change.
+# (3% of the 50 ns scan period), and in this flow's first route of the
+# present RTL the latest stood 1.79 ns after the mean of clk_core's
+# registers. The east mux's test input moves up the core tree, along its
+# path to the pad, to a net whose driver stands within 500 um of the mux
+# and drives fewer than the kit's fanout limit of 8, so that the new
+# connection is a stub of at most about 0.1 pF. Of those nets it takes the
+# latest at which the branch's latest register, by the branch's insertion
+# from the mux, comes at most 0.6 ns after clk_core's mean, or else the
+# earliest. The functional modes time the mux from hit_clk only
+# (constraints/test.sdc), so they see no change but the stub's load on its
+# net.
 set mux [get_cells *.u_link_east_clock_mux.u_cell]
 set mux_inst [sta::sta_to_db_inst $mux]
 set test_input [sta::sta_to_db_pin [get_pins "[get_full_name $mux]/A1"]]
 lassign [$mux_inst getLocation] mux_x mux_y
+set core_sum 0.0
+set core_pins [all_registers -clock clk_core -clock_pins]
+foreach pin $core_pins {
+    set core_sum [expr {$core_sum + [get_property $pin arrival_max_rise]}]
+}
+set core_mean [expr {$core_sum / max(1, [llength $core_pins])}]
+set east_latest 0.0
+foreach pin [all_registers -clock clk_link -clock_pins] {
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm ne "NULL" && [clock_branch $iterm] eq "east"} {
+        set east_latest [expr {max($east_latest, [get_property $pin arrival_max_rise])}]
+    }
+}
+set branch_delay [expr {$east_latest - [get_property [get_pins "[get_full_name $mux]/A0"] arrival_max_rise]}]
+set east_bound [expr {$core_mean + 0.6}]
+puts [format "closure: clk_core mean %.3f ns, east branch %.3f ns from the mux to its latest register, bound %.3f ns" \
+    $core_mean $branch_delay $east_bound]
 set net [$test_input getNet]
-set best ""
-set best_arrival 0
+set candidates {}
 for {set depth 0} {$depth < 16} {incr depth} {
     set driver [$net getFirstOutput]
     if {$driver eq "NULL" || ![string match "sg13g2_buf_*" [[[$driver getInst] getMaster] getName]]} {
@@ -162,13 +184,23 @@ for {set depth 0} {$depth < 16} {incr depth} {
     lassign [[$up getInst] getLocation] x y
     set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / double($dbu)}]
     set arrival [get_property [get_pins "[[$up getInst] getName]/X"] arrival_max_rise]
-    puts [format "closure: east test clock, %s %.3f ns at the slow corner, %d loads, driver %.0f um from the mux" \
-        [$input_net getName] $arrival $loads $distance]
-    if {$loads < 8 && $distance <= 200} {
-        set best $input_net
-        set best_arrival $arrival
+    puts [format "closure: east test clock, %s %.3f ns at the slow corner, latest register %.3f ns, %d loads, driver %.0f um from the mux" \
+        [$input_net getName] $arrival [expr {$arrival + $branch_delay}] $loads $distance]
+    if {$loads < 8 && $distance <= 500} {
+        lappend candidates [list $input_net $arrival]
     }
     set net $input_net
+}
+set best ""
+foreach candidate $candidates {
+    lassign $candidate candidate_net arrival
+    if {$arrival + $branch_delay <= $east_bound && ($best eq "" || $arrival > $best_arrival)} {
+        set best $candidate_net
+        set best_arrival $arrival
+    }
+}
+if {$best eq "" && [llength $candidates] > 0} {
+    lassign [lindex [lsort -real -index 1 $candidates] 0] best best_arrival
 }
 set old_net [$test_input getNet]
 set old_arrival [get_property [get_pins "[[[$old_net getFirstOutput] getInst] getName]/X"] arrival_max_rise]
