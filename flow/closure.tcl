@@ -6,8 +6,9 @@
 # and hold), legalization, route and extraction; the antenna stage then
 # runs again on its route (Makefile).
 #
-# Variables of flow/eco.tcl used here: block, dbu and sealed (nets kept out
-# of its repair while it runs, released after it).
+# Variables of flow/eco.tcl used here: block, dbu, sealed (nets kept out
+# of its repair while it runs, released after it) and guide_source (the
+# routed net whose guides a new net takes).
 
 # Cells that the closure adds keep their place in the repair: they are
 # dont_touch, and so is every net that they load while the repair runs,
@@ -21,6 +22,20 @@ proc closure_keep {inst} {
             $net setDoNotTouch 1
             lappend sealed $net
         }
+    }
+}
+
+# insert_buffer refuses a net that is dont_touch (RSZ-3006), and the routed
+# repair makes every net with a dont_touch load so while it runs, reset nets
+# behind the clock tree stage's delay cells among them. The net is opened
+# for the insertion and closed again after it.
+proc closure_insert {cell loads args} {
+    set net [[sta::sta_to_db_pin [lindex $loads 0]] getNet]
+    set closed [$net isDoNotTouch]
+    $net setDoNotTouch 0
+    insert_buffer -buffer_cell $cell -load_pins $loads {*}$args
+    if {$closed} {
+        $net setDoNotTouch 1
     }
 }
 
@@ -102,8 +117,7 @@ for {set round 1} {$round <= 6} {incr round} {
     }
     dict for {net_name pins} $groups {
         set name "closure_removal_$removal_cells"
-        insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pins \
-            -buffer_name $name -net_name "${name}_net"
+        closure_insert sg13g2_dlygate4sd3_1 $pins -buffer_name $name -net_name "${name}_net"
         lappend removal_insts [closure_driver [lindex $pins 0]]
         incr removal_cells
         reload_parasitics
@@ -256,7 +270,7 @@ foreach name [closure_load_violators] {
     }
     lassign [$iterm getAvgXY] found x y
     set name "closure_macro_drive_$macro_buffers"
-    insert_buffer -buffer_cell sg13g2_buf_4 -load_pins $loads -buffer_name $name -net_name "${name}_net" \
+    closure_insert sg13g2_buf_4 $loads -buffer_name $name -net_name "${name}_net" \
         -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]]
     closure_keep [closure_driver [lindex $loads 0]]
     incr macro_buffers
@@ -267,3 +281,66 @@ foreach name [closure_load_violators] {
 }
 reload_parasitics
 puts "closure: $macro_buffers macro outputs over their load limit buffered at the pin"
+
+# Weak drivers on the failing setup paths
+# The routed repair sizes cells up but adds no buffer on a net's way, and
+# some cells of the kit have one size only: on this flow's routed repair of
+# the present RTL the worst setup path (-1.52 ns on the flow's extraction)
+# went through an sg13g2_nand4_1 driving 90 fF and an sg13g2_o21ai_1 driving
+# 113 fF, at 1.69 and 1.73 ns of slew and 1.46 and 1.49 ns of delay. Every
+# cell output on a path that misses setup at the slow corner (the ports'
+# budgets aside) whose slew there exceeds 1 ns gets a buffer beside it that
+# takes all its loads, as the routed repair does for a driver of a load
+# miss that has no larger size, and the loads' net keeps the routed net's
+# guides.
+set weak [dict create]
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
+        -slack_max 0] {
+    if {[get_property [get_property $path endpoint] is_port]} {
+        continue
+    }
+    foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
+            continue
+        }
+        if {[get_property $pin slew_max] <= 1.0} {
+            continue
+        }
+        set iterm [sta::sta_to_db_pin $pin]
+        set inst [$iterm getInst]
+        set master [$inst getMaster]
+        if {[$master isBlock] || [$master isPad] || [$inst isDoNotTouch] || [[$iterm getNet] getSigType] ne "SIGNAL"} {
+            continue
+        }
+        dict set weak [get_full_name $pin] [list $iterm [get_property $pin slew_max]]
+    }
+}
+set weak_buffers 0
+dict for {name entry} $weak {
+    lassign $entry iterm slew
+    set net [$iterm getNet]
+    set loads {}
+    foreach load [$net getITerms] {
+        if {[$load isInputSignal]} {
+            lappend loads [get_pins "[[$load getInst] getName]/[[$load getMTerm] getName]"]
+        }
+    }
+    if {[llength $loads] == 0} {
+        continue
+    }
+    set inst [$iterm getInst]
+    set location [lmap value [$inst getLocation] {expr {$value / double($dbu)}}]
+    set routed_net [$net getName]
+    set buffer_name "closure_weak_drive_$weak_buffers"
+    closure_insert sg13g2_buf_8 $loads -location $location \
+        -buffer_name $buffer_name -net_name "${buffer_name}_net"
+    dict set ::guide_source [[[sta::sta_to_db_pin [lindex $loads 0]] getNet] getName] $routed_net
+    closure_keep [closure_driver [lindex $loads 0]]
+    puts [format "closure: %s beside %s (%s), %.3f ns of slew, %d loads" $buffer_name $name \
+        [[$inst getMaster] getName] $slew [llength $loads]]
+    incr weak_buffers
+    estimate_parasitics -placement
+}
+reload_parasitics
+puts "closure: $weak_buffers weak drivers on failing setup paths buffered beside them"
