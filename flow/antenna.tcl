@@ -78,12 +78,9 @@ for {set round 1} {$round <= $rounds && $antenna_nets > 0} {incr round} {
         -droute_end_iter $route_iters -verbose 1 \
         -output_drc $drc_report
     set violations [router_violations $drc_report]
-    # A round whose route ends with a few violations gets a second route,
-    # whose first rounds rip up and route the violations' regions afresh:
-    # in the run of 851cdab the first round's route stood at one TopMetal2
-    # spacing violation against a supply keep-out from its third round to
-    # its fifteenth, and the stage kept the route before it, with 140 nets
-    # over the antenna ratio.
+    # A round whose route ends with violations gets a second route, whose
+    # first rounds rip up and route the violations' regions afresh, since
+    # the router's last rounds can stand still on one violation.
     if {$violations > 0} {
         puts "antenna: round $round, its route left $violations violations, routed again"
         set drc_report [file join $build_dir ${antenna_to}_round${round}_again.rpt]

@@ -51,10 +51,9 @@ proc closure_driver {pin} {
 # other reset pins on placement estimates, with 0.1 ns of margin, and the
 # later hold repairs leave reset pins out, since their buffers on the reset
 # tree cost its recovery up to 11.5 ns. The routed clock leaves come later
-# than the estimates: in the full run of 9f74709, trst_n missed removal at
-# twelve of the boundary register's shift flops by up to 0.123 ns and rst_n
-# at the east link reset synchronizer's first stage by 0.025 ns at the fast
-# corner. Here every reset pin whose removal slack at either corner is under
+# than the estimates, by enough to turn that margin into a miss at the fast
+# corner (trst_n at the boundary register's shift flops, rst_n at the link
+# reset synchronizers). Here every reset pin whose removal slack at either corner is under
 # the margin gets a delay cell ahead of it, one for the pins of a net that
 # miss together, while recovery to those pins keeps 1 ns, until removal
 # has the margin. One delay cell gains about 0.25 ns at the fast corner.
@@ -141,12 +140,10 @@ dict for {name slack} $misses {
 # In the scan modes the link registers take clk_core through the test input
 # of their clock mux, which the clock tree stage hangs where a leaf buffer
 # of the core tree would stand, so the east branch's own insertion (about
-# 1.6 ns at the slow corner) comes on top of the core leaves': in the full
-# run of 9f74709 the output FIFO's read-side registers stood 1.62 ns after
-# the mean arrival of clk_core's port registers, against sign-off's 1.5 ns
-# (3% of the 50 ns scan period), and in this flow's first route of the
-# present RTL the latest stood 1.79 ns after the mean of clk_core's
-# registers. The east mux's test input moves up the core tree, along its
+# 2 ns at the slow corner) comes on top of the core leaves', and the output
+# FIFO's read-side registers stand further from the mean arrival of
+# clk_core's port registers than sign-off's 1.5 ns (3% of the 50 ns scan
+# period). The east mux's test input moves up the core tree, along its
 # path to the pad, to a net whose driver stands within 500 um of the mux
 # and drives fewer than the kit's fanout limit of 8, so that the new
 # connection is a stub of at most about 0.1 pF. Of those nets it takes the
@@ -229,9 +226,8 @@ if {$best ne ""} {
 }
 
 # Macro outputs over their load limit
-# Driver sizing leaves macros as they are, and at the fast corner the output
-# FIFO macro's B_DOUT pins drove up to 72.8 fF against their 64 fF in the
-# full run of 9f74709. Such a pin gets a buffer at the pin that takes all
+# Driver sizing leaves macros as they are, and the two-port macro's A_DOUT
+# and B_DOUT pins drive routed nets over their 64 fF. Such a pin gets a buffer at the pin that takes all
 # its loads, so that the macro drives a stub.
 proc closure_load_violators {} {
     set pins {}
@@ -284,10 +280,8 @@ puts "closure: $macro_buffers macro outputs over their load limit buffered at th
 
 # Weak drivers on the failing setup paths
 # The routed repair sizes cells up but adds no buffer on a net's way, and
-# some cells of the kit have one size only: on this flow's routed repair of
-# the present RTL the worst setup path (-1.52 ns on the flow's extraction)
-# went through an sg13g2_nand4_1 driving 90 fF and an sg13g2_o21ai_1 driving
-# 113 fF, at 1.69 and 1.73 ns of slew and 1.46 and 1.49 ns of delay. Every
+# some cells of the kit have one size only (sg13g2_nand4_1, sg13g2_o21ai_1),
+# so a routed net of about 0.1 pF leaves them at 1.5 ns of delay. Every
 # cell output on a path that misses setup at the slow corner (the ports'
 # budgets aside) whose slew there exceeds 1 ns gets a buffer beside it that
 # takes all its loads, as the routed repair does for a driver of a load
