@@ -47,7 +47,7 @@ STAMP = flow/stamp.sh $@
 run = mkdir -p $(LOGS) && set -o pipefail && $(2) 2>&1 | tee $(LOGS)/$(1).log > /dev/null \
 	|| { tail -n 30 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 
-.PHONY: all synth floorplan pdn global-place place repair spares cts scan-hold global-route route eco antenna closure final \
+.PHONY: all synth floorplan pdn global-place place repair spares cts scan-hold global-route route eco closure antenna final \
 	signoff signoff-summary ci-flow ci check-floorplan \
 	check-floorplan-faults mbist-faults pictures clean-flow FORCE
 
@@ -189,42 +189,39 @@ $(BUILD)/5_3_eco.odb: $(BUILD)/eco.stamp
 	@$(call run,5_3_eco,ECO_FROM=5_3_eco1 ECO_TO=5_3_eco $(OPENROAD) flow/eco.tcl)
 	@grep "^eco:\|^timing:" $(LOGS)/5_3_eco.log
 
-# Antenna repair on the routed repair's clean route, each round kept only
+# Closure pass on the routed repair's route: delay cells ahead of reset pins
+# short of removal, the east link mux's scan-mode clock input, buffers at
+# macro outputs over their load and beside weak drivers on failing setup
+# paths (flow/closure.tcl), put through a third routed repair pass
+closure: $(BUILD)/5_3_closure.odb
+
+$(BUILD)/closure.stamp: $(BUILD)/5_3_eco.odb FORCE
+	@$(STAMP) $(BUILD)/5_3_eco.odb flow/closure.tcl flow/eco.tcl $(SDC_FILES) $(LIBRARY) -- "$(KIT)" \
+		"rounds $(ECO_ROUTE_ITERS)"
+
+$(BUILD)/5_3_closure.odb: $(BUILD)/closure.stamp
+	@echo "closure pass"
+	@$(call run,5_3_closure,ECO_CLOSURE=flow/closure.tcl ECO_FROM=5_3_eco ECO_TO=5_3_closure \
+		$(OPENROAD) flow/eco.tcl)
+	@grep "^closure:\|^eco:\|^timing:" $(LOGS)/5_3_closure.log
+
+# Antenna repair on the closure pass's clean route, each round kept only
 # if its route ends clean (flow/antenna.tcl)
 antenna: $(BUILD)/5_4_antenna.odb
 
-$(BUILD)/antenna.stamp: $(BUILD)/5_3_eco.odb FORCE
-	@$(STAMP) $(BUILD)/5_3_eco.odb flow/antenna.tcl $(LIBRARY) -- "$(KIT)" "rounds $(ANTENNA_ROUNDS) $(ECO_ROUTE_ITERS)"
+$(BUILD)/antenna.stamp: $(BUILD)/5_3_closure.odb FORCE
+	@$(STAMP) $(BUILD)/5_3_closure.odb flow/antenna.tcl $(LIBRARY) -- "$(KIT)" "rounds $(ANTENNA_ROUNDS) $(ECO_ROUTE_ITERS)"
 
 $(BUILD)/5_4_antenna.odb: $(BUILD)/antenna.stamp
 	@echo "antenna repair"
-	@$(call run,5_4_antenna,$(OPENROAD) flow/antenna.tcl)
+	@$(call run,5_4_antenna,ANTENNA_FROM=5_3_closure $(OPENROAD) flow/antenna.tcl)
 	@grep "^antenna:" $(LOGS)/5_4_antenna.log
-
-# Closure pass on the antenna stage's route: delay cells ahead of reset pins
-# short of removal and the east link mux's scan-mode clock input
-# (flow/closure.tcl), put through the routed repair from the route's
-# extracted parasitics, then the antenna repair again on its route
-closure: $(BUILD)/5_6_closure.odb
-
-$(BUILD)/closure.stamp: $(BUILD)/5_4_antenna.odb FORCE
-	@$(STAMP) $(BUILD)/5_4_antenna.odb flow/extract.tcl flow/closure.tcl flow/eco.tcl flow/antenna.tcl \
-		$(SDC_FILES) $(LIBRARY) -- "$(KIT)" "rounds $(ANTENNA_ROUNDS) $(ECO_ROUTE_ITERS)"
-
-$(BUILD)/5_6_closure.odb: $(BUILD)/closure.stamp
-	@echo "closure pass"
-	@$(call run,5_5_extract,EXTRACT_DB=5_4_antenna $(OPENROAD) flow/extract.tcl)
-	@$(call run,5_5_closure,ECO_CLOSURE=flow/closure.tcl ECO_FROM=5_4_antenna ECO_TO=5_5_closure \
-		$(OPENROAD) flow/eco.tcl)
-	@grep "^closure:\|^eco:\|^timing:" $(LOGS)/5_5_closure.log
-	@$(call run,5_6_closure,ANTENNA_FROM=5_5_closure ANTENNA_TO=5_6_closure $(OPENROAD) flow/antenna.tcl)
-	@grep "^antenna:" $(LOGS)/5_6_closure.log
 
 # Filler cells, then the merged GDS with pads, seal ring and fill
 final: $(BUILD)/6_final.gds
 
-$(BUILD)/final.stamp: $(BUILD)/5_6_closure.odb FORCE
-	@$(STAMP) $(BUILD)/5_6_closure.odb flow/final.tcl flow/decap.tcl $(LIBRARY) -- "$(KIT)"
+$(BUILD)/final.stamp: $(BUILD)/5_4_antenna.odb FORCE
+	@$(STAMP) $(BUILD)/5_4_antenna.odb flow/final.tcl flow/decap.tcl $(LIBRARY) -- "$(KIT)"
 
 $(BUILD)/6_final.odb: $(BUILD)/final.stamp
 	@echo "routed decap and filler cells"

@@ -1,10 +1,10 @@
-# Closure pass on the antenna stage's routed design
+# Closure pass on the routed repair's route
 # The routed repair (flow/eco.tcl) sources this file with ECO_CLOSURE set,
-# from 5_4_antenna to 5_5_closure, after reading the routed database and its
+# from 5_3_eco to 5_3_closure, after reading the routed database and its
 # extracted parasitics at the slow and fast corners in the func mode. What
 # it changes here goes through that pass's own repair (driver sizing, setup
-# and hold), legalization, route and extraction; the antenna stage then
-# runs again on its route (Makefile).
+# and hold), legalization, route and extraction, and the antenna stage then
+# works on its route (Makefile).
 #
 # Variables of flow/eco.tcl used here: block, dbu, sealed (nets kept out
 # of its repair while it runs, released after it) and guide_source (the

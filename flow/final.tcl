@@ -5,7 +5,7 @@ source flow/lib.tcl
 source flow/decap.tcl
 
 read_kit slow
-read_db [file join $build_dir 5_6_closure.odb]
+read_db [file join $build_dir 5_4_antenna.odb]
 set block [ord::get_db_block]
 source $platform_dir/setRC.tcl
 set_thread_count $threads
