@@ -13,8 +13,11 @@
 # Cells that the closure adds keep their place in the repair: they are
 # dont_touch, and so is every net that they load while the repair runs,
 # since buffering in front of a dont_touch load stops it (RSZ-3006).
+# global_connect leaves dont_touch cells alone, so a cell's supply pins are
+# connected first.
 proc closure_keep {inst} {
     global sealed
+    global_connect
     $inst setDoNotTouch 1
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
