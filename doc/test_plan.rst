@@ -117,6 +117,9 @@ Design review document.
        and the overflow pin stays high until the STATUS read. Then 150
        slices with every third tag, wrapping past 127 with a backlog, must
        come out in arrival order with ``max_backlog_interval`` from 1 to 16.
+       Then one slice alone, after the backlog has drained, must leave
+       ``max_backlog_interval`` as it was, and after an rst_n and one slice
+       alone it must be 0.
      - R2, S3, S6
    * - ``seeds``
      - Blocks with five, six, seven and eight seeds in four positions of the
@@ -136,7 +139,9 @@ Design review document.
      - First, single slices whose only segment comes from one block that
        uses held words: block 15 must give a latency of 7, then block 5 a
        latency of 8, and after an rst_n block 8 must give 8 (its oldest
-       word is the odd one read at block 6). Then a run of three five-seed
+       word is the odd one read at block 6); each of these slices is sent
+       after the one before it has drained, so ``max_backlog_interval`` must
+       read 0 after each. Then a run of three five-seed
        blocks from every block 0 to 13, runs of two,
        four and five such blocks from block 3, and blocks 3 to 5, 7 to 9 and
        11 to 13 with six or seven seeds, each slice searched alone and held
@@ -410,3 +415,18 @@ or 12), so the figure hid the error. The ``two_pass_runs`` run now starts
 with slices whose only segment comes from block 15, then block 5, then,
 after an rst_n, block 8, and the mutant fails at the first of these with a
 latency of 6 where the read schedule gives 7.
+
+**The backlog maximum's update condition, caught since.** A fault that
+inverts the whole condition under which ``max_backlog_interval`` takes a new
+value (``if (!(backlog_event && (backlog_limited > max_backlog_interval)))``
+in config_regs) makes the figure follow the last slice's interval, counted
+or not, instead of the largest counted one. No run checked the figure
+exactly where no backlog had formed, and the ``burst`` run's bound of 1 to
+16 holds for the fault too, since its backlog's last slice also starts 16
+cycles after the one before it. The ``two_pass_runs`` run now expects 0
+after each of its first slices, which are searched alone, and the
+``burst`` run expects the backlog's figure to stay after one slice alone
+and 0 after an rst_n and one slice alone. With the fault planted in a copy
+of the RTL, the bench fails in ``two_pass_runs`` (31 where 0 is expected, at
+the first slice) and in ``burst`` (31 where the backlog's 16 is expected);
+on the design both runs pass.

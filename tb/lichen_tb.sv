@@ -1108,6 +1108,7 @@ module lichen_tb;
         bit [15:0] words [$];
         int slices;
         int drops;
+        int backlog_before;
         slices = 240;
 
         // one-track slices at the full link rate, a slice every 5.5 core cycles
@@ -1173,6 +1174,19 @@ module lichen_tb;
             fail($sformatf("max_latency %0d over 10", status.max_latency));
         expect_equal("max_latency", status.max_latency, model.max_latency);
         print_latency();
+        backlog_before = status.max_backlog_interval;
+
+        // One slice alone after the backlog: no slice is stored behind it when its first pass
+        // starts, so it counts no interval, and max_backlog_interval keeps the backlog's figure
+        phase = "one slice alone after the backlog";
+        words.delete();
+        add_small_slice(words, (3 * 150) % 128);
+        send_words(words);
+        close_open_slice();
+        wait_drained(20_000.0);
+        read_status();
+        expect_equal("slices_searched", status.slices_searched, model.slices_stored - drops);
+        expect_equal("max_backlog_interval", status.max_backlog_interval, backlog_before);
 
         // rst_n clears a raised overflow flag at once, before the next link clock edge
         phase = "overflow cleared by rst_n";
@@ -1207,6 +1221,8 @@ module lichen_tb;
         check_status(1, 0, 0);
         if (status.overflow)
             fail("STATUS overflow bit set after rst_n");
+        // rst_n cleared the figure, and the one slice since then was searched alone
+        expect_equal("max_backlog_interval", status.max_backlog_interval, 0);
     endtask
 
     task automatic run_seeds();
@@ -1388,6 +1404,9 @@ module lichen_tb;
             read_status();
             check_status(1, 0, 0);
             expect_equal("max_latency", status.max_latency, HELD_WORD_LATENCY[i]);
+            // Each slice since the reset was sent after the one before it had drained, so none was
+            // stored when the one before it started, and no backlog interval counts
+            expect_equal("max_backlog_interval", status.max_backlog_interval, 0);
         end
 
         rule_misses = 0;
