@@ -298,7 +298,14 @@ the design was built, after both reviews.
        lead of 0.35 ns; with 0.1 ns (0ef9af7) the full run of 3ad5873
        meets clk_core's port skew in every mode and corner, and recovery
        and removal still hold (worst removal +0.018 ns at the west link
-       synchronizer at the fast corner).
+       synchronizer at the fast corner). Open again in the full run of
+       faa34f8 (the default 8-thread build): removal misses at the first
+       stage of clk_link's east reset synchronizer from rst_n (-0.072 ns
+       at the fast corner, -0.017 ns at typical), listed in
+       signoff/pending. The closure pass, which puts delay cells ahead of
+       reset pins short of removal on the routed wires, stopped in that
+       build before its cells were kept (runs/full_run_faa34f8.rst); in
+       the 12-thread build of 44bd622 it ran through and removal met.
    * - D7
      - The channel of layers 2 and 3 is 147 um high and takes the pins of
        rows C and D on both its edges, with a diode beside each SRAM input.

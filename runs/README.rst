@@ -303,6 +303,17 @@ lines that matter.
        SIGNOFF OPEN with 27 passing with the rows of 5003d2f on the same
        build
        (runs/signoff_9f74709_rerun.rst)
+   * - `Full run of faa34f8: make signoff at the default thread count <full_run_faa34f8.rst>`_
+     - synthesis to sign-off, views and own checks (clean clone, 8
+       threads, the Makefile's default)
+     - route 8 after eleven rounds, 0 after the first routed repair
+       pass, 0 after the second; the closure pass stopped (EST-0104) and
+       its input was kept; two antenna rounds to 0 nets; setup -1.26 ns
+       (175 endpoints), removal and scan-mode hold misses, clk_core
+       scan-mode port skew 1.90 ns; DRC 0, LVS and routing pass; SIGNOFF
+       FAIL with 25 groups passing against 5bdadc0's rows
+       (runs/signoff_faa34f8.rst); global placement did not repeat in a
+       second build of the same checkout
 
 Run table
 ---------
