@@ -48,7 +48,7 @@ run = mkdir -p $(LOGS) && set -o pipefail && $(2) 2>&1 | tee $(LOGS)/$(1).log > 
 	|| { tail -n 30 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 
 .PHONY: all synth floorplan pdn global-place place repair spares cts scan-hold global-route route eco closure antenna final \
-	signoff signoff-summary ci-flow ci check-floorplan \
+	signoff signoff-summary ci-flow ci check-floorplan check-repeat \
 	check-floorplan-faults mbist-faults pictures clean-flow FORCE
 
 all: final
@@ -304,6 +304,11 @@ pictures: $(BUILD)/$(PICTURE_STAGE).odb
 	$(if $(PICTURE_DRC),awk -f flow/violations.awk $(PICTURE_DRC) >> $(BUILD)/pictures/$(PICTURE_STAGE).shapes)
 	klayout -b -r flow/picture.py -rd shapes=$(BUILD)/pictures/$(PICTURE_STAGE).shapes \
 		-rd png=$(BUILD)/pictures/$(PICTURE_STAGE).png -rd size=1000
+
+# Global placement twice from one power grid database, side by side, and
+# the two databases compared byte for byte
+check-repeat: $(BUILD)/2_pdn.odb
+	bash scripts/check_repeat.sh build/repeat
 
 # Continuous integration
 ci-flow: $(BUILD)/3_place.odb

@@ -65,7 +65,7 @@ foreach group $groups layer {0 1 2 3 4} {
     # The registers on the nets of those cells, such as the word registers
     # behind the read muxes, go with them.
     set registers {}
-    foreach inst [lsort -unique $members] {
+    foreach inst [by_name $members] {
         foreach iterm [$inst getITerms] {
             set net [$iterm getNet]
             if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"
@@ -81,7 +81,7 @@ foreach group $groups layer {0 1 2 3 4} {
             }
         }
     }
-    foreach inst [lsort -unique [concat $members $registers]] {
+    foreach inst [by_name [concat $members $registers]] {
         lappend layers_of($inst) $layer
     }
     lappend channel_boxes [list $x0 $y0 $x1 $y1]
@@ -132,7 +132,7 @@ puts "place: $named_registers registers of a bank or layer join its channel by n
 # -0.45 ns against -1.80 ns (runs/detours.rst).
 set between_gates 0
 array set single_layer {}
-foreach inst [array names layers_of] {
+foreach inst [by_name [array names layers_of]] {
     if {[llength $layers_of($inst)] == 1} {
         set single_layer($inst) $layers_of($inst)
     }
@@ -180,7 +180,7 @@ puts "place: $between_gates gates between a layer's channel cells and its regist
 set channel_cells {}
 foreach box $channel_boxes layer {0 1 2 3 4} {
     set members {}
-    foreach inst [array names layers_of] {
+    foreach inst [by_name [array names layers_of]] {
         if {$layers_of($inst) eq $layer} {
             lappend members $inst
         }
@@ -193,18 +193,18 @@ foreach box $channel_boxes layer {0 1 2 3 4} {
     }
 }
 set shared {}
-foreach inst [array names layers_of] {
+foreach inst [by_name [array names layers_of]] {
     if {[llength $layers_of($inst)] > 1} {
         lappend shared $inst
     }
 }
 array set member_layer {}
-foreach inst [array names layers_of] {
+foreach inst [by_name [array names layers_of]] {
     if {[llength $layers_of($inst)] == 1} {
         set member_layer($inst) $layers_of($inst)
     }
 }
-foreach inst [array names member_layer] {
+foreach inst [by_name [array names member_layer]] {
     foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net eq "NULL" || [$iterm getSigType] ne "SIGNAL" || [$net getSigType] ne "SIGNAL"
@@ -225,7 +225,7 @@ dict for {inst layers} $neighbour_layers {
         lappend shared $inst
     }
 }
-set shared [lsort -unique $shared]
+set shared [by_name $shared]
 set below_band [expr {round(($floorplan(band_y0) - $channel_reach - $floorplan(halo)) * $dbu)}]
 puts "place: [llength $shared] cells shared by several layers' channels go below the band"
 
@@ -269,7 +269,7 @@ proc small_signal_nets {inst limit} {
         }
         lappend nets $net
     }
-    return [lsort -unique $nets]
+    return [by_name $nets]
 }
 set anchored_cells 0
 set edge_decaps 0
@@ -302,7 +302,7 @@ foreach channel [lrange $channel_cells 0 3] layer {0 1 2 3} {
             }
         }
     }
-    foreach inst [array names pin_ys] {
+    foreach inst [by_name [array names pin_ys]] {
         set target_y($inst) [expr {[tcl::mathop::+ 0 {*}$pin_ys($inst)] / double([llength $pin_ys($inst)])}]
         set sides [lsort -unique $pin_sides($inst)]
         set target_side($inst) [expr {[llength $sides] == 1 ? [lindex $sides 0] : "left"}]
@@ -557,7 +557,7 @@ for {set round 1} {$round <= 4} {incr round} {
         }
         lappend moved {*}$movable
     }
-    set moved [lsort -unique $moved]
+    set moved [by_name $moved]
     puts "place: round $round, $crossing nets between zones of the band ($fixed_crossing between held cells), [llength $moved] free cells moved out of the zones they joined"
     if {[llength $moved] == 0 || $round == 4} {
         break
@@ -701,7 +701,7 @@ proc mouth_zone {inst} {
 }
 array unset lowering
 set at_mouths 0
-foreach inst [array names in_extraction] {
+foreach inst [by_name [array names in_extraction]] {
     if {[info exists channel_member($inst)]} {
         continue
     }
@@ -831,7 +831,7 @@ proc place_at_pad {port pins pattern} {
         }
     }
     lassign [core_point_at [$pad findITerm [lindex $pins 0]]] x y
-    foreach inst [lsort -unique $moved] {
+    foreach inst [by_name $moved] {
         $inst setLocation $x $y
         $inst setPlacementStatus PLACED
     }

@@ -20,6 +20,19 @@ proc insts_of {master_name} {
     return $found
 }
 
+# Objects of the database, each once, in the order of their names. The Tcl
+# handle of an odb object carries the object's address, which differs from
+# run to run, so a list sorted by handle, or read from an array or an
+# lsort -unique of handles, comes out in another order in each run; every
+# such list whose order reaches the layout is put in name order instead.
+proc by_name {objects} {
+    set named {}
+    foreach object [lsort -unique $objects] {
+        lappend named [list [$object getName] $object]
+    }
+    return [lmap entry [lsort -index 0 $named] {lindex $entry 1}]
+}
+
 proc first_inst_of {master_name} {
     set found [insts_of $master_name]
     if {[llength $found] == 0} {
@@ -62,7 +75,7 @@ set supply_master(IOVSS) sg13g2_IOPadIOVss
 
 proc take_supply_pad {kind edge} {
     global supply_master supply_taken
-    set candidates [lsort -dictionary [insts_of $supply_master($kind)]]
+    set candidates [by_name [insts_of $supply_master($kind)]]
     set free {}
     foreach inst $candidates {
         if {![info exists supply_taken([$inst getName])]} {

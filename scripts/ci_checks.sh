@@ -33,6 +33,7 @@ run_step coverage signoff run -j 4 "$config" --only coverage --out build/ci/cove
 run_step mutants signoff run -j 4 "$config" --only mutants --out build/ci/mutants
 
 run_step flow make --no-print-directory ci-flow
+run_step repeat make --no-print-directory check-repeat
 run_step early signoff run -j 4 "$config" --early "$placed"
 run_step floorplan make --no-print-directory check-floorplan
 run_step xprop bash scripts/xprop_check.sh
