@@ -146,19 +146,22 @@ dict for {name slack} $misses {
 # 2 ns at the slow corner) comes on top of the core leaves', and the output
 # FIFO's read-side registers stand further from the mean arrival of
 # clk_core's port registers than sign-off's 1.5 ns (3% of the 50 ns scan
-# period). The east mux's test input moves up the core tree, along its
-# path to the pad, to a net whose driver stands within 500 um of the mux
-# and drives fewer than the kit's fanout limit of 8, so that the new
-# connection is a stub of at most about 0.1 pF. Of those nets it takes the
-# latest at which the branch's latest register, by the branch's insertion
-# from the mux, comes at most 0.6 ns after clk_core's mean, or else the
-# earliest. The functional modes time the mux from hit_clk only
-# (constraints/test.sdc), so they see no change but the stub's load on its
-# net.
+# period). The east mux's test input is fed instead by a buffer of its own
+# (closure_east_tap), which stands beside the driver of a net further up the
+# core tree, on its path to the pad, and takes that net as its input. The
+# net must drive fewer loads than the kit's fanout limit of 8, so that the
+# buffer's input is one more load on a net with room for it; the buffer
+# then drives the wire to the mux, and the tree's own nets carry only a
+# pin's load more. Of those nets the buffer takes the latest at which the
+# branch's latest register, by the branch's insertion from the mux and the
+# buffer's own delay, comes at most 0.6 ns after clk_core's mean, or else
+# the earliest. No net qualifying stops the pass. The functional modes time
+# the mux from hit_clk only (constraints/test.sdc), so they see no change
+# but the buffer's input pin on its net.
+set closure_tap_delay 0.25
 set mux [get_cells *.u_link_east_clock_mux.u_cell]
 set mux_inst [sta::sta_to_db_inst $mux]
 set test_input [sta::sta_to_db_pin [get_pins "[get_full_name $mux]/A1"]]
-lassign [$mux_inst getLocation] mux_x mux_y
 set core_sum 0.0
 set core_pins [all_registers -clock clk_core -clock_pins]
 foreach pin $core_pins {
@@ -195,38 +198,44 @@ for {set depth 0} {$depth < 16} {incr depth} {
             incr loads
         }
     }
-    lassign [[$up getInst] getLocation] x y
-    set distance [expr {(abs($x - $mux_x) + abs($y - $mux_y)) / double($dbu)}]
     set arrival [get_property [get_pins "[[$up getInst] getName]/X"] arrival_max_rise]
-    puts [format "closure: east test clock, %s %.3f ns at the slow corner, latest register %.3f ns, %d loads, driver %.0f um from the mux" \
-        [$input_net getName] $arrival [expr {$arrival + $branch_delay}] $loads $distance]
-    if {$loads < 8 && $distance <= 500} {
-        lappend candidates [list $input_net $arrival]
+    set latest [expr {$arrival + $closure_tap_delay + $branch_delay}]
+    puts [format "closure: east test clock, %s %.3f ns at the slow corner, latest register %.3f ns through a tap, %d loads" \
+        [$input_net getName] $arrival $latest $loads]
+    if {$loads < 8} {
+        lappend candidates [list $input_net $arrival [$up getInst]]
     }
     set net $input_net
 }
 set best ""
 foreach candidate $candidates {
-    lassign $candidate candidate_net arrival
-    if {$arrival + $branch_delay <= $east_bound && ($best eq "" || $arrival > $best_arrival)} {
-        set best $candidate_net
-        set best_arrival $arrival
+    lassign $candidate candidate_net arrival up_inst
+    if {$arrival + $closure_tap_delay + $branch_delay <= $east_bound && ($best eq "" || $arrival > $best_arrival)} {
+        lassign $candidate best best_arrival best_driver
     }
 }
 if {$best eq "" && [llength $candidates] > 0} {
-    lassign [lindex [lsort -real -index 1 $candidates] 0] best best_arrival
+    lassign [lindex [lsort -real -index 1 $candidates] 0] best best_arrival best_driver
+}
+if {$best eq ""} {
+    error "closure: no net of the core tree above the east link mux drives fewer than 8 loads"
 }
 set old_net [$test_input getNet]
-set old_arrival [get_property [get_pins "[[[$old_net getFirstOutput] getInst] getName]/X"] arrival_max_rise]
-if {$best ne ""} {
-    $test_input disconnect
-    $test_input connect $best
-    puts [format "closure: east link mux's test input moved from %s (%.3f ns) to %s (%.3f ns)" \
-        [$old_net getName] $old_arrival [$best getName] $best_arrival]
-    reload_parasitics
-} else {
-    puts "closure: east link mux's test input left on [$old_net getName], no earlier net qualifies"
-}
+set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] closure_east_tap]
+$tap setLocation {*}[$best_driver getLocation]
+$tap setPlacementStatus PLACED
+set tap_net [odb::dbNet_create $block closure_east_tap_net]
+$test_input disconnect
+[$tap findITerm X] connect $tap_net
+$test_input connect $tap_net
+[$tap findITerm A] connect $best
+closure_keep $tap
+puts [format "closure: east link mux's test input moved from %s to %s (%.3f ns) through %s beside %s" \
+    [$old_net getName] [$best getName] $best_arrival [$tap getName] [$best_driver getName]]
+# The estimator is brought back to the extracted state whether or not the
+# step above changed a net, since the macro-output step below estimates the
+# nets that it changes on top of it (EST-0104 otherwise).
+reload_parasitics
 
 # Macro outputs over their load limit
 # Driver sizing leaves macros as they are, and the two-port macro's A_DOUT

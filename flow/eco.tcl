@@ -434,8 +434,10 @@ proc unplaced_cells {report cells} {
 }
 
 # The incremental router has stopped with GRT-0229 during repair_timing on
-# this design. If it does, the routed database goes on unrepaired, and the
-# log says so.
+# this design. If it does in a routed repair pass, the routed database goes
+# on unrepaired, and the log says so. Any other error, and any error in the
+# closure pass, whose changes the later stages rely on, stops the build.
+set closure_pass [info exists ::env(ECO_CLOSURE)]
 if {[catch {
     global_route -start_incremental
     # A closure pass (flow/closure.tcl, ECO_CLOSURE) makes its changes here,
@@ -679,6 +681,10 @@ if {[catch {
     puts "eco: $kept_guides nets routed again inside their routed guides, $bridged of them with guides added to reach moved pins"
     puts "eco: $changed cells changed in master, place or pins, [dict size $touched] nets to route again"
 } message]} {
+    if {$closure_pass || ![string match "*GRT-0229*" $message]} {
+        puts "eco: failed ($message)"
+        exit 1
+    }
     puts "eco: repair stopped ($message), the routed database is kept as it is"
     keep_input
     exit 0
@@ -712,6 +718,10 @@ puts "eco: router violations $violations_before before, $violations_after after,
 # violations on a clean route is dropped too, since the route's cleanness
 # is worth more than the pass's timing (trial sw's first pass ended at 0).
 if {$violations_after > $violations_before} {
+    if {$closure_pass} {
+        puts "eco: failed, the closure pass's route left more violations than it found"
+        exit 1
+    }
     puts "eco: dropped, the ECO route left more violations than it found; the routed database is kept as it is"
     keep_input
     exit 0
