@@ -1011,6 +1011,25 @@ foreach entry $branch_entries pins $branch_pins {
     }
 }
 
+# East link mux output
+# The tree builder hangs the east link tree on the mux output over a wire
+# of about 0.17 pF, which the mux (an sg13g2_mux2_1, the cell by which the
+# test constraints name the link muxes) drove at 1.09 ns of slew and 0.99 ns
+# of delay at the slow corner, and the first buffer behind it took 0.38 ns
+# more on that slew (sign-off of the full run of faa34f8). Those 131 of
+# clk_link's 436 registers then stood 1.1 ns after the clock's mean, which
+# pulled the mean 0.4 ns away from the west branch's port registers (port
+# skew) and, in the scan modes, put them behind clk_core's. A buf_16 at the
+# mux output takes all its loads.
+estimate_parasitics -placement
+set east_mux [get_cells *.u_link_east_clock_mux.u_cell]
+set link_pins [all_registers -clock clk_link -clock_pins]
+set link_mean_before [mean_arrival $link_pins]
+buffer_other_loads [sta::sta_to_db_pin [get_pins "[get_full_name $east_mux]/X"]] {} sg13g2_buf_16 clkeastmux
+estimate_parasitics -placement
+puts [format "cts: buffer at the east link mux output, clk_link registers' mean %.3f ns before, %.3f ns after" \
+    $link_mean_before [mean_arrival $link_pins]]
+
 # East link synchronizer near the link clock's mean
 # rst_n's budget on clk_link counts from the hit_clk pin, and sign-off holds
 # port registers within 0.5 ns of the clock's mean arrival. Most clk_link
