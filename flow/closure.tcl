@@ -225,6 +225,7 @@ set tap [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] closu
 $tap setLocation {*}[$best_driver getLocation]
 $tap setPlacementStatus PLACED
 set tap_net [odb::dbNet_create $block closure_east_tap_net]
+$tap_net setSigType CLOCK
 $test_input disconnect
 [$tap findITerm X] connect $tap_net
 $test_input connect $tap_net

@@ -15,7 +15,7 @@ CHECK_SDC := $(wildcard constraints/*.sdc)
 FAULT_DB ?= $(or $(BUILD),build/flow)/3_place.odb
 FAULT_GDS ?= $(FINAL_GDS)
 
-OWN_CHECKS := own-spares own-decap own-tm2-spacing own-notch own-utilization own-bsdl own-scan-shift own-xprop own-clock-slew
+OWN_CHECKS := own-spares own-decap own-tm2-spacing own-notch own-utilization own-bsdl own-scan-shift own-xprop own-clock-slew own-closure
 SIGNOFF_CHECKS += own-checks
 
 .PHONY: own-checks own-checks-faults own-netlist area-by-stage $(OWN_CHECKS)
@@ -57,6 +57,12 @@ own-scan-shift: own-netlist
 
 own-xprop: own-netlist
 	@$(call own_check,xprop,bash scripts/xprop_check.sh -n $(FINAL_NETLIST) -o $(CHECKS_BUILD)/xprop)
+
+# The closure pass's log and the final DEF: every step of the pass ended,
+# the pass was kept, and the east link tap is in the layout
+own-closure:
+	@$(call own_check,closure,$(PYTHON) scripts/check_closure.py --log $(or $(BUILD),build/flow)/logs/5_3_closure.log \
+		--def $(or $(BUILD),build/flow)/6_final.def)
 
 # The SDC sets no clock-path transition limit, so there is no clock slew of
 # ours to measure. Should one be added, this fails until a script measures it.
