@@ -247,12 +247,17 @@ the design was built, after both reviews.
        unclocked in scan, 0.23 ns more. Together they still leave
        -0.01 ns.
 
-       Routed, the flag misses by 0.11 ns at the slow corner in the full
-       run of 35100e7, and its flop stands 0.84 ns ahead of clk_link's
-       mean arrival, over sign-off's port skew limit of 0.5 ns. A fourth
-       attempt, one ``sg13g2_buf_16`` on the flag's clock branch and the
-       select driving the pad without its buffer, gained 0.04 ns at the
-       clock tree stage and was not kept. Both figures stay listed.
+       Routed, in the full run of 76e945e, the flag misses by 0.113 ns at
+       the slow corner, and its flop stands 0.937 ns ahead of clk_link's
+       mean arrival at the slow corner and 0.586 ns at typical, over
+       sign-off's port skew limit of 0.5 ns. The mean is late because
+       the east branch's 131 registers come 2.84 ns after the edge; the
+       buf_16 that the clock tree stage puts at the east link mux output
+       stands 165 um from the mux, so the mux still drives 107.7 fF. A
+       fourth attempt at the budget, one ``sg13g2_buf_16`` on the flag's
+       clock branch and the select driving the pad without its buffer,
+       gained 0.04 ns at the clock tree stage and was not kept. Both
+       figures stay listed.
      - sign-off timing, func mode; signoff/pending; run record "Overflow
        and TDO beside their pads"
    * - D6
@@ -298,14 +303,13 @@ the design was built, after both reviews.
        lead of 0.35 ns; with 0.1 ns (0ef9af7) the full run of 3ad5873
        meets clk_core's port skew in every mode and corner, and recovery
        and removal still hold (worst removal +0.018 ns at the west link
-       synchronizer at the fast corner). Open again in the full run of
-       faa34f8 (the default 8-thread build): removal misses at the first
-       stage of clk_link's east reset synchronizer from rst_n (-0.072 ns
-       at the fast corner, -0.017 ns at typical), listed in
-       signoff/pending. The closure pass, which puts delay cells ahead of
-       reset pins short of removal on the routed wires, stopped in that
-       build before its cells were kept (runs/full_run_faa34f8.rst); in
-       the 12-thread build of 44bd622 it ran through and removal met.
+       synchronizer at the fast corner). On the routed wires the clock
+       leaves come later than the estimates, so the closure pass after
+       the routed repair (flow/closure.tcl) puts delay cells ahead of
+       reset pins short of removal; in the full run of 76e945e it ran
+       through, and recovery and removal are met in every mode and corner
+       (worst removal +0.159 ns at the fast corner, worst recovery
+       +1.344 ns at the slow corner). Closed.
    * - D7
      - The channel of layers 2 and 3 is 147 um high and takes the pins of
        rows C and D on both its edges, with a diode beside each SRAM input.

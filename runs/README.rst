@@ -314,6 +314,15 @@ lines that matter.
        FAIL with 25 groups passing against 5bdadc0's rows
        (runs/signoff_faa34f8.rst); global placement did not repeat in a
        second build of the same checkout
+   * - `Full run of 76e945e: make signoff at the default thread count, built twice <full_run_76e945e.rst>`_
+     - synthesis to sign-off, views and own checks (clean clone, 8
+       threads), and a second clean clone built beside it
+     - every database of the two clones equal byte for byte; route 4
+       after eleven rounds, 0 after each later pass; the closure pass ran
+       through; removal, hold in every mode and clk_core's scan-mode port
+       skew met; setup -1.053 ns (128 endpoints), clk_link port skew
+       0.937 ns, 1 antenna net; SIGNOFF FAIL with 25 groups passing
+       against ca1e53f's rows (runs/signoff_76e945e.rst)
 
 Run table
 ---------
