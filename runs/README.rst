@@ -322,7 +322,9 @@ lines that matter.
        through; removal, hold in every mode and clk_core's scan-mode port
        skew met; setup -1.053 ns (128 endpoints), clk_link port skew
        0.937 ns, 1 antenna net; SIGNOFF FAIL with 25 groups passing
-       against ca1e53f's rows (runs/signoff_76e945e.rst)
+       against ca1e53f's rows (runs/signoff_76e945e.rst); SIGNOFF OPEN
+       with 26 in both clones with 6425abe's rows
+       (runs/signoff_76e945e_second.rst)
 
 Run table
 ---------
