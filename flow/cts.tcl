@@ -471,6 +471,13 @@ foreach iterm [$core_net getITerms] {
 # nets too, so clusters have at most 8 sinks and the root is buffered every
 # 100 um. Left to itself the builder took a buf_16 for every cluster of
 # registers within 50 um, where a buf_4 drives them at under 0.1 ns.
+set east_mux_inst ""
+foreach inst [$block getInsts] {
+    if {[string match "*u_link_east_clock_mux.u_cell" [$inst getName]]} {
+        set east_mux_inst $inst
+    }
+}
+set east_mux_placed [$east_mux_inst getLocation]
 repair_clock_inverters
 clock_tree_synthesis -sink_clustering_enable -sink_clustering_size 8 \
     -sink_clustering_max_diameter 50 -distance_between_buffers 100 \
@@ -1019,15 +1026,89 @@ foreach entry $branch_entries pins $branch_pins {
 # more on that slew (sign-off of the full run of faa34f8). Those 131 of
 # clk_link's 436 registers then stood 1.1 ns after the clock's mean, which
 # pulled the mean 0.4 ns away from the west branch's port registers (port
-# skew) and, in the scan modes, put them behind clk_core's. A buf_16 at the
-# mux output takes all its loads.
+# skew) and, in the scan modes, put them behind clk_core's. A buf_16 beside
+# the mux output takes all its loads. The tree builder also moves the mux:
+# it put it inside the two-port macro's outline, and legalization then took
+# the mux to the macro's west side and the buffer to its east side, 165 um
+# apart, so that the mux still drove 107.7 fF at 0.66 ns (sign-off of the
+# full run of 76e945e). So the mux goes back to the free sites nearest the
+# place that global placement gave it, the buffer stands on the sites just
+# east of it, towards the east tree, and both are held there (FIRM)
+# through every later legalization.
+proc free_run_near {x y width exclude} {
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set window [expr {round(150 * $dbu)}]
+    set near {}
+    foreach inst [$block getInsts] {
+        if {$inst in $exclude || ![$inst isPlaced]} {
+            continue
+        }
+        set inst_box [$inst getBBox]
+        if {[$inst_box xMax] > $x - 2 * $window && [$inst_box xMin] < $x + 2 * $window
+            && [$inst_box yMax] > $y - 2 * $window && [$inst_box yMin] < $y + 2 * $window} {
+            lappend near [list [$inst_box xMin] [$inst_box yMin] [$inst_box xMax] [$inst_box yMax]]
+        }
+    }
+    set best ""
+    set best_distance 0
+    foreach row [$block getRows] {
+        set box [$row getBBox]
+        if {abs([$box yMin] - $y) > $window || [$box xMax] < $x - $window || [$box xMin] > $x + $window} {
+            continue
+        }
+        set site [[$row getSite] getWidth]
+        set taken {}
+        foreach inst_box $near {
+            lassign $inst_box x0 y0 x1 y1
+            if {$y0 < [$box yMax] && $y1 > [$box yMin] && $x1 > [$box xMin] && $x0 < [$box xMax]} {
+                lappend taken [list $x0 $x1]
+            }
+        }
+        set edge [$box xMin]
+        foreach span [concat [lsort -integer -index 0 $taken] [list [list [$box xMax] [$box xMax]]]] {
+            lassign $span start end
+            # The free stretch from edge to start, the run as near x as it goes
+            set first [expr {[$box xMin] + $site * int(ceil(($edge - [$box xMin]) / double($site)))}]
+            set last [expr {[$box xMin] + $site * int(floor(($start - $width - [$box xMin]) / double($site)))}]
+            if {$last >= $first} {
+                set target [expr {[$box xMin] + $site * round(($x - [$box xMin]) / double($site))}]
+                set run_x [expr {min(max($target, $first), $last)}]
+                set distance [expr {abs($run_x - $x) + abs([$box yMin] - $y)}]
+                if {abs($run_x - $x) <= $window && ($best eq "" || $distance < $best_distance)} {
+                    set best [list $run_x [$box yMin] [$row getOrient]]
+                    set best_distance $distance
+                }
+            }
+            set edge [expr {max($edge, $end)}]
+        }
+    }
+    if {$best eq ""} {
+        error "cts: no free sites within 150 um of ([expr {$x / double($dbu)}], [expr {$y / double($dbu)}])"
+    }
+    return $best
+}
+
 estimate_parasitics -placement
 set east_mux [get_cells *.u_link_east_clock_mux.u_cell]
 set link_pins [all_registers -clock clk_link -clock_pins]
 set link_mean_before [mean_arrival $link_pins]
-buffer_other_loads [sta::sta_to_db_pin [get_pins "[get_full_name $east_mux]/X"]] {} sg13g2_buf_16 clkeastmux
+set east_buffer [buffer_other_loads [sta::sta_to_db_pin [get_pins "[get_full_name $east_mux]/X"]] {} sg13g2_buf_16 clkeastmux]
+set mux_width [[$east_mux_inst getMaster] getWidth]
+lassign [free_run_near {*}$east_mux_placed [expr {$mux_width + [[$east_buffer getMaster] getWidth]}] \
+    [list $east_mux_inst $east_buffer]] run_x run_y run_orient
+foreach inst [list $east_mux_inst $east_buffer] x [list $run_x [expr {$run_x + $mux_width}]] {
+    $inst setOrient $run_orient
+    $inst setLocation $x $run_y
+    $inst setPlacementStatus FIRM
+}
 estimate_parasitics -placement
-puts [format "cts: buffer at the east link mux output, clk_link registers' mean %.3f ns before, %.3f ns after" \
+puts [format "cts: east link mux at (%.2f, %.2f) um, clock at its A0 %.3f ns, X %.3f ns, buffer %s X %.3f ns;\
+    clk_link registers' mean %.3f ns before, %.3f ns after" \
+    [expr {$run_x / double($dbu)}] [expr {$run_y / double($dbu)}] \
+    [get_property [get_pins "[get_full_name $east_mux]/A0"] arrival_max_rise] \
+    [get_property [get_pins "[get_full_name $east_mux]/X"] arrival_max_rise] [$east_buffer getName] \
+    [get_property [get_pins "[$east_buffer getName]/X"] arrival_max_rise] \
     $link_mean_before [mean_arrival $link_pins]]
 
 # East link synchronizer near the link clock's mean

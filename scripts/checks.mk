@@ -15,7 +15,7 @@ CHECK_SDC := $(wildcard constraints/*.sdc)
 FAULT_DB ?= $(or $(BUILD),build/flow)/3_place.odb
 FAULT_GDS ?= $(FINAL_GDS)
 
-OWN_CHECKS := own-spares own-decap own-tm2-spacing own-notch own-utilization own-bsdl own-scan-shift own-xprop own-clock-slew own-closure
+OWN_CHECKS := own-spares own-decap own-tm2-spacing own-notch own-utilization own-bsdl own-scan-shift own-xprop own-clock-slew own-closure own-link-mux
 SIGNOFF_CHECKS += own-checks
 
 .PHONY: own-checks own-checks-faults own-netlist area-by-stage $(OWN_CHECKS)
@@ -63,6 +63,10 @@ own-xprop: own-netlist
 own-closure:
 	@$(call own_check,closure,$(PYTHON) scripts/check_closure.py --log $(or $(BUILD),build/flow)/logs/5_3_closure.log \
 		--def $(or $(BUILD),build/flow)/6_final.def)
+
+# The final DEF: the east link mux drives only a buffer beside it
+own-link-mux:
+	@$(call own_check,link_mux,$(PYTHON) scripts/check_link_mux.py --def $(or $(BUILD),build/flow)/6_final.def)
 
 # The SDC sets no clock-path transition limit, so there is no clock slew of
 # ours to measure. Should one be added, this fails until a script measures it.
