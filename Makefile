@@ -23,8 +23,11 @@ export ROUTE_REPAIR_ITERS ?= 3
 # (runs/route_corridor.rst).
 export ECO_ROUTE_ITERS ?= 15
 # Antenna repairs on the routed repair's clean route, each with a route of
-# ECO_ROUTE_ITERS rounds (flow/antenna.tcl).
-export ANTENNA_ROUNDS ?= 3
+# ECO_ROUTE_ITERS rounds (flow/antenna.tcl); the stage ends at the first
+# round that leaves no net over the ratio. Three rounds left one net in
+# the full run of 76e945e (105, 7, 4, then 1 net over the ratio, the last
+# two rounds with 9 and 6 diodes).
+export ANTENNA_ROUNDS ?= 5
 export CLOCK_PERIOD_NS := 7.2727
 
 BUILD := $(FLOW_BUILD)

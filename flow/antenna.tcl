@@ -27,7 +27,7 @@ source flow/lib.tcl
 read_kit slow
 set antenna_from [expr {[info exists ::env(ANTENNA_FROM)] ? $::env(ANTENNA_FROM) : "5_3_eco"}]
 set antenna_to [expr {[info exists ::env(ANTENNA_TO)] ? $::env(ANTENNA_TO) : "5_4_antenna"}]
-set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 3}]
+set rounds [expr {[info exists ::env(ANTENNA_ROUNDS)] ? $::env(ANTENNA_ROUNDS) : 5}]
 set route_iters [expr {[info exists ::env(ECO_ROUTE_ITERS)] ? $::env(ECO_ROUTE_ITERS) : 15}]
 read_db [file join $build_dir $antenna_from.odb]
 set_thread_count $threads
