@@ -247,14 +247,18 @@ the design was built, after both reviews.
        unclocked in scan, 0.23 ns more. Together they still leave
        -0.01 ns.
 
-       Routed, in the full run of 76e945e, the flag misses by 0.113 ns at
-       the slow corner, and its flop stands 0.937 ns ahead of clk_link's
-       mean arrival at the slow corner and 0.586 ns at typical, over
-       sign-off's port skew limit of 0.5 ns. The mean is late because
-       the east branch's 131 registers come 2.84 ns after the edge; the
-       buf_16 that the clock tree stage puts at the east link mux output
-       stands 165 um from the mux, so the mux still drives 107.7 fF. A
-       fourth attempt at the budget, one ``sg13g2_buf_16`` on the flag's
+       Routed, in the full run of 0123461, the flag misses by 0.1139 ns
+       at the slow corner, and its flop stands 0.779 ns ahead of
+       clk_link's mean arrival at the slow corner and 0.5005 ns at
+       typical, over sign-off's port skew limit of 0.5 ns. The mean is
+       late because 131 registers stand behind the east link mux, across
+       the chip from the hit_clk pad. The clock tree stage puts the mux
+       back where global placement put it, since the tree builder moves
+       it into the two-port macro's outline, and holds a buf_16 on the
+       sites beside it that takes all its loads, so that the mux drives
+       17.8 fF at 0.24 ns (in the full run of 76e945e the buffer ended
+       176 um away, the mux drove 107.7 fF at 0.66 ns and the skew was
+       0.937 and 0.586 ns). A fourth attempt at the budget, one ``sg13g2_buf_16`` on the flag's
        clock branch and the select driving the pad without its buffer,
        gained 0.04 ns at the clock tree stage and was not kept. Both
        figures stay listed.
@@ -306,10 +310,10 @@ the design was built, after both reviews.
        synchronizer at the fast corner). On the routed wires the clock
        leaves come later than the estimates, so the closure pass after
        the routed repair (flow/closure.tcl) puts delay cells ahead of
-       reset pins short of removal; in the full run of 76e945e it ran
+       reset pins short of removal; in the full run of 0123461 it ran
        through, and recovery and removal are met in every mode and corner
-       (worst removal +0.159 ns at the fast corner, worst recovery
-       +1.344 ns at the slow corner). Closed.
+       (worst removal +0.139 ns at the fast corner, worst recovery
+       +1.166 ns at the slow corner). Closed.
    * - D7
      - The channel of layers 2 and 3 is 147 um high and takes the pins of
        rows C and D on both its edges, with a diode beside each SRAM input.

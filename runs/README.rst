@@ -325,6 +325,17 @@ lines that matter.
        against ca1e53f's rows (runs/signoff_76e945e.rst); SIGNOFF OPEN
        with 26 in both clones with 6425abe's rows
        (runs/signoff_76e945e_second.rst)
+   * - `Full run of 0123461: make signoff at the default thread count, built twice <full_run_0123461.rst>`_
+     - synthesis to sign-off, views and own checks (clean clone, 8
+       threads), and a second clean clone built beside it
+     - east link mux and its buffer held side by side: clk_link port skew
+       0.779 ns (slow) and 0.5005 ns (typical); antenna stage to 0 nets in
+       three rounds; removal, hold in every mode and clk_core's scan-mode
+       port skew met; setup -1.301 ns (164 endpoints); every database of
+       the two clones equal byte for byte; SIGNOFF FAIL with 25 groups
+       passing against 6425abe's rows, only the antenna row having
+       nothing under it (runs/signoff_0123461.rst); second judgement with
+       9656bac's rows in the record
 
 Run table
 ---------
