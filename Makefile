@@ -51,7 +51,7 @@ run = mkdir -p $(LOGS) && set -o pipefail && $(2) 2>&1 | tee $(LOGS)/$(1).log > 
 	|| { tail -n 30 $(LOGS)/$(1).log; echo "$(1) failed, log in $(LOGS)/$(1).log"; exit 1; }
 
 .PHONY: all synth floorplan pdn global-place place repair spares cts scan-hold global-route route eco closure antenna final \
-	signoff signoff-summary ci-flow ci check-floorplan check-repeat \
+	signoff signoff-summary ci-flow ci check-floorplan check-repeat check-stage-repeat \
 	check-floorplan-faults mbist-faults pictures clean-flow FORCE
 
 all: final
@@ -312,6 +312,17 @@ pictures: $(BUILD)/$(PICTURE_STAGE).odb
 # the two databases compared byte for byte
 check-repeat: $(BUILD)/2_pdn.odb
 	bash scripts/check_repeat.sh build/repeat
+
+# Each stage after global placement built REPEAT_COPIES times side by side
+# from one input, at FLOW_THREADS each, and the copies' databases compared
+# byte for byte; each stage starts from the copies' common result of the
+# one before. CI names the stages up to the global route; the later ones
+# take an hour or more each (make check-stage-repeat REPEAT_STAGES="...").
+REPEAT_COPIES ?= 4
+REPEAT_STAGES ?= place repair spares cts scan-hold global-route
+
+check-stage-repeat: $(BUILD)/3_1_gpl.odb
+	REPEAT_COPIES=$(REPEAT_COPIES) bash scripts/check_stage_repeat.sh build/stage_repeat $(REPEAT_STAGES)
 
 # Continuous integration
 ci-flow: $(BUILD)/3_place.odb

@@ -34,6 +34,7 @@ run_step mutants signoff run -j 4 "$config" --only mutants --out build/ci/mutant
 
 run_step flow make --no-print-directory ci-flow
 run_step repeat make --no-print-directory check-repeat
+run_step stage-repeat make --no-print-directory check-stage-repeat
 run_step early signoff run -j 4 "$config" --early "$placed"
 run_step floorplan make --no-print-directory check-floorplan
 run_step xprop bash scripts/xprop_check.sh
