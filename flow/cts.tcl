@@ -1337,7 +1337,6 @@ unset_path_exceptions -hold -to [get_ports {seg_data[*] seg_valid}]
 
 # Legal rows
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect

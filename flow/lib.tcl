@@ -25,6 +25,14 @@ proc insts_of {master_name} {
 # run to run, so a list sorted by handle, or read from an array or an
 # lsort -unique of handles, comes out in another order in each run; every
 # such list whose order reaches the layout is put in name order instead.
+#
+# No stage runs optimize_mirroring. It mirrors cells one at a time, keeping
+# each flip that shortens the wires, in an order that follows its objects'
+# addresses (nets of equal half-perimeter in a hashed table's order), so
+# that two neighbouring cells on a shared net end either way round: one
+# 3_1_gpl.odb gave one of two 3_place.odb in four copies of the place
+# stage (make check-stage-repeat). Without it the wires of the placed
+# design are about 1% longer (HPWL 3,194,434 um against 3,162,381 um).
 proc by_name {objects} {
     set named {}
     foreach object [lsort -unique $objects] {

@@ -140,7 +140,6 @@ repair_design -match_cell_footprint
 
 # Legal rows
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect

@@ -50,7 +50,6 @@ foreach net $clock_nets {
 
 # Legal rows
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 global_connect

@@ -180,7 +180,6 @@ while {$spare_area < $spare_share * ($other_area + $spare_area) && $index < 10 *
 
 # Legal rows
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # Spares stay where they are for the rest of the flow.
