@@ -296,10 +296,16 @@ puts "closure: $macro_buffers macro outputs over their load limit buffered at th
 # some cells of the kit have one size only (sg13g2_nand4_1, sg13g2_o21ai_1),
 # so a routed net of about 0.1 pF leaves them at 1.5 ns of delay. Every
 # cell output on a path that misses setup at the slow corner (the ports'
-# budgets aside) whose slew there exceeds 1 ns gets a buffer beside it that
-# takes all its loads, as the routed repair does for a driver of a load
-# miss that has no larger size, and the loads' net keeps the routed net's
-# guides.
+# budgets aside) whose slew there exceeds closure_weak_slew gets a buffer
+# beside it that takes all its loads, as the routed repair does for a
+# driver of a load miss that has no larger size, and the loads' net keeps
+# the routed net's guides. In the kit's slow tables a sg13g2_buf_8 beside a
+# sg13g2_nand2_2 costs about 0.16 ns (the driver into the buffer) and 0.27
+# to 0.33 ns (the buffer into 0.1 to 0.2 pF); the driver alone into that
+# load is slower from about 0.5 ns of output slew, and at 0.6 ns the buffer
+# gains 0.1 ns or more, besides the sharper slew at the next cell. The
+# flow's extraction reads these slews lower than sign-off does.
+set closure_weak_slew 0.6
 set weak [dict create]
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 10000 -endpoint_path_count 1 \
         -slack_max 0] {
@@ -311,7 +317,7 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
         if {[get_property $pin is_port] || [get_property $pin direction] ne "output"} {
             continue
         }
-        if {[get_property $pin slew_max] <= 1.0} {
+        if {[get_property $pin slew_max] <= $closure_weak_slew} {
             continue
         }
         set iterm [sta::sta_to_db_pin $pin]
