@@ -336,6 +336,14 @@ lines that matter.
        passing against 6425abe's rows, only the antenna row having
        nothing under it (runs/signoff_0123461.rst); second judgement with
        9656bac's rows in the record
+   * - `Full run of 62cf329: no mirroring pass, the closure pass's weak drivers from 0.6 ns <full_run_62cf329.rst>`_
+     - own check of each stage built four times from one input; two clean
+       clones (8 threads)
+     - without optimize_mirroring every stage from placement through the
+       global route gives one database in four copies (with it, the place
+       stage gave two); the two clones equal through the detailed route;
+       the routed repair's first pass parted them (the placer's
+       rip-up-and-replace), not mended
 
 Run table
 ---------
