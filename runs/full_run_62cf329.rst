@@ -128,9 +128,37 @@ master, place and orientation in both. Every master is the same in
 both, so the sizing and the timing repair agreed; the pass inserts its
 buffers at their drivers' places, in the order of the load report, and the
 logs first differ in the placer's own summary of that legalization. So
-the two runs part inside the placer's rip-up-and-replace (read from the
-logs, the instance lists and the pass's code; the placer itself was not
-traced). It is not
+the two runs part inside the placer's rip-up-and-replace, which the
+placer reaches for each cell whose diamond search fails. OpenROAD's public
+source of the detailed placer (read in a recent version, not necessarily
+the installed 26Q2) says so at that call: the cells around the target are
+collected in a set ordered by their addresses, and are taken out and put
+back in that order, which may differ between runs.
+
+The same stage was then built three more times side by side from clone
+e's 5_2_route.odb (``FLOW_BUILD`` at clone e's build, ``REPEAT_COPIES=3
+scripts/check_stage_repeat.sh build/stage_repeat_eco eco``, at the lowest
+priority beside clone f). The first pass's first legalization left 8, 7
+and 8 cells unplaced, and the three copies wrote 5_3_eco1.odb
+335d0d7fdfdd, 2d966d1c51f9 (clone e's) and 335d0d7fdfdd: with clone f's
+f466f0582ac8, three different databases from one input in five builds.
+The check compares 5_3_eco.odb, after the second pass; that pass had not
+ended when this record was written, so the check's own verdict on the
+stage is not given here. It is not
 mended: the routed repair stage does not repeat, and a build from
 5_2_route.odb takes one of at least two layouts. Clone e was stopped
 there (its second pass had run 40 minutes, against 24 in clone f).
+
+Clone f went on through the second routed repair pass (5_3_eco.odb
+a0a1a89d858b) and the closure pass (5_3_closure.odb 5c649242c7fd): 3
+delay cells ahead of reset pins, 19 macro outputs buffered at the pin, and
+5 weak drivers on failing setup paths buffered beside them, at 0.674,
+0.836, 0.893, 2.407 and 2.438 ns of slew at the flow's extraction (three
+of them under the old bound of 1 ns); route 0 violations before and after;
+the flow's own timing at the slow corner then read setup TNS -30.1 ns,
+tdo included (-4.287 ns), with 21 slew, 20 load and 4 fanout misses and
+119 nets over the antenna ratio. It was stopped at 23:05 in the antenna
+stage: its sign-off could not have ended in the time left, and its layout
+is only one of those that a build of this flow can take. No layout of
+62cf329 was judged by sign-off, so the closure pass's new bound has no
+sign-off figure yet.
