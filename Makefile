@@ -6,8 +6,10 @@ SHELL := /bin/bash
 export PDK_ROOT ?= /opt/pdk
 export FLOW_HOME ?= /opt/orfs/flow
 export FLOW_BUILD := build/flow
-# Runs repeat exactly at a fixed thread count; the figures in runs/ name
-# theirs. The builds of the second floorplan ran at this one.
+# The stages through the global route repeat exactly at a fixed thread
+# count (check-repeat, check-stage-repeat); the routed repair does not
+# (README, "What is open"). The figures in runs/ name their thread count.
+# The builds of the second floorplan ran at this one.
 export FLOW_THREADS ?= 8
 # Rounds of the detailed router: the first route, and the route after its
 # antenna repair (flow/route.tcl). Twelve rounds for

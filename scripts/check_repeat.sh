@@ -1,7 +1,7 @@
 #!/usr/bin/env bash
 # Global placement run twice, side by side, from one power grid database:
-# the two databases must be the same, byte for byte, since the flow's runs
-# repeat exactly at a fixed thread count (Makefile). Objects in Tcl carry
+# the two databases must be the same, byte for byte, since global placement
+# repeats exactly at a fixed thread count (Makefile). Objects in Tcl carry
 # their addresses in their handles, so a placement that orders cells by
 # handle gives another database in each run, and this check fails.
 #   scripts/check_repeat.sh [OUT]    (FLOW_BUILD, FLOW_THREADS from make)
