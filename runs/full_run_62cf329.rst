@@ -142,9 +142,14 @@ priority beside clone f). The first pass's first legalization left 8, 7
 and 8 cells unplaced, and the three copies wrote 5_3_eco1.odb
 335d0d7fdfdd, 2d966d1c51f9 (clone e's) and 335d0d7fdfdd: with clone f's
 f466f0582ac8, three different databases from one input in five builds.
-The check compares 5_3_eco.odb, after the second pass; that pass had not
-ended when this record was written, so the check's own verdict on the
-stage is not given here. It is not
+The check itself compares 5_3_eco.odb, after the second pass, and
+failed::
+
+    stage-repeat: FAIL, eco gave 2 databases from one 5_2_route.odb in 3 copies:
+    stage-repeat:   5_3_eco.odb 5256eec54fb2 in 1 of 3
+    stage-repeat:   5_3_eco.odb 20404c0dd76b in 2 of 3
+
+It is not
 mended: the routed repair stage does not repeat, and a build from
 5_2_route.odb takes one of at least two layouts. Clone e was stopped
 there (its second pass had run 40 minutes, against 24 in clone f).
